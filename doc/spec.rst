@@ -1,0 +1,325 @@
+Bolson-CLB specification
+========================
+
+Bolson-CLB is the compressed line buffer of one GPU memory channel. It sits
+between the L2 crossbar on its north edge and the DRAM scheduler on its south
+edge and holds 2,048 frames of 256 bits in four bank partitions. Every 32-byte
+sector is stored with frequent-pattern compression, so a frame of eight 32-bit
+segments can hold up to four sectors. The block runs at 1.1 GHz (``clk``,
+909 ps) in ASAP7 and answers one hit per cycle when hits are spread across the
+banks. A register port on AXI4-Lite (``axil_clk``, 550 MHz) controls it.
+
+The port-level behaviour that a user or a testbench sees is specified in the
+Bolson-CLB interface document. This document describes how the block works
+inside, so that you can read the RTL, the constraints and the layout against it.
+
+Sector format
+-------------
+
+A sector is eight 32-bit words (word ``i`` is ``data[32i+31:32i]``). Every word
+gets a 3-bit prefix. When several patterns fit a word, the lowest prefix wins.
+
+====== ========================================================= ====== ==========================
+prefix pattern                                                    field  field contents
+====== ========================================================= ====== ==========================
+000    zero word                                                  0      none
+001    4-bit value, sign-extended                                 4      ``w[3:0]``
+010    byte, sign-extended                                        8      ``w[7:0]``
+011    halfword, sign-extended                                    16     ``w[15:0]``
+100    halfword padded with a zero low halfword                   16     ``w[31:16]``
+101    two halfwords, each a sign-extended byte                   16     ``{w[23:16], w[7:0]}``
+110    one byte repeated four times                               8      ``w[7:0]``
+111    uncompressed word                                          32     ``w``
+====== ========================================================= ====== ==========================
+
+A run of zero words is a run of ``000`` prefixes, because the header holds one
+prefix per word. The compressed sector is a bit string. Bits 23 to 0 are the
+header, with the prefix of word ``i`` in bits ``3i+2`` to ``3i``. The fields of
+words 0 to 7 follow from bit 24 upward, each least significant bit first. The
+string has ``T = 24 + sum of field widths`` bits and takes
+``L = ceil(T / 32)`` segments. Unused bits of the last segment are zero.
+
+A sector with ``T`` above 224 bits is stored raw in eight segments, with word
+``j`` in segment ``j`` and no header. Length 8 therefore means raw, and no other
+flag exists. A sector of exactly 224 bits is still compressed, in seven
+segments.
+
+The rules follow the frequent-pattern schemes of the cited papers (Effective
+Memory Compression Scheme for Embedded Systems; On-Chip Cache and Main Memory
+Compression System; Scratch-Pad Memory Compression for Low-Power Embedded
+Systems), with the one-eighth segment granularity and the multi-slot frame
+taken from them.
+
+Address map and storage
+-----------------------
+
+========================= =============== ===================================
+field                     bits            use
+========================= =============== ===================================
+sector address            ``A[39:5]``     ``sch_*_addr``, hazard compares
+bank                      ``A[6:5]``      consecutive sectors in consecutive banks
+frame (set) in the bank   ``A[15:7]``     512 frames a bank
+tag                       ``A[39:16]``    24 bits, stored in the slot
+tag SRAM                  ``{A[6:5], A[15]}`` two SRAMs a bank
+tag SRAM row              ``A[14:7]``     256 rows
+========================= =============== ===================================
+
+Address bits 4 to 0 are ignored. A set is one frame of one bank, and the tag
+row of the set holds four 32-bit slots. Slot ``s`` is row bits ``32s+31`` to
+``32s``:
+
+======== ================ ==========================================
+bits     field            meaning
+======== ================ ==========================================
+23:0     tag              ``A[39:16]`` of the sector
+26:24    start            first segment of the sector in the frame
+29:27    length - 1       7 means raw
+30       valid
+31       dirty            the sector differs from DRAM
+======== ================ ==========================================
+
+A sector occupies segments ``start`` to ``start + length - 1`` of its frame and
+never wraps. Segment ``s`` of a frame is frame bits ``32s+31`` to ``32s``. In a
+bank, frame ``f`` lives in data SRAM group ``f[8]`` at row ``f[7:0]``, and macro
+``k`` of a group holds segments ``2k`` (bits 31 to 0) and ``2k+1`` (bits 63 to
+32). The SRAMs have no bit mask, so every frame write rewrites the four macros
+of its group.
+
+Operation
+---------
+
+Read hit
+~~~~~~~~
+
+A read enters the L2 request port register and waits in the tag stage until it
+can pass every hazard check and has reserved what it may need later (see
+Ordering). Its tag row is read from one of the eight tag SRAMs. On a hit the
+tag pipeline sends a read command with the slot's start and length to the bank.
+The bank reads the frame, rotates the sector down to segment 0, decodes it and
+returns 256 bits. The return arbiter writes the result into the bank's response
+queue, and the response leaves on ``l2_rsp`` with the request's id. Read hits
+take no lock and write no tag, so they flow at one per cycle.
+
+Write hit
+~~~~~~~~~
+
+A write takes the lock of its set when it leaves the tag stage. On a hit the
+bank receives a merge command with the new bytes and the byte mask. The bank
+reads and decodes the old sector, merges the new bytes and encodes the result.
+
+* If the new length is not longer than the old one, the bank rewrites the
+  sector in place and returns *merge done* with the new length. ``alloc`` then
+  writes the tag row with the new length and the dirty bit set, and the lock
+  ends.
+* Otherwise the frame is left unchanged and the bank returns *merge grow* with
+  the merged sector. The sector waits in the bank's grow register. ``alloc``
+  frees the old slot and places the sector again like a dirty fill, under the
+  lock that the write already holds, and the lock ends at that tag row write.
+
+Writes are posted and get no response. A bank has at most one merge
+outstanding, from its write's tag stage until the tag row write that ends it.
+
+Miss and fill
+~~~~~~~~~~~~~
+
+A miss takes an entry of the miss table (16 entries) and, for a write, one of
+four write-data buffers. The miss leaves on ``sch_miss`` with the tag
+``{generation[1:0], entry[3:0]}`` and the sector address. Misses leave in the
+order in which their entries were taken.
+
+A fill is matched when its entry is valid, its generation is the entry's and
+``sch_fill_addr`` is the entry's sector. Any other fill is accepted and
+dropped. For a read, the fill data answers L2 at once through the fill response
+register, which has priority over the banks at the response port. For a write,
+``fill_merge`` merges the write data into the fill by byte mask. With the buffer
+enabled, the (merged) sector then becomes a fill job for ``alloc``, dirty if it
+came from a write, and the miss entry retires at the job's tag row write. With
+the buffer disabled nothing is allocated. A read's entry retires when its
+response is queued, and a write's merged sector goes to the eviction buffer and
+leaves on ``sch_evict``. The entry retires when the eviction buffer takes it.
+
+Allocation and eviction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``alloc`` is the only writer of tag rows, apart from the reset walk. It serves
+one job at a time, in this order of priority:
+
+1. the result of a merge (the tag update after *merge done*, or the placement
+   of a grown sector), under the lock that its write holds,
+2. a flush step,
+3. a fill, started only in a cycle in which it can take the lock of its set.
+
+A placement job classifies the sector with the size classifier, which uses the
+same rules as the bank's encoder, and reads the tag row. It then searches the
+frame for a free slot and a free run of ``L`` segments, lowest start first. If
+there is none, it evicts the first valid slot at or after the bank's
+round-robin pointer, moves the pointer past it, and searches again. A clean
+victim is only invalidated. A dirty victim is first read back through the bank
+into a reserved eviction buffer entry (``alloc`` waits for a free one). The bank
+write command then places the sector, and the tag row write ends the job. The
+bank executes its commands in order, so an evict read that is sent before the
+write always reads the victim's old data.
+
+``alloc`` reaches the tag SRAMs and the banks through the tag pipeline. Its
+operation takes the slot of edge 2, and the tag stage holds its request for
+that cycle.
+
+Ordering
+~~~~~~~~
+
+Requests to one sector complete in the order in which ``l2_req`` accepted them.
+The tag stage is the only place where a request waits. It holds a request
+while any of these is true:
+
+* its sector matches a lookup in flight at edge 2 or 3,
+* its sector matches a valid miss entry,
+* its sector matches a valid eviction buffer entry, until that entry's
+  ``sch_evict`` handshake,
+* its set is locked,
+* it is a write and its bank has a merge outstanding,
+* it cannot reserve a bank command credit (two must be free, because one per
+  bank is kept for ``alloc``), a response slot of its bank (reads), a miss
+  entry, and a write-data buffer (writes),
+* ``alloc`` takes the pipeline slot in this cycle.
+
+The reservations are returned at edge 4 when they are not needed: a hit returns
+the miss entry and the write buffer, a miss returns the bank credit and the
+response slot, and a write miss also releases its lock. Edges 2 to 4 never
+stall, so a request never waits between its lookup and its bank command.
+
+Every change of a set's tags or frame holds the set's lock from its tag read
+until its tag row write, and that write is the last step of every change. A
+miss entry retires only after its tag row write. A victim's address and data
+stay in the eviction buffer (four entries) from its evict read until the
+``sch_evict`` handshake, and the tag stage holds that sector until then. The
+scheduler must therefore serve a miss after any eviction of the same sector
+that it accepted earlier.
+
+Queues and credits
+~~~~~~~~~~~~~~~~~~
+
+Each bank has a command queue of four entries. The tag pipeline counts the free
+entries of each bank and sends no command without a credit. The bank pulses
+``cmd_credit`` when a command leaves its queue. Every command gives exactly one
+result, and results are never held back. The return arbiter writes every result
+into its destination in the cycle in which it arrives:
+
+============== =================================================
+result         destination
+============== =================================================
+read data      the bank's response queue (four slots, reserved at the tag stage)
+evict data     the eviction buffer entry that ``alloc`` reserved
+merge done     the bank's merge result register
+merge grow     the bank's grow register
+write done     dropped
+============== =================================================
+
+The response arbiter serves the fill response register first and the four
+response queues round-robin. Every port handshake is closed by a two-entry skid
+buffer at its port register, so no ready signal crosses between a strip and the
+central band in one cycle.
+
+Flush and enable
+~~~~~~~~~~~~~~~~
+
+A flush holds ``l2_req_ready`` low and waits until the port register, the tag
+pipeline, the outstanding merges, ``alloc`` and the miss table are empty. Fills
+are still installed meanwhile. ``alloc`` then walks all 2,048 sets. Each step
+reads a tag row, sends an evict read for every dirty valid slot and writes the
+row with every slot invalid. The flush ends at the last ``sch_evict``
+handshake, and ``l2_req_ready`` returns.
+
+Clearing the enable runs a flush and then switches to disabled mode. Setting
+the enable holds ``l2_req_ready`` low from the register write until accepted
+requests, misses and evictions have drained, and then switches. A mode change
+therefore ends after a bounded drain, however much traffic waits. In disabled
+mode every request is a miss without allocation.
+
+Reset
+~~~~~
+
+``rst_n`` and ``axil_rst_n`` are synchronous and active low. ``rst_n`` alone
+drops the miss table, the locks, ``alloc``'s job, the queues and all work in
+flight in the top and the banks, so dirty data is lost. It clears the enable,
+the flush and the counters. Every ready and valid stays low while ``rst_n`` is
+low and during the walk that follows it, which writes zeros to the 256 rows of
+all eight tag SRAMs in parallel. A new ``rst_n`` during the walk restarts it.
+When the walk completes, the 2-bit generation advances and the ports open. The
+generation has no reset of its own, so its value after power-up is arbitrary.
+
+``axil_rst_n`` alone resets only the AXI4-Lite protocol state. The registers
+belong to the ``clk`` domain. The passing bus is never reset.
+
+Read-hit pipeline
+-----------------
+
+Edges are counted from the edge that loads the L2 request port register.
+
+==== ======================================= ==========================
+edge register                                place
+==== ======================================= ==========================
+0    L2 request port register (skid buffer)  north strip
+1    tag stage, hazard check, reservations   central band
+2    tag SRAM address                        central band
+3    lookup result (slot, start, length)     central band
+4    bank command register                   central band, facing the bank
+5    data SRAM address                       bank
+6    rotated sector                          bank
+7    decoder stage 1 (prefix sum)            bank
+8    decoder stage 2, bank return register   bank
+9    response queue                          central band
+10   L2 response port register               north strip
+==== ======================================= ==========================
+
+A read hit without contention takes 10 edges, against the specification's
+limit of 13. With ``DECODE_WORDS`` below 8 the decoder takes one more edge
+(11). The spare edges are margin, because the bank rows leave no room for
+stations between the strips and the band.
+
+Units
+-----
+
+===== ================== ==================================================
+level unit               job
+===== ================== ==================================================
+top   ``l2_port``        request and response port registers, north strip
+top   ``tag_pipe``       tag stage, hazard checks, reservations, lookup, bank commands
+top   ``tag_array``      eight 256x128 SRAMs behind ``clb_sram_256x128``, reset walk
+top   ``alloc``          size classifier, free-run search, victims, eviction sequence
+top   ``miss_table``     outstanding misses with tags and generation, write data
+top   ``fill_merge``     byte merge of write data into a fill, south strip
+top   ``ret_arb``        response queues, merge and grow registers, response arbiter
+top   ``sch_port``       miss, fill and eviction port registers, eviction buffer
+top   ``axil_regs``      AXI4-Lite slave, control state and counters
+top   ``pass_station``   one 544-bit station of the passing bus, two instances
+bank  ``bank_ctrl``      command queue, credits, frame read-modify-write
+bank  ``data_array``     eight 256x64 SRAMs behind ``clb_sram_256x64``
+bank  ``seg_rotator``    rotation by the start segment, both directions
+bank  ``fpc_decoder``    prefix sum of field widths, word select, expansion
+bank  ``byte_merge``     merge by byte mask
+bank  ``fpc_encoder``    classification, prefix sum, repacking
+both  ``clb_clock_gate`` wrapper of the kit's clock gate, test enable on ``scan_en``
+===== ================== ==================================================
+
+Clocking
+--------
+
+``clk`` enters on the west edge beside the central band and its root buffer
+sits in the corridor. The top's tree drives the four bank clock pins, the tag
+SRAMs, the band and both strips, and is balanced against the bank's own
+insertion delay. ``axil_clk`` comes from the same source at half the rate, with
+rising edges aligned, and drives only the AXI4-Lite slave. The two clocks are
+timed together, so the register crossing needs no synchronizer (see the
+AXI4-Lite section of the interface document). Wide registers with a load enable
+use ``clb_clock_gate``. In scan shift (mode ``shift``) both clocks run at
+100 MHz with ``scan_en`` high, which also opens every clock gate.
+
+Scan
+----
+
+Every flop is on a scan chain, the passing-bus stations included. Each bank
+has eight chains, and the top has eight of its own. Chains 8 to 39 of the top
+pass to the banks, eight each, in bank order. Each chain holds flops of one
+clock. The flops are swapped for scan flops after the floorplan and stitched by
+location after global placement, so the RTL declares the scan ports and ties
+``scan_out`` low.
