@@ -226,8 +226,8 @@ port                width dir   meaning
 ``ret_valid``       1     out   a result is present
 ``ret_kind``        2     out   0 read data, 1 merge done, 2 merge grow, 3 write done
 ``ret_tag``         10    out   the command's tag
-``ret_len``         3     out   new length minus one after a merge
-``ret_data``        256   out   read data, or the merged sector of a merge grow
+``ret_len``         3     out   new length minus one after a merge, else 0
+``ret_data``        256   out   the decoded sector of a read, the merged sector of a merge, the sector of a write
 =================== ===== ===== ================================================
 
 Commands are executed in arrival order. A read or evict read returns the

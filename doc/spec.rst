@@ -42,7 +42,8 @@ string has ``T = 24 + sum of field widths`` bits and takes
 A sector with ``T`` above 224 bits is stored raw in eight segments, with word
 ``j`` in segment ``j`` and no header. Length 8 therefore means raw, and no other
 flag exists. A sector of exactly 224 bits is still compressed, in seven
-segments.
+segments. Every field and the header are whole multiples of four bits, so the
+next possible size, 228 bits, is stored raw.
 
 The rules follow the frequent-pattern schemes of the cited papers (Effective
 Memory Compression Scheme for Embedded Systems; On-Chip Cache and Main Memory
@@ -275,6 +276,35 @@ A read hit without contention takes 10 edges, against the specification's
 limit of 13. With ``DECODE_WORDS`` below 8 the decoder takes one more edge
 (11). The spare edges are margin, because the bank rows leave no room for
 stations between the strips and the band.
+
+Bank pipeline
+-------------
+
+A command that reaches an idle bank with an empty queue goes straight to the
+data SRAM address pins and is read at edge 5. Otherwise it waits in the
+four-entry command queue, and ``cmd_credit`` pulses in the cycle after the
+command starts. Reads start one per cycle with ``DECODE_WORDS`` = 8, and every
+second cycle at 4. A merge or a write is a read-modify-write that keeps the
+bank busy for 8 cycles (10 below 8 words a cycle):
+
+==== ========================================================
+edge step of a merge or write
+==== ========================================================
+5    data SRAMs read the frame
+6    sector rotated down to segment 0
+7    decoder stage 1 (prefix sum)
+8    decoder stage 2 and byte merge
+9    classification of the merged words
+10   prefix sum of the field widths
+11   repacking
+12   rotation up to the start segment, splice into the frame, SRAM write and result
+==== ========================================================
+
+A write is executed as a merge in which every byte is new, so the bank always
+writes its own encoding over ``cmd_len + 1`` segments. The top's size
+classifier must therefore give the same length as the bank's encoder. The
+result register holds the merged or written sector for every kind of result,
+and ``ret_len`` is 0 for reads and writes.
 
 Units
 -----

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by readers who had
+only the requirements and the plan. Every finding came with a failing case.
+The table gives each case, its severity, the fix now in the specification, and
+the bench case or layout run that covers it. Bench cases are named as
+``run/case``, for example ``ordering/R1`` is case R1 of the run ``+test=ordering``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A read and a write to one sector are accepted on consecutive cycles. The
+       write passes the tag stage before the read's miss entry exists, so the
+       sector is fetched and installed twice.
+     - high
+     - The tag stage also compares against the lookups at edges 2 and 3.
+     - ``ordering/R1``, pipeline model
+   * - R2
+     - A dirty victim waits for ``sch_evict_ready``, a read of it misses, and
+       its miss reaches DRAM before the eviction.
+     - high
+     - Eviction buffer of four entries, held sector at the tag stage until the
+       ``sch_evict`` handshake, and the scheduler's ordering duty.
+     - ``ordering/R2``, message model
+   * - R3
+     - A merge grow result waits at the head of a return queue for ``alloc``,
+       which waits for a return slot of the same bank.
+     - high
+     - Return queues pop every cycle into their destinations, grow results into
+       a grow register, and one command credit per bank is kept for ``alloc``.
+     - ``ordering/R3``, pipeline model
+   * - R4
+     - A raw sector shrinks in place and the lock ends at *merge done*, so a
+       waiting read sees the old length.
+     - high
+     - The tag row write is the last step of every locked change.
+     - ``ordering/R4``
+   * - R5
+     - Clearing the enable strands dirty data, and a request waiting on an
+       enabled-mode miss can wait forever.
+     - high
+     - Clearing runs a flush first, setting drains first, ``l2_req_ready`` is
+       low meanwhile.
+     - ``ordering/R5``, ``modes``
+   * - R6
+     - A fill from before a reset of ``rst_n`` installs stale data.
+     - high
+     - Generation in the miss tag, and fills that match no entry are dropped.
+     - ``ordering/R6``, ``resets``, message model
+   * - R7
+     - A flush ends while a write miss is outstanding, and its fill later
+       installs a dirty sector.
+     - high
+     - Flush drains the pipeline and the miss table before its walk.
+     - ``ordering/R7``
+   * - R8
+     - No unit merges write data into a fill.
+     - medium
+     - ``fill_merge`` in the south strip.
+     - ``ordering/R8``, ``modes``
+   * - R9
+     - The central band is too shallow for the bank-facing registers and the
+       horizontal routing across the tag SRAMs.
+     - high
+     - Strips of 12 um, a band of about 112 um, and the top's M6 straps counted
+       in the band's routing budget.
+     - placement and global route of ``clb_top`` (open)
+   * - R10
+     - The top's estimate of 17,000 cells is below its own registers.
+     - medium
+     - The first synthesis measures the top and the band is sized from it.
+     - first synthesis of ``clb_top``, recorded in runs/
+   * - R11
+     - ``l2_rsp_ready`` cannot close across bank row A in one cycle.
+     - medium
+     - Two-entry skid buffers at every port register.
+     - routed timing of the port-ready paths (open)
+   * - R12
+     - The top's grid never reaches the tag SRAMs' supply pins.
+     - medium
+     - M5 and M6 straps over the top's rows and SRAMs, joined to M7 to M9.
+     - grid, macros and ir of the top's sign-off run (open)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A read hit that waits after its lookup can read a slot that a fill has
+       meanwhile evicted and reused.
+     - high
+     - A request reserves its bank credit, response slot and miss entry at the
+       tag stage, so edges 2 to 4 never stall.
+     - ``ordering/S1``, pipeline model
+   * - S2
+     - Several growing writes in one bank block the evict data that ``alloc``
+       needs.
+     - high
+     - One merge outstanding per bank.
+     - ``ordering/S2``, pipeline model
+   * - S3
+     - A fill waiting for a set lock occupies ``alloc`` while the lock's owner
+       needs ``alloc``.
+     - high
+     - ``alloc`` starts a fill only when it can take the lock in the same cycle,
+       and serves merge results first.
+     - ``ordering/S3``, pipeline model
+   * - S4
+     - Four short resets bring the generation back, so an old fill matches a
+       new miss.
+     - high
+     - The generation advances when a walk completes, and a fill must also
+       match the entry's sector address.
+     - ``ordering/S4``, ``resets``, message model
+   * - S5
+     - Setting the enable never takes effect under steady traffic.
+     - medium
+     - ``l2_req_ready`` is low from the register write until the drain ends.
+     - ``ordering/S5``, message model
