@@ -27,7 +27,10 @@ port           dir   meaning
 
 Every port is sampled and driven on the rising edge of its clock. ``rst_n``
 must be held low for at least one ``clk`` cycle, ``axil_rst_n`` for at least
-one ``axil_clk`` cycle.
+one ``axil_clk`` cycle. Both resets are synchronous, so no transfer takes place
+on a port of a clock at an edge where that clock's reset is sampled low,
+whatever valid and ready show. Readies and valids are register outputs and are
+0 from the first edge that samples the reset low.
 
 L2 request
 ----------
