@@ -178,9 +178,11 @@ Resets in mid-traffic
 access of the ``clk`` domain in flight is dropped, and all dirty data is lost.
 While ``rst_n`` is low, and for 256 cycles after it rises while the tag rows are
 cleared, ``l2_req_ready``, ``sch_fill_ready``, ``l2_rsp_valid``,
-``sch_miss_valid``, ``sch_evict_valid`` and the AXI4-Lite readies are 0. A
-register access already accepted on AXI4-Lite completes with OKAY, and a read
-then returns the reset value or the value before the reset. The first access
+``sch_miss_valid`` and ``sch_evict_valid`` are 0. The AXI4-Lite readies follow
+at the first ``axil_clk`` edge that sees the ``clk`` domain in reset, up to
+three ``clk`` cycles later. A register access accepted before that completes
+with OKAY. Its write is dropped, and its read returns the reset value or the
+value before the reset. The first access
 after the walk ends is served normally. A fill of a miss sent before the reset
 is accepted and dropped when it comes. The scheduler must not hold a fill
 across four ``rst_n`` pulses, because the 2-bit generation then repeats. Even
