@@ -1,0 +1,251 @@
+// Miss table
+
+module miss_table (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         walk_done,
+
+  input  wire         insert_valid,
+  input  wire         insert_write,
+  input  wire [7:0]   insert_id,
+  input  wire [34:0]  insert_addr,
+  input  wire [255:0] insert_data,
+  input  wire [31:0]  insert_mask,
+
+  input  wire [34:0]  probe_addr,
+  output wire         probe_hit,
+
+  output wire         miss_push,
+  output wire [5:0]   miss_push_tag,
+  output wire [34:0]  miss_push_addr,
+  input  wire         miss_space,
+
+  input  wire         match_request,
+  input  wire [5:0]   match_tag,
+  input  wire [34:0]  match_addr,
+  output wire         match_done,
+  output wire         match_hit,
+  output wire         match_write,
+  output wire [7:0]   match_id,
+  output wire [3:0]   match_entry,
+  output wire [1:0]   match_buffer,
+  input  wire [1:0]   buffer_select,
+  output wire [255:0] buffer_data,
+  output wire [31:0]  buffer_mask,
+
+  input  wire         alloc_retire,
+  input  wire [3:0]   alloc_retire_entry,
+  input  wire         fill_retire,
+  input  wire [3:0]   fill_retire_entry,
+  output wire         retire_valid,
+  output wire         retire_write,
+  output wire         miss_empty
+);
+
+  // Entry state
+  reg [15:0] entry_valid;
+  reg [15:0] entry_filled;
+  reg [15:0] entry_write;
+  reg [3:0]  buffer_used;
+
+  // Send order
+  reg [63:0] order;
+  reg [3:0]  order_head;
+  reg [3:0]  order_tail;
+  reg [4:0]  order_count;
+
+  // Fill match result
+  reg       done_q;
+  reg       hit_q;
+  reg       write_q;
+  reg [7:0] id_q;
+  reg [3:0] entry_q;
+  reg [1:0] buffer_q;
+
+  // Retire pulse towards the reservations
+  reg retire_q;
+  reg retire_write_q;
+
+  // The generation has no reset: it counts completed reset walks.
+  reg [1:0] generation;
+
+  wire [559:0]  entry_addr;
+  wire [127:0]  entry_id;
+  wire [31:0]   entry_buffer;
+  wire [1023:0] buffer_store;
+  wire [127:0]  mask_store;
+  wire [15:0]   probe_match;
+
+  // Pick the lowest free entry and buffer
+  reg [3:0] free_entry;
+  reg [1:0] free_buffer;
+  integer i;
+
+  always @(*) begin
+    free_entry = 4'd0;
+    for (i = 15; i >= 0; i = i - 1)
+      if (!entry_valid[i])
+        free_entry = i[3:0];
+  end
+
+  always @(*) begin
+    free_buffer = 2'd0;
+    for (i = 3; i >= 0; i = i - 1)
+      if (!buffer_used[i])
+        free_buffer = i[1:0];
+  end
+
+  // Take alloc's retire a cycle after its tag row write
+  // The entry then holds its sector one cycle longer than needed, which only
+  // delays a request to it, and the grant stays off the entry logic.
+  reg       alloc_retire_q;
+  reg [3:0] alloc_entry_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      alloc_retire_q <= 1'b0;
+    else
+      alloc_retire_q <= alloc_retire;
+  end
+
+  always @(posedge clk) begin
+    if (alloc_retire)
+      alloc_entry_q <= alloc_retire_entry;
+  end
+
+  // Decode the events
+  wire       retire = alloc_retire_q | fill_retire;
+  wire [3:0] retire_entry = alloc_retire_q ? alloc_entry_q : fill_retire_entry;
+  wire       retire_is_write = entry_write[retire_entry];
+  wire [1:0] retire_buffer = entry_buffer[2*retire_entry +: 2];
+
+  wire [15:0] insert_select = insert_valid ? (16'd1 << free_entry) : 16'd0;
+  wire [15:0] retire_select = retire ? (16'd1 << retire_entry) : 16'd0;
+  wire [3:0]  buffer_take = (insert_valid & insert_write) ? (4'd1 << free_buffer) : 4'd0;
+  wire [3:0]  buffer_give = (retire & retire_is_write) ? (4'd1 << retire_buffer) : 4'd0;
+
+  wire [3:0] match_index = match_tag[3:0];
+  wire       match_found = entry_valid[match_index] & ~entry_filled[match_index]
+                         & (match_tag[5:4] == generation)
+                         & (entry_addr[35*match_index +: 35] == match_addr);
+  wire [15:0] fill_select = (match_request & match_found) ? (16'd1 << match_index) : 16'd0;
+
+  wire order_pop = (order_count != 5'd0) & miss_space;
+
+  // Update the entry state
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 16'd0;
+      entry_filled <= 16'd0;
+      buffer_used <= 4'd0;
+      order_head <= 4'd0;
+      order_tail <= 4'd0;
+      order_count <= 5'd0;
+      done_q <= 1'b0;
+      hit_q <= 1'b0;
+      retire_q <= 1'b0;
+      retire_write_q <= 1'b0;
+    end else begin
+      entry_valid <= (entry_valid & ~retire_select) | insert_select;
+      entry_filled <= (entry_filled | fill_select) & ~insert_select;
+      buffer_used <= (buffer_used & ~buffer_give) | buffer_take;
+      order_head <= order_head + {3'd0, order_pop};
+      order_tail <= order_tail + {3'd0, insert_valid};
+      order_count <= order_count + {4'd0, insert_valid} - {4'd0, order_pop};
+      done_q <= match_request;
+      hit_q <= match_request & match_found;
+      retire_q <= retire;
+      retire_write_q <= retire & retire_is_write;
+    end
+  end
+
+  // Record the match and the send order
+  always @(posedge clk) begin
+    write_q <= entry_write[match_index];
+    id_q <= entry_id[8*match_index +: 8];
+    entry_q <= match_index;
+    buffer_q <= entry_buffer[2*match_index +: 2];
+    if (insert_valid) begin
+      entry_write[free_entry] <= insert_write;
+      order[4*order_tail +: 4] <= free_entry;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (walk_done)
+      generation <= generation + 2'd1;
+  end
+
+  // Store the entry payloads
+  genvar e;
+  generate
+    for (e = 0; e < 16; e = e + 1) begin : g_entry
+      reg [34:0] addr;
+      reg [7:0]  id;
+      reg [1:0]  buffer;
+      wire       entry_clk;
+
+      clb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (insert_select[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        addr <= insert_addr;
+        id <= insert_id;
+        buffer <= free_buffer;
+      end
+
+      assign entry_addr[35*e +: 35] = addr;
+      assign entry_id[8*e +: 8] = id;
+      assign entry_buffer[2*e +: 2] = buffer;
+      assign probe_match[e] = entry_valid[e] & (addr == probe_addr);
+    end
+  endgenerate
+
+  // Store the write data
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_buffer
+      reg [255:0] data;
+      reg [31:0]  mask;
+      wire        buffer_clk;
+
+      clb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (buffer_take[b]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+      );
+
+      always @(posedge buffer_clk) begin
+        data <= insert_data;
+        mask <= insert_mask;
+      end
+
+      assign buffer_store[256*b +: 256] = data;
+      assign mask_store[32*b +: 32] = mask;
+    end
+  endgenerate
+
+  // Outputs
+  assign probe_hit = |probe_match;
+  assign miss_push = order_pop;
+  assign miss_push_tag = {generation, order[4*order_head +: 4]};
+  assign miss_push_addr = entry_addr[35*order[4*order_head +: 4] +: 35];
+  assign match_done = done_q;
+  assign match_hit = hit_q;
+  assign match_write = write_q;
+  assign match_id = id_q;
+  assign match_entry = entry_q;
+  assign match_buffer = buffer_q;
+  assign buffer_data = buffer_store[256*buffer_select +: 256];
+  assign buffer_mask = mask_store[32*buffer_q +: 32];
+  assign retire_valid = retire_q;
+  assign retire_write = retire_write_q;
+  assign miss_empty = ~|entry_valid;
+
+endmodule

@@ -1,0 +1,456 @@
+// Tag pipeline
+
+module tag_pipe (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
+  input  wire          enabled,
+
+  input  wire          req_push,
+  input  wire          req_write,
+  input  wire [7:0]    req_id,
+  input  wire [39:0]   req_addr,
+  input  wire [255:0]  req_data,
+  input  wire [31:0]   req_mask,
+  output wire          stage_space,
+
+  input  wire          op_valid,
+  input  wire          op_read,
+  input  wire          op_write,
+  input  wire          op_lock,
+  input  wire          op_release,
+  input  wire [1:0]    op_bank,
+  input  wire [8:0]    op_frame,
+  input  wire [127:0]  op_row,
+  input  wire          op_command,
+  input  wire [1:0]    op_command_op,
+  input  wire [9:0]    op_command_tag,
+  input  wire [2:0]    op_command_start,
+  input  wire [2:0]    op_command_len,
+  input  wire [255:0]  op_data,
+  output wire          op_grant,
+  input  wire          alloc_lock_valid,
+  input  wire [1:0]    alloc_lock_bank,
+  input  wire [8:0]    alloc_lock_frame,
+
+  output wire          access_enable,
+  output wire          access_write,
+  output wire [2:0]    access_index,
+  output wire [7:0]    access_row,
+  output wire [127:0]  access_data,
+  input  wire [127:0]  read_data,
+
+  output wire [34:0]   probe_addr,
+  input  wire          probe_hit,
+  output wire          insert_valid,
+  output wire          insert_write,
+  output wire [7:0]    insert_id,
+  output wire [34:0]   insert_addr,
+  output wire [255:0]  insert_data,
+  output wire [31:0]   insert_mask,
+  input  wire          retire_valid,
+  input  wire          retire_write,
+
+  input  wire [3:0]    evict_entry_valid,
+  input  wire [139:0]  evict_entry_addr,
+
+  input  wire [3:0]    rsp_release,
+
+  output wire [3:0]    cmd_valid,
+  output wire [7:0]    cmd_op,
+  output wire [39:0]   cmd_tag,
+  output wire [35:0]   cmd_frame,
+  output wire [11:0]   cmd_start,
+  output wire [11:0]   cmd_len,
+  output wire [1023:0] cmd_data,
+  output wire [127:0]  cmd_mask,
+  input  wire [3:0]    cmd_credit,
+
+  output wire [3:0]    lock_valid,
+  output wire [35:0]   lock_frame,
+  output wire          pipe_idle,
+  output wire          count_read_hit,
+  output wire          count_write_hit,
+  output wire          count_read_miss,
+  output wire          count_write_miss
+);
+
+  localparam [1:0] OP_READ  = 2'd0;
+  localparam [1:0] OP_MERGE = 2'd2;
+
+  // Hold two requests at the tag stage
+  wire         head_valid;
+  wire [331:0] head;
+  wire         pass;
+
+  clb_skid_buffer #(
+    .WIDTH (332)
+  ) u_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .open      (1'b1),
+    .in_valid  (req_push),
+    .in_ready  (stage_space),
+    .in_data   ({req_write, req_id, req_addr[39:5], req_data, req_mask}),
+    .out_valid (head_valid),
+    .out_ready (pass),
+    .out_data  (head)
+  );
+
+  wire         head_write = head[331];
+  wire [7:0]   head_id = head[330:323];
+  wire [34:0]  head_sector = head[322:288];
+  wire [255:0] head_data = head[287:32];
+  wire [31:0]  head_mask = head[31:0];
+  wire [1:0]   head_bank = head_sector[1:0];
+  wire [8:0]   head_frame = head_sector[10:2];
+
+  // Pipeline registers
+  reg         s2_valid;
+  reg         s2_alloc;
+  reg         s2_command;
+  reg         s2_write;
+  reg [7:0]   s2_id;
+  reg [34:0]  s2_sector;
+  reg [1:0]   s2_command_op;
+  reg [9:0]   s2_command_tag;
+  reg [2:0]   s2_command_start;
+  reg [2:0]   s2_command_len;
+  reg [255:0] s2_data;
+  reg [31:0]  s2_mask;
+
+  reg         s3_valid;
+  reg         s3_alloc;
+  reg         s3_command;
+  reg         s3_hit;
+  reg         s3_write;
+  reg [7:0]   s3_id;
+  reg [34:0]  s3_sector;
+  reg [1:0]   s3_slot;
+  reg [1:0]   s3_command_op;
+  reg [9:0]   s3_command_tag;
+  reg [2:0]   s3_start;
+  reg [2:0]   s3_len;
+  reg [255:0] s3_data;
+  reg [31:0]  s3_mask;
+
+  wire [1:0] s3_bank = s3_sector[1:0];
+
+  // Reservations and locks
+  reg [11:0] cmd_count;
+  reg [11:0] rsp_count;
+  reg [4:0]  entry_count;
+  reg [2:0]  buffer_count;
+  reg [3:0]  lock_q;
+  reg [35:0] lock_frame_q;
+
+  // Flags of the counts, registered beside them
+  reg [3:0] cmd_two;
+  reg [3:0] cmd_one;
+  reg [3:0] rsp_one;
+  reg       entry_one;
+  reg       buffer_one;
+
+  wire [8:0] head_lock_frame = lock_frame_q[9*head_bank +: 9];
+  wire [8:0] op_lock_frame = lock_frame_q[9*op_bank +: 9];
+
+  // Check the head's hazards
+  wire s2_match = s2_valid & ~s2_alloc & (s2_sector == head_sector);
+  wire s3_match = s3_valid & ~s3_alloc & (s3_sector == head_sector);
+
+  wire [3:0] evict_match;
+
+  genvar e;
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_evict
+      assign evict_match[e] = evict_entry_valid[e] & (evict_entry_addr[35*e +: 35] == head_sector);
+    end
+  endgenerate
+
+  wire set_locked = lock_q[head_bank] & (head_write | (head_lock_frame == head_frame));
+  wire alloc_locked = alloc_lock_valid & (alloc_lock_bank == head_bank) & (alloc_lock_frame == head_frame);
+
+  wire reserved = cmd_two[head_bank]
+                & (head_write | rsp_one[head_bank])
+                & entry_one
+                & (~head_write | buffer_one);
+
+  assign pass = head_valid & ~op_valid & ~s2_match & ~s3_match & ~probe_hit & ~|evict_match
+              & ~set_locked & ~alloc_locked & reserved;
+
+  // Grant the alloc operation
+  // Only a fill's tag read checks the lock, and a read that is refused does
+  // no harm, so the SRAM enables wait for the credit alone.
+  wire op_set_locked = lock_q[op_bank] & (op_lock_frame == op_frame);
+  wire op_credit = ~op_command | cmd_one[op_bank];
+
+  assign op_grant = op_valid & op_credit & (~op_lock | ~op_set_locked);
+
+  // Tag SRAM access
+  // The head's row is read every cycle that nothing else needs the macros, so
+  // the read at the pass edge is the lookup.
+  assign access_write = op_valid & op_write & op_credit;
+  assign access_enable = op_valid ? (op_read | access_write) : head_valid;
+  assign access_index = op_valid ? {op_bank, op_frame[8]} : {head_bank, head_frame[8]};
+  assign access_row = op_valid ? op_frame[7:0] : head_frame[7:0];
+  assign access_data = op_row;
+
+  // Load edge 2
+  wire s2_load = pass | op_grant;
+  wire s2_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_alloc <= 1'b0;
+      s2_command <= 1'b0;
+    end else begin
+      s2_valid <= s2_load;
+      s2_alloc <= op_grant;
+      s2_command <= op_grant & op_command;
+    end
+  end
+
+  clb_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s2_load),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always @(posedge s2_clk) begin
+    s2_write <= ~op_valid & head_write;
+    s2_id <= head_id;
+    s2_sector <= op_valid ? {24'd0, op_frame, op_bank} : head_sector;
+    s2_command_op <= op_command_op;
+    s2_command_tag <= op_command_tag;
+    s2_command_start <= op_command_start;
+    s2_command_len <= op_command_len;
+    s2_data <= op_valid ? op_data : head_data;
+    s2_mask <= head_mask;
+  end
+
+  // Compare the tags
+  wire [3:0] slot_hit;
+
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slot
+      assign slot_hit[s] = read_data[32*s+30] & (read_data[32*s +: 24] == s2_sector[34:11]);
+    end
+  endgenerate
+
+  wire       lookup_hit = enabled & ~s2_alloc & |slot_hit;
+  wire [1:0] lookup_slot = {slot_hit[3] | slot_hit[2], slot_hit[3] | slot_hit[1]};
+  wire [2:0] lookup_start = ({3{slot_hit[0]}} & read_data[26:24])
+                          | ({3{slot_hit[1]}} & read_data[58:56])
+                          | ({3{slot_hit[2]}} & read_data[90:88])
+                          | ({3{slot_hit[3]}} & read_data[122:120]);
+  wire [2:0] lookup_len = ({3{slot_hit[0]}} & read_data[29:27])
+                        | ({3{slot_hit[1]}} & read_data[61:59])
+                        | ({3{slot_hit[2]}} & read_data[93:91])
+                        | ({3{slot_hit[3]}} & read_data[125:123]);
+
+  // Load edge 3
+  wire s3_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_alloc <= 1'b0;
+      s3_command <= 1'b0;
+      s3_hit <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_alloc <= s2_valid & s2_alloc;
+      s3_command <= s2_valid & s2_command;
+      s3_hit <= s2_valid & lookup_hit;
+    end
+  end
+
+  clb_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always @(posedge s3_clk) begin
+    s3_write <= s2_write;
+    s3_id <= s2_id;
+    s3_sector <= s2_sector;
+    s3_slot <= lookup_slot;
+    s3_command_op <= s2_command_op;
+    s3_command_tag <= s2_command_tag;
+    s3_start <= s2_alloc ? s2_command_start : lookup_start;
+    s3_len <= s2_alloc ? s2_command_len : lookup_len;
+    s3_data <= s2_data;
+    s3_mask <= s2_mask;
+  end
+
+  // Issue bank commands at edge 4
+  wire       s3_request = s3_valid & ~s3_alloc;
+  wire       s3_miss = s3_request & ~s3_hit;
+  wire       command_next = s3_alloc ? s3_command : s3_request & s3_hit;
+  wire [1:0] command_op = s3_alloc ? s3_command_op : (s3_write ? OP_MERGE : OP_READ);
+  wire [9:0] command_tag = s3_alloc ? s3_command_tag : (s3_write ? {8'd0, s3_slot} : {2'b00, s3_id});
+
+  reg [3:0]   cmd_valid_q;
+  reg [255:0] command_data;
+  reg [31:0]  command_mask;
+  wire        data_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      cmd_valid_q <= 4'd0;
+    else
+      cmd_valid_q <= command_next ? (4'd1 << s3_bank) : 4'd0;
+  end
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_bank
+      localparam [1:0] BANK = b;
+
+      reg [1:0] op;
+      reg [9:0] tag;
+      reg [8:0] frame;
+      reg [2:0] start;
+      reg [2:0] len;
+      wire      bank_clk;
+
+      clb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (command_next & (s3_bank == BANK)),
+        .test_enable (scan_en),
+        .gated_clk   (bank_clk)
+      );
+
+      always @(posedge bank_clk) begin
+        op <= command_op;
+        tag <= command_tag;
+        frame <= s3_sector[10:2];
+        start <= s3_start;
+        len <= s3_len;
+      end
+
+      assign cmd_op[2*b +: 2] = op;
+      assign cmd_tag[10*b +: 10] = tag;
+      assign cmd_frame[9*b +: 9] = frame;
+      assign cmd_start[3*b +: 3] = start;
+      assign cmd_len[3*b +: 3] = len;
+      assign cmd_data[256*b +: 256] = command_data;
+      assign cmd_mask[32*b +: 32] = command_mask;
+    end
+  endgenerate
+
+  // Hold the command data once for the four banks
+  // A bank takes the data only in the cycle of its cmd_valid, so the data
+  // and mask need not stay per bank. The control fields stay per bank,
+  // because an idle bank sends the frame straight to its SRAM address.
+  clb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (command_next & (s3_alloc | s3_write)),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    command_data <= s3_data;
+    command_mask <= s3_mask;
+  end
+
+  // Count the reservations
+  // Returns are added first and the take of this cycle only picks the sum
+  // or the sum less one, so the late pass and grant stay off the adders.
+  wire [3:0] pass_bank = pass ? (4'd1 << head_bank) : 4'd0;
+  wire [3:0] grant_bank = (op_grant & op_command) ? (4'd1 << op_bank) : 4'd0;
+  wire [3:0] miss_bank = s3_miss ? (4'd1 << s3_bank) : 4'd0;
+  wire [3:0] lock_set = (pass & head_write) ? (4'd1 << head_bank) : 4'd0;
+  wire [3:0] lock_clear = ((s3_miss & s3_write) ? (4'd1 << s3_bank) : 4'd0)
+                        | ((op_grant & op_release) ? (4'd1 << op_bank) : 4'd0);
+
+  wire [11:0] cmd_returned;
+  wire [11:0] rsp_returned;
+  wire [11:0] cmd_next;
+  wire [11:0] rsp_next;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_credit
+      assign cmd_returned[3*b +: 3] = cmd_count[3*b +: 3] + {2'd0, cmd_credit[b]} + {2'd0, miss_bank[b]};
+      assign rsp_returned[3*b +: 3] = rsp_count[3*b +: 3] + {2'd0, miss_bank[b] & ~s3_write} + {2'd0, rsp_release[b]};
+      assign cmd_next[3*b +: 3] = (pass_bank[b] | grant_bank[b]) ? cmd_returned[3*b +: 3] - 3'd1 : cmd_returned[3*b +: 3];
+      assign rsp_next[3*b +: 3] = (pass_bank[b] & ~head_write) ? rsp_returned[3*b +: 3] - 3'd1 : rsp_returned[3*b +: 3];
+    end
+  endgenerate
+
+  wire [4:0] entry_returned = entry_count + {4'd0, s3_request & s3_hit} + {4'd0, retire_valid};
+  wire [2:0] buffer_returned = buffer_count + {2'd0, s3_request & s3_hit & s3_write} + {2'd0, retire_valid & retire_write};
+  wire [4:0] entry_next = pass ? entry_returned - 5'd1 : entry_returned;
+  wire [2:0] buffer_next = (pass & head_write) ? buffer_returned - 3'd1 : buffer_returned;
+
+  integer k;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_count <= {4{3'd4}};
+      rsp_count <= {4{3'd4}};
+      entry_count <= 5'd16;
+      buffer_count <= 3'd4;
+      cmd_two <= 4'hf;
+      cmd_one <= 4'hf;
+      rsp_one <= 4'hf;
+      entry_one <= 1'b1;
+      buffer_one <= 1'b1;
+      lock_q <= 4'd0;
+    end else begin
+      cmd_count <= cmd_next;
+      rsp_count <= rsp_next;
+      entry_count <= entry_next;
+      buffer_count <= buffer_next;
+      for (k = 0; k < 4; k = k + 1) begin
+        cmd_two[k] <= (cmd_next[3*k +: 3] >= 3'd2);
+        cmd_one[k] <= (cmd_next[3*k +: 3] != 3'd0);
+        rsp_one[k] <= (rsp_next[3*k +: 3] != 3'd0);
+      end
+      entry_one <= (entry_next != 5'd0);
+      buffer_one <= (buffer_next != 3'd0);
+      lock_q <= (lock_q & ~lock_clear) | lock_set;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (k = 0; k < 4; k = k + 1)
+      if (lock_set[k])
+        lock_frame_q[9*k +: 9] <= head_frame;
+  end
+
+  // Pulse the lookup counters
+  reg [3:0] count_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      count_q <= 4'd0;
+    else
+      count_q <= {s3_miss & s3_write, s3_miss & ~s3_write, s3_request & s3_hit & s3_write, s3_request & s3_hit & ~s3_write};
+  end
+
+  // Outputs
+  assign probe_addr = head_sector;
+  assign insert_valid = s3_miss;
+  assign insert_write = s3_write;
+  assign insert_id = s3_id;
+  assign insert_addr = s3_sector;
+  assign insert_data = s3_data;
+  assign insert_mask = s3_mask;
+  assign cmd_valid = cmd_valid_q;
+  assign lock_valid = lock_q;
+  assign lock_frame = lock_frame_q;
+  assign pipe_idle = ~head_valid & ~s2_valid & ~s3_valid;
+  assign count_read_hit = count_q[0];
+  assign count_write_hit = count_q[1];
+  assign count_read_miss = count_q[2];
+  assign count_write_miss = count_q[3];
+
+endmodule
