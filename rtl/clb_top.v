@@ -57,6 +57,27 @@ module clb_top (
   output wire [1:0]   s_axil_rresp
 );
 
+  // Register the core reset
+  // The reset port feeds one flop, so its 500 ps budget meets a single load.
+  // Port readies and valids are masked by the registered copy, so no transfer
+  // is taken in the cycle before the units see the reset.
+  reg core_reset_n;
+
+  always @(posedge clk)
+    core_reset_n <= rst_n;
+
+  wire l2_req_ready_unit;
+  wire l2_rsp_valid_unit;
+  wire sch_miss_valid_unit;
+  wire sch_fill_ready_unit;
+  wire sch_evict_valid_unit;
+
+  assign l2_req_ready    = l2_req_ready_unit & core_reset_n;
+  assign l2_rsp_valid    = l2_rsp_valid_unit & core_reset_n;
+  assign sch_miss_valid  = sch_miss_valid_unit & core_reset_n;
+  assign sch_fill_ready  = sch_fill_ready_unit & core_reset_n;
+  assign sch_evict_valid = sch_evict_valid_unit & core_reset_n;
+
   // Tie off the top's own chains, which layout stitches
   assign scan_out[7:0] = 8'd0;
 
@@ -77,11 +98,11 @@ module clb_top (
 
   l2_port u_l2_port (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .open          (l2_open),
     .l2_req_valid  (l2_req_valid),
-    .l2_req_ready  (l2_req_ready),
+    .l2_req_ready  (l2_req_ready_unit),
     .l2_req_write  (l2_req_write),
     .l2_req_id     (l2_req_id),
     .l2_req_addr   (l2_req_addr),
@@ -99,7 +120,7 @@ module clb_top (
     .rsp_push_id   (rsp_push_id),
     .rsp_push_data (rsp_push_data),
     .rsp_space     (rsp_space),
-    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_valid  (l2_rsp_valid_unit),
     .l2_rsp_ready  (l2_rsp_ready),
     .l2_rsp_id     (l2_rsp_id),
     .l2_rsp_data   (l2_rsp_data)
@@ -163,7 +184,7 @@ module clb_top (
 
   tag_pipe u_tag_pipe (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_reset_n),
     .scan_en          (scan_en),
     .enabled          (enabled),
     .req_push         (req_push),
@@ -234,7 +255,7 @@ module clb_top (
 
   tag_array u_tag_array (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_reset_n),
     .access_enable (access_enable),
     .access_write  (access_write),
     .access_index  (access_index),
@@ -277,7 +298,7 @@ module clb_top (
 
   alloc u_alloc (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_reset_n),
     .ctrl_enable        (ctrl_enable),
     .flush_start        (flush_start),
     .walk_active        (walk_active),
@@ -354,7 +375,7 @@ module clb_top (
 
   miss_table u_miss_table (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_reset_n),
     .scan_en            (scan_en),
     .walk_done          (walk_done),
     .insert_valid       (insert_valid),
@@ -407,7 +428,7 @@ module clb_top (
 
   fill_merge u_fill_merge (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_reset_n),
     .enabled            (enabled),
     .fill_valid         (fill_valid),
     .fill_tag           (fill_tag),
@@ -453,7 +474,7 @@ module clb_top (
 
   ret_arb u_ret_arb (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_reset_n),
     .scan_en          (scan_en),
     .ret_valid        (ret_valid),
     .ret_kind         (ret_kind),
@@ -484,19 +505,19 @@ module clb_top (
   // Scheduler port
   sch_port u_sch_port (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_reset_n),
     .scan_en            (scan_en),
     .open               (~walk_active),
     .miss_push          (miss_push),
     .miss_push_tag      (miss_push_tag),
     .miss_push_addr     (miss_push_addr),
     .miss_space         (miss_space),
-    .sch_miss_valid     (sch_miss_valid),
+    .sch_miss_valid     (sch_miss_valid_unit),
     .sch_miss_ready     (sch_miss_ready),
     .sch_miss_tag       (sch_miss_tag),
     .sch_miss_addr      (sch_miss_addr),
     .sch_fill_valid     (sch_fill_valid),
-    .sch_fill_ready     (sch_fill_ready),
+    .sch_fill_ready     (sch_fill_ready_unit),
     .sch_fill_tag       (sch_fill_tag),
     .sch_fill_addr      (sch_fill_addr),
     .sch_fill_data      (sch_fill_data),
@@ -519,7 +540,7 @@ module clb_top (
     .evict_entry_valid  (evict_entry_valid),
     .evict_entry_addr   (evict_entry_addr),
     .evict_empty        (evict_empty),
-    .sch_evict_valid    (sch_evict_valid),
+    .sch_evict_valid    (sch_evict_valid_unit),
     .sch_evict_ready    (sch_evict_ready),
     .sch_evict_addr     (sch_evict_addr),
     .sch_evict_data     (sch_evict_data)
@@ -530,7 +551,7 @@ module clb_top (
     .axil_clk         (axil_clk),
     .axil_rst_n       (axil_rst_n),
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_reset_n),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
     .s_axil_awaddr    (s_axil_awaddr),
@@ -578,7 +599,7 @@ module clb_top (
   // Banks
   clb_bank u_bank0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:8]),
     .scan_out   (scan_out[15:8]),
@@ -600,7 +621,7 @@ module clb_top (
 
   clb_bank u_bank1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in[23:16]),
     .scan_out   (scan_out[23:16]),
@@ -622,7 +643,7 @@ module clb_top (
 
   clb_bank u_bank2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in[31:24]),
     .scan_out   (scan_out[31:24]),
@@ -644,7 +665,7 @@ module clb_top (
 
   clb_bank u_bank3 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in[39:32]),
     .scan_out   (scan_out[39:32]),
