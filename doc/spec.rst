@@ -220,6 +220,51 @@ response queues round-robin. Every port handshake is closed by a two-entry skid
 buffer at its port register, so no ready signal crosses between a strip and the
 central band in one cycle.
 
+Bank commands
+~~~~~~~~~~~~~
+
+Each bank has its own command control register facing it (valid, operation,
+tag, frame, start and length). The 256-bit data and the byte mask of a command
+come from one register in the corridor that all four banks share, because at
+most one command is issued per cycle. The command tag tells the return arbiter
+where a result goes:
+
+======================= =============================
+command                 ``cmd_tag``
+======================= =============================
+read hit                ``{2'b00, l2_id}``
+evict read              ``{2'b01, 6'b0, entry}``
+merge                   slot in bits 1 to 0
+write                   0
+======================= =============================
+
+``alloc`` keeps evict reads in flight for one bank at a time, so the return
+arbiter needs only one 256-bit eviction data register.
+
+Jobs of alloc
+~~~~~~~~~~~~~
+
+A job needs one cycle to be chosen and then these steps. Every operation that
+touches a tag SRAM or a bank passes through edge 2 of the tag pipeline.
+
+=============================== =========================================== ========
+job                             steps                                       cycles
+=============================== =========================================== ========
+merge done                      read, capture, edit, final                  4
+fill or grow, nothing evicted   read, capture, edit, search, fit, final     6
+each clean victim               victim, search, fit                         +3
+each dirty victim               victim, evict, search, fit                  +4
+flush step, empty row           read, capture, edit, scan                   4
+flush step with valid slots     as above, then final, +2 a dirty slot       5 and up
+=============================== =========================================== ========
+
+The final operation carries the bank write command and the tag row write
+together, and it is issued only when the bank has a command credit. A grown
+sector keeps the length that the bank reported, which equals the classifier's
+by the format's rules. Merge results go before fills, but a fill that waits
+gets the turn after each merge job, so that steady write hits cannot starve it.
+A full flush of an empty buffer takes about 10,300 cycles.
+
 Flush and enable
 ~~~~~~~~~~~~~~~~
 
@@ -229,6 +274,13 @@ are still installed meanwhile. ``alloc`` then walks all 2,048 sets. Each step
 reads a tag row, sends an evict read for every dirty valid slot and writes the
 row with every slot invalid. The flush ends at the last ``sch_evict``
 handshake, and ``l2_req_ready`` returns.
+
+The state machine of flush and mode changes lives in ``alloc``. From normal
+operation it drains, walks and waits for the eviction buffer to empty for a
+flush or a cleared enable, and drains and waits for the eviction buffer for a
+set enable. A flush requested during a flush is absorbed. One requested during
+an enable drain runs afterwards. ``CTRL.FLUSH`` reads 1 only for a flush that
+software requested.
 
 Clearing the enable runs a flush and then switches to disabled mode. Setting
 the enable holds ``l2_req_ready`` low from the register write until accepted
@@ -247,6 +299,13 @@ low and during the walk that follows it, which writes zeros to the 256 rows of
 all eight tag SRAMs in parallel. A new ``rst_n`` during the walk restarts it.
 When the walk completes, the 2-bit generation advances and the ports open. The
 generation has no reset of its own, so its value after power-up is arbitrary.
+A four-state simulation therefore starts it unknown, and misses cannot be
+matched until it is given a value. Run such simulations from a random two-state
+start of the design, or give the register a start value in the simulator.
+
+The reset port drives a single register at the top, and its copy resets every
+unit and the banks. The port readies and valids are masked by that copy, so
+the ports close at the first edge that samples ``rst_n`` low.
 
 ``axil_rst_n`` alone resets only the AXI4-Lite protocol state. The registers
 belong to the ``clk`` domain. The passing bus is never reset.
