@@ -58,13 +58,18 @@ module clb_top (
 );
 
   // Register the core reset
-  // The reset port feeds one flop, so its 500 ps budget meets a single load.
-  // Port readies and valids are masked by the registered copy, so no transfer
-  // is taken in the cycle before the units see the reset.
+  // The reset port feeds two flops, so its 500 ps budget meets light loads. The
+  // port readies and valids are masked by a copy of their own, kept apart from
+  // the reset tree, so no transfer is taken in the cycle before the units see
+  // the reset.
   reg core_reset_n;
+  reg port_reset_n;
 
   always @(posedge clk)
     core_reset_n <= rst_n;
+
+  always @(posedge clk)
+    port_reset_n <= rst_n;
 
   wire l2_req_ready_unit;
   wire l2_rsp_valid_unit;
@@ -72,11 +77,11 @@ module clb_top (
   wire sch_fill_ready_unit;
   wire sch_evict_valid_unit;
 
-  assign l2_req_ready    = l2_req_ready_unit & core_reset_n;
-  assign l2_rsp_valid    = l2_rsp_valid_unit & core_reset_n;
-  assign sch_miss_valid  = sch_miss_valid_unit & core_reset_n;
-  assign sch_fill_ready  = sch_fill_ready_unit & core_reset_n;
-  assign sch_evict_valid = sch_evict_valid_unit & core_reset_n;
+  assign l2_req_ready    = l2_req_ready_unit & port_reset_n;
+  assign l2_rsp_valid    = l2_rsp_valid_unit & port_reset_n;
+  assign sch_miss_valid  = sch_miss_valid_unit & port_reset_n;
+  assign sch_fill_ready  = sch_fill_ready_unit & port_reset_n;
+  assign sch_evict_valid = sch_evict_valid_unit & port_reset_n;
 
   // Tie off the top's own chains, which layout stitches
   assign scan_out[7:0] = 8'd0;
