@@ -1,0 +1,22 @@
+# ASAP7 views for layout
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+
+# Read the slow corner, cells before macros so that the cells set the units
+foreach vt {RVT LVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] 0]
+    }
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}

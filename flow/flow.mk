@@ -1,0 +1,64 @@
+# Layout flow and its checks
+
+BANK_BUILD := build/clb_bank
+TOP_BUILD := build/clb_top
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+RTL_SOURCES := $(wildcard rtl/*.v)
+BANK_SIGNOFF ?= signoff/clb_bank.toml
+TOP_SIGNOFF ?= signoff/clb_top.toml
+CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_LIMITS=signoff/clb_bank.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: bank-synth bank-floorplan bank-place bank-equiv bank-early bank-picture check-floorplan check-floorplan-selftest top-synth top-early flow-ci
+
+# Bank synthesis
+$(BANK_BUILD)/synth/clb_bank.v: $(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl
+	$(call synthesize,clb_bank,constraints/clb_bank.sdc,$(BANK_BUILD)/synth)
+
+# Bank floorplan, power grid and scan flops
+$(BANK_BUILD)/1_floorplan.odb: $(BANK_BUILD)/synth/clb_bank.v constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/1_floorplan.tcl $(FLOW_COMMON)
+	$(call layout_stage,flow/clb_bank/1_floorplan.tcl,$(BANK_BUILD)/1_floorplan.log)
+
+# Bank placement, chains and repair
+$(BANK_BUILD)/2_place.odb $(BANK_BUILD)/placed.def $(BANK_BUILD)/placed.v &: $(BANK_BUILD)/1_floorplan.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/2_place.tcl $(FLOW_COMMON)
+	$(call layout_stage,flow/clb_bank/2_place.tcl,$(BANK_BUILD)/2_place.log)
+
+bank-synth: $(BANK_BUILD)/synth/clb_bank.v
+bank-floorplan: $(BANK_BUILD)/1_floorplan.odb
+bank-place: $(BANK_BUILD)/2_place.odb
+
+# Placed bank netlist against the RTL
+bank-equiv: $(BANK_BUILD)/placed.v
+	$(call prove_placed,clb_bank,$(BANK_BUILD)/placed.v,$(BANK_BUILD)/synth,$(BANK_BUILD)/equiv,'clk')
+
+# Floorplan and scan targets on the placed bank
+check-floorplan: $(BANK_BUILD)/placed.def
+	$(call CHECK_FLOORPLAN,$<)
+
+# The same check on a copy with one SRAM turned, which it must refuse
+check-floorplan-selftest: $(BANK_BUILD)/placed.def
+	mkdir -p build/flow/selftest
+	sed -e '0,/fakeram_256x64 + FIXED \(.*\) FN ;/s//fakeram_256x64 + FIXED \1 N ;/' $< > build/flow/selftest/turned.def
+	@if $(call CHECK_FLOORPLAN,build/flow/selftest/turned.def) > build/flow/selftest/turned.log 2>&1; then \
+		echo "selftest: a turned SRAM passed the floorplan check"; exit 1; fi
+	@grep "FAIL macro_orientation" build/flow/selftest/turned.log
+	@echo "selftest: the turned SRAM was refused"
+
+# Early sign-off on the placed bank
+bank-early: $(BANK_BUILD)/placed.def
+	signoff run $(BANK_SIGNOFF) --early $<
+
+# Bank picture
+bank-picture: $(BANK_BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x64 PICTURE_DEF=$< PICTURE_RESOLUTION=0.08 PICTURE_PNG=$(BANK_BUILD)/placed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
+
+# Trial top synthesis with the bank as a black box
+$(TOP_BUILD)/synth/clb_top.v: $(RTL_SOURCES) constraints/clb_top.sdc tools/synth.tcl
+	$(call synthesize,clb_top,constraints/clb_top.sdc,$(TOP_BUILD)/synth)
+
+top-synth: $(TOP_BUILD)/synth/clb_top.v
+
+top-early: $(TOP_BUILD)/synth/clb_top.v
+	signoff run $(TOP_SIGNOFF) --early $<
+
+# Continuous integration
+flow-ci: bank-place check-floorplan check-floorplan-selftest bank-equiv bank-early top-early
