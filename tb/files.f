@@ -1,0 +1,2 @@
+tb/clb_ref_pkg.sv
+tb/clb_tb.sv
