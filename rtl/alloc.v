@@ -108,12 +108,12 @@ module alloc (
   reg [2:0]   job_len;
   reg         job_dirty;
   reg [3:0]   job_entry;
-  reg [127:0] row;
+  wire [127:0] row;
   reg [7:0]   occupied;
   reg         slot_free;
   reg [1:0]   free_slot;
   reg [1:0]   victim;
-  reg [7:0]   round_robin;
+  wire [7:0]  round_robin;
   reg         lock_q;
   reg         fill_done_q;
   reg         fill_wait;
@@ -278,7 +278,6 @@ module alloc (
       fill_wait <= 1'b0;
       fill_turn <= 1'b0;
       evict_count <= 3'd0;
-      round_robin <= 8'd0;
       walk_finished <= 1'b0;
     end else begin
       fill_done_q <= final_grant & (job_kind == KIND_FILL);
@@ -353,7 +352,6 @@ module alloc (
         JOB_VICTIM: begin
           if (!slot_dirty[victim]) begin
             job_state <= JOB_SEARCH;
-            round_robin[2*job_bank +: 2] <= victim + 2'd1;
           end else if (evict_ok) begin
             job_state <= JOB_EVICT;
             op_valid_q <= 1'b1;
@@ -364,7 +362,6 @@ module alloc (
           if (op_grant) begin
             job_state <= JOB_SEARCH;
             op_valid_q <= 1'b0;
-            round_robin[2*job_bank +: 2] <= victim + 2'd1;
           end
         end
 
@@ -449,43 +446,60 @@ module alloc (
   end
 
   // Edit the working row
-  always @(posedge clk) begin
-    case (job_state)
-      JOB_CAPTURE: begin
-        row <= read_data;
+  // Each slot has its own decode, so no write lands at a computed bit offset.
+  wire advance_pointer = ((job_state == JOB_VICTIM) & ~slot_dirty[victim])
+                       | ((job_state == JOB_EVICT) & op_grant);
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_edit
+      localparam [1:0] SLOT = s;
+
+      reg [31:0] word;
+
+      wire load = job_state == JOB_CAPTURE;
+      wire clear = (job_state == JOB_SCAN) & ~any_dirty;
+      wire place = (job_state == JOB_FIT) & fit & (free_slot == SLOT);
+      wire resize = (job_state == JOB_EDIT) & (job_kind == KIND_MERGE) & (job_slot == SLOT);
+      wire regrow = (job_state == JOB_EDIT) & (job_kind == KIND_GROW) & (job_slot == SLOT);
+      wire dropped = advance_pointer & (victim == SLOT);
+      wire written_back = (job_state == JOB_FLUSH_EVICT) & op_grant & (victim == SLOT);
+
+      always @(posedge clk) begin
+        if (load)
+          word <= read_data[32*s +: 32];
+        else if (clear)
+          word <= 32'd0;
+        else if (place)
+          word <= new_slot;
+        else if (resize)
+          word <= {1'b1, word[30], job_len, word[26:0]};
+        else if (regrow | dropped)
+          word[30] <= 1'b0;
+        else if (written_back)
+          word[31] <= 1'b0;
       end
-      JOB_EDIT: begin
-        if (job_kind == KIND_MERGE) begin
-          row[32*job_slot+27 +: 3] <= job_len;
-          row[32*job_slot+31] <= 1'b1;
-        end else if (job_kind == KIND_GROW) begin
-          row[32*job_slot+30] <= 1'b0;
-        end
+
+      assign row[32*s +: 32] = word;
+    end
+  endgenerate
+
+  // Advance the bank's victim pointer past the slot just taken
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_pointer
+      localparam [1:0] BANK = s;
+
+      reg [1:0] bank_pointer;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          bank_pointer <= 2'd0;
+        else if (advance_pointer & (job_bank == BANK))
+          bank_pointer <= victim + 2'd1;
       end
-      JOB_FIT: begin
-        if (fit)
-          row[32*free_slot +: 32] <= new_slot;
-      end
-      JOB_VICTIM: begin
-        if (!slot_dirty[victim])
-          row[32*victim+30] <= 1'b0;
-      end
-      JOB_EVICT: begin
-        if (op_grant)
-          row[32*victim+30] <= 1'b0;
-      end
-      JOB_SCAN: begin
-        if (!any_dirty)
-          row <= 128'd0;
-      end
-      JOB_FLUSH_EVICT: begin
-        if (op_grant)
-          row[32*victim+31] <= 1'b0;
-      end
-      default: begin
-      end
-    endcase
-  end
+
+      assign round_robin[2*s +: 2] = bank_pointer;
+    end
+  endgenerate
 
   // Set the operation fields
   always @(posedge clk) begin

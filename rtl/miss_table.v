@@ -46,11 +46,11 @@ module miss_table (
   // Entry state
   reg [15:0] entry_valid;
   reg [15:0] entry_filled;
-  reg [15:0] entry_write;
+  wire [15:0] entry_write;
   reg [3:0]  buffer_used;
 
   // Send order
-  reg [63:0] order;
+  wire [63:0] order;
   reg [3:0]  order_head;
   reg [3:0]  order_tail;
   reg [4:0]  order_count;
@@ -160,16 +160,12 @@ module miss_table (
     end
   end
 
-  // Record the match and the send order
+  // Record the match
   always @(posedge clk) begin
     write_q <= entry_write[match_index];
     id_q <= entry_id[8*match_index +: 8];
     entry_q <= match_index;
     buffer_q <= entry_buffer[2*match_index +: 2];
-    if (insert_valid) begin
-      entry_write[free_entry] <= insert_write;
-      order[4*order_tail +: 4] <= free_entry;
-    end
   end
 
   always @(posedge clk) begin
@@ -184,6 +180,7 @@ module miss_table (
       reg [34:0] addr;
       reg [7:0]  id;
       reg [1:0]  buffer;
+      reg        write;
       wire       entry_clk;
 
       clb_clock_gate u_gate (
@@ -197,12 +194,31 @@ module miss_table (
         addr <= insert_addr;
         id <= insert_id;
         buffer <= free_buffer;
+        write <= insert_write;
       end
 
       assign entry_addr[35*e +: 35] = addr;
       assign entry_id[8*e +: 8] = id;
       assign entry_buffer[2*e +: 2] = buffer;
+      assign entry_write[e] = write;
       assign probe_match[e] = entry_valid[e] & (addr == probe_addr);
+    end
+  endgenerate
+
+  // Queue the entries in send order
+  genvar k;
+  generate
+    for (k = 0; k < 16; k = k + 1) begin : g_order
+      localparam [3:0] PLACE = k;
+
+      reg [3:0] queued;
+
+      always @(posedge clk) begin
+        if (insert_valid & (order_tail == PLACE))
+          queued <= free_entry;
+      end
+
+      assign order[4*k +: 4] = queued;
     end
   endgenerate
 
