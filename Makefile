@@ -25,10 +25,10 @@ vectors-check:
 
 # Lock, design rules and bench of each level
 function-bank:
-	signoff run signoff/clb_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/clb_bank.function
+	signoff run signoff/clb_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/clb_bank.function
 
 function-top:
-	signoff run signoff/clb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/clb_top.function
+	signoff run signoff/clb_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/clb_top.function
 
 # Protocol models, outside CI
 model:

@@ -11,6 +11,11 @@ gds = "build/clb_bank/final/clb_bank.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The bank is tested where it stands, in the top's bench, which needs the tag SRAMs too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/clb_bank.sdc"]

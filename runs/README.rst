@@ -1,0 +1,59 @@
+Runs
+====
+
+One row for every run of the flow that decided something. Times are at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs' typical-only
+views and 30 ps of setup uncertainty, and rest on the fakeram views, so they
+are estimates until sign-off. Slack and TNS are in ps, area in um2 of standard
+cells. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - S1
+     - clb_bank
+     - synthesis
+     - 0 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,928
+     - 1,871
+     - `s1-first-synthesis.rst`_
+   * - S2
+     - clb_top
+     - synthesis
+     - -37.8 (estimate)
+     - -410.7
+     - \-
+     - \-
+     - \-
+     - 34,971
+     - 17,331
+     - `s1-first-synthesis.rst`_
+   * - P1
+     - clb_bank
+     - placement
+     - +30.4
+     - 0
+     - +20.4 (ideal clock)
+     - \-
+     - \-
+     - 15,619
+     - \-
+     - `p1-bank-placement.rst`_
+
+.. _s1-first-synthesis.rst: s1-first-synthesis.rst
+.. _p1-bank-placement.rst: p1-bank-placement.rst
