@@ -473,8 +473,9 @@ module clb_tb;
       bank = sector_bank(sector);
 
       // Evict until it fits
+      // A raw sector clears the whole set, so an unknown pointer changes only the order of its victims.
       while (!set_fits(set, length)) begin
-        if (!model_pointer_known[bank] && valid_slots(set) > 1)
+        if (!model_pointer_known[bank] && valid_slots(set) > 1 && length < SEGMENTS)
           model_ambiguous = 1'b1;
         slot = victim_slot(set, model_pointer[bank]);
         if (set.dirty[slot])
@@ -1882,6 +1883,34 @@ module clb_tb;
         check_victims("format round-robin, second round", log_start, 1'b1);
       end
 
+      // Write frames one bit apart
+      // Use raw sectors, which fill all four macros of a group, so that a macro that loses a row address bit
+      // returns the data of the partner frame.
+      note("format: raw sectors in frames one bit apart, in both groups of every bank");
+      log_start = evict_log.size();
+      begin
+        sector_t aliased [$];
+        for (int bank = 0; bank < 4; bank++)
+          for (int group = 0; group < 2; group++)
+            for (int bit_index = -1; bit_index < 8; bit_index++) begin
+              int frame;
+              frame = 256 * group + 195;
+              if (bit_index >= 0)
+                frame = frame ^ (1 << bit_index);
+              aliased.push_back(sector_at(bank, frame, 24'hF0000 + aliased.size()));
+            end
+        foreach (aliased[i])
+          issue_write(aliased[i], random_sector(test_rand(), 100), 32'hFFFF_FFFF);
+        wait_quiet();
+        foreach (aliased[i])
+          issue_read(aliased[i]);
+        wait_responses();
+        wait_quiet();
+        note($sformatf("format: %0d raw sectors read back from frames one bit apart", aliased.size()));
+      end
+      check_victims("format aliased frames", log_start, 1'b1);
+      check_model_counters("format aliased frames");
+
       // Flush every dirty sector
       flush_buffer(1'b1);
       final_compare("format");
@@ -2066,6 +2095,53 @@ module clb_tb;
       flush_buffer();
       wait_quiet();
       final_compare("resets");
+
+      // Pulse rst_n for one cycle behind read hits
+      // Sweep the pulse across the pipeline of four read hits, one a bank, so that some pulse meets a result in
+      // every bank's return register. A result that outlives a one-cycle reset would be queued as a response
+      // that no read asked for.
+      note("resets: one-cycle rst_n pulses behind read hits in every bank");
+      set_quiet_ports();
+      begin
+        sector_t hits [4];
+        int accepted;
+        for (int bank = 0; bank < 4; bank++)
+          hits[bank] = sector_at(bank, 240, 24'h83000 + bank);
+        for (int delay = 4; delay <= 14; delay++) begin
+          set_enable(1'b1, 3000, taken);
+          foreach (hits[bank])
+            push_read(hits[bank], id);
+          wait_responses(500);
+          wait_quiet(20);
+
+          // Send the hits, then pulse
+          accepted = accept_log.size();
+          foreach (hits[bank])
+            push_read(hits[bank], id);
+          start = cycle;
+          while (accept_log.size() <= accepted) begin
+            step();
+            check_timeout(start, 200, "acceptance of the first read hit");
+          end
+          start = accept_log[accepted].cycle;
+          while (cycle < start + delay - 2)
+            step();
+          drive_rst_n = 1'b0;
+          step();
+          drive_rst_n = 1'b1;
+          note($sformatf("resets: rst_n sampled low %0d cycles after the first hit was accepted", cycle + 1 - start));
+          wait_ports_open();
+          step(20);
+        end
+
+        // Check the counts of fresh misses
+        set_enable(1'b1, 3000, taken);
+        foreach (hits[bank])
+          push_read(hits[bank], id);
+        wait_responses(500);
+        wait_quiet();
+        check_counter_totals("resets after one-cycle pulses");
+      end
     endtask
 
     // Run modes
@@ -2761,6 +2837,113 @@ module clb_tb;
       check_counter_totals("S5");
     endtask
 
+    task case_s6();
+      sector_t full [4];
+      sector_t incoming;
+      sector_data_t data;
+      start_case("S6: raw fill into a full set right after a write hit in slot 3");
+      for (int i = 0; i < 4; i++) begin
+        full[i] = sector_at(3, 180, 24'h1E100 + i);
+        exact_sector(64, data);
+        issue_write(full[i], data, 32'hFFFF_FFFF);
+        wait_quiet();
+      end
+
+      // Rewrite the slot-3 sector in place
+      exact_sector(64, data);
+      issue_write(full[3], data, 32'hFFFF_FFFF);
+      wait_quiet();
+
+      // Fill a raw sector, which must evict all four
+      incoming = sector_at(3, 180, 24'h1E104);
+      preload_sector(incoming, random_sector(test_rand(), 100));
+      issue_read(incoming);
+      wait_quiet();
+      check_victims("S6", 0, 1'b0);
+
+      // Read the four back from DRAM
+      for (int i = 0; i < 4; i++) begin
+        issue_read(full[i]);
+        wait_quiet();
+      end
+      check_model_counters("S6");
+    endtask
+
+    task case_s7();
+      sector_t held [4];
+      sector_t held_reads [4];
+      sector_t first_grow;
+      sector_t first_victim;
+      sector_t second_grow;
+      sector_t second_victim;
+      sector_t fill_victim;
+      sector_t fill_sector;
+      sector_data_t data;
+      int start;
+      bit [7:0] id;
+      start_case("S7: merge result and fill waiting together behind a full eviction buffer");
+
+      // Place a dirty raw sector in five sets
+      for (int i = 0; i < 4; i++) begin
+        held[i] = sector_at(3, 190 + i, 24'h1F100 + i);
+        held_reads[i] = sector_at(3, 190 + i, 24'h1F110 + i);
+        issue_write(held[i], random_sector(test_rand(), 100), 32'hFFFF_FFFF);
+      end
+      fill_victim = sector_at(2, 190, 24'h1F140);
+      fill_sector = sector_at(2, 190, 24'h1F141);
+      issue_write(fill_victim, random_sector(test_rand(), 100), 32'hFFFF_FFFF);
+
+      // Pair a one-segment sector with a dirty seven-segment one in banks 0 and 1
+      first_grow = sector_at(0, 190, 24'h1F120);
+      first_victim = sector_at(0, 190, 24'h1F121);
+      second_grow = sector_at(1, 190, 24'h1F130);
+      second_victim = sector_at(1, 190, 24'h1F131);
+      exact_sector(32, data);
+      issue_write(first_grow, data, 32'hFFFF_FFFF);
+      exact_sector(32, data);
+      issue_write(second_grow, data, 32'hFFFF_FFFF);
+      wait_quiet();
+      exact_sector(224, data);
+      issue_write(first_victim, data, 32'hFFFF_FFFF);
+      exact_sector(224, data);
+      issue_write(second_victim, data, 32'hFFFF_FFFF);
+      wait_quiet();
+
+      // Fill the eviction buffer and hold it
+      evict_hold = 1'b1;
+      for (int i = 0; i < 4; i++)
+        issue_read(held_reads[i]);
+      wait_responses(500);
+      step(40);
+
+      // Grow in bank 0, which waits for a free entry
+      issue_write(first_grow, random_sector(test_rand(), 100), 32'hFFFF_FFFF);
+      wait_accepted(500);
+      step(40);
+
+      // Queue a growing write in bank 1 and a read miss in bank 2 behind it
+      // The model takes the fill first, because a fill that waited through a merge job gets the next turn.
+      data = random_sector(test_rand(), 100);
+      model_request(1'b0, fill_sector, '0, 32'h0);
+      model_request(1'b1, second_grow, data, 32'hFFFF_FFFF);
+      push_write(second_grow, data, 32'hFFFF_FFFF);
+      push_read(fill_sector, id);
+      wait_responses(500);
+      step(40);
+      if (evict_log.size() != 0)
+        report_error($sformatf("S7: %0d evictions taken while sch_evict_ready was held low", evict_log.size()));
+
+      // Release the buffer and compare the victim order
+      evict_hold = 1'b0;
+      wait_quiet();
+      check_victims("S7", 0, 1'b1);
+      issue_read(first_grow);
+      issue_read(second_grow);
+      issue_read(fill_sector);
+      wait_quiet();
+      check_model_counters("S7");
+    endtask
+
     task run_ordering();
       bring_up(1'b1);
       model_enabled = 1'b1;
@@ -2774,6 +2957,8 @@ module clb_tb;
       case_s2();
       case_s3(1'b0);
       case_s3(1'b1);
+      case_s6();
+      case_s7();
       case_r5();
       final_compare("ordering before resets");
       case_r6();

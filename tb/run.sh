@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Top-level testbench runs
 # Usage: tb/run.sh verilator|sim [TEST ...], with the simulator command and its options in SIM
+# and the output folder in BENCH_OUT (build/bench/runs by default)
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -9,7 +10,7 @@ mode=${1:-verilator}
 shift || true
 selected=("$@")
 period_ns=0.909
-out=build/bench/runs
+out=${BENCH_OUT:-build/bench/runs}
 mkdir -p "$out"
 
 # Collect the design, macro model and bench files
