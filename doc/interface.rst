@@ -94,7 +94,8 @@ All three are valid/ready handshakes with the rules of ``l2_req``. The
 scheduler must answer every miss with exactly one fill that carries the miss's
 tag and address, in any order and after any delay. It must write every
 eviction to DRAM, and it must serve a miss after any eviction of the same
-sector that it accepted earlier. Evictions are whole sectors. A fill whose tag
+sector that it accepted earlier. Evictions are whole sectors, and they leave
+in the order in which their victims were chosen. A fill whose tag
 and address match no outstanding miss is accepted and dropped.
 
 Passing bus
