@@ -1,7 +1,15 @@
 // Bank partition testbench
 
+`timescale 1ns/1ps
+
 module tb_clb_bank;
-  parameter int DECODE_WORDS = 8;
+
+  // Other decoder widths come in by a define, so that the default build leaves the design's parameters alone
+`ifdef BANK_DECODE_WORDS
+  localparam int DECODE_WORDS = `BANK_DECODE_WORDS;
+`else
+  localparam int DECODE_WORDS = 8;
+`endif
 
   localparam int PASSES        = (DECODE_WORDS >= 8) ? 1 : 2;
   localparam int LATENCY       = 4 + PASSES;
@@ -12,6 +20,8 @@ module tb_clb_bank;
   localparam int MERGE_LIMIT   = 2048;
   localparam int POOL_FRAMES   = 32;
   localparam int RESULT_TIMEOUT = 100;
+  localparam int CREDIT_DELAY  = 2;
+  localparam int ERROR_LIMIT   = 20;
   localparam longint WATCHDOG_CYCLES = 500000;
 
   localparam int KIND_READ  = 0;
@@ -26,8 +36,21 @@ module tb_clb_bank;
 
   // Clock and device
   logic clk = 1'b0;
+  real  period_ns = 0.909;
+  real  high_ns = 0.454;
+  real  low_ns = 0.455;
 
-  always #5 clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns * 1ns);
+      clk = 1'b1;
+      #(high_ns * 1ns);
+      clk = 1'b0;
+    end
+  end
 
   logic         rst_n = 1'b0;
   logic         scan_en = 1'b0;
@@ -48,9 +71,13 @@ module tb_clb_bank;
   wire  [2:0]   ret_len;
   wire  [255:0] ret_data;
 
+`ifdef BANK_DECODE_WORDS
   clb_bank #(
     .DECODE_WORDS (DECODE_WORDS)
   ) dut (
+`else
+  clb_bank dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -91,12 +118,7 @@ module tb_clb_bank;
   int     checks = 0;
   longint cycle = 0;
 
-  function automatic void fail(string message);
-    errors++;
-    $display("ERROR at cycle %0d: %s", cycle, message);
-  endfunction
-
-  task automatic finish_bench();
+  function automatic void finish_bench();
     $display("bank bench: %0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -105,7 +127,15 @@ module tb_clb_bank;
       $display("BENCH FAIL");
       $fatal(1, "bank bench failed with %0d errors", errors);
     end
-  endtask
+  endfunction
+
+  // Stop early once the errors pile up, because a broken design floods the log
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT)
+      finish_bench();
+  endfunction
 
   // Frame model: slots by start segment, and the stored image of live segments
   logic [255:0] slot_sector [512][8];
@@ -146,6 +176,8 @@ module tb_clb_bank;
     logic [9:0]   tag;
     int           len;
     logic [255:0] data;
+    logic [255:0] care;
+    int           image_frame;
   } result_t;
 
   command_t pending[$];
@@ -156,18 +188,22 @@ module tb_clb_bank;
   int       gap_percent = 30;
 
   // Coverage counters
-  int placed [8][8];
-  int read_at [8][8];
-  int kinds [4];
-  int shrink_count = 0;
-  int keep_count = 0;
-  int grow_count = 0;
-  int evict_count = 0;
-  int threshold_224 = 0;
-  int threshold_228 = 0;
-  int group_reads [2];
-  int read_after_write = 0;
-  int last_latency = 0;
+  int         placed [8][8] = '{default: '{default: 0}};
+  int         read_at [8][8] = '{default: '{default: 0}};
+  int         kinds [4] = '{default: 0};
+  logic [9:0] tag_high [4] = '{default: 10'd0};
+  logic [9:0] tag_low [4] = '{default: 10'd0};
+  int         shrink_count = 0;
+  int         keep_count = 0;
+  int         grow_count = 0;
+  int         evict_count = 0;
+  int         threshold_224 = 0;
+  int         threshold_228 = 0;
+  int         group_reads [2] = '{default: 0};
+  int         read_after_write = 0;
+  int         image_reads = 0;
+  int         image_segments = 0;
+  int         last_latency = 0;
 
   function automatic int pick_gap();
     int roll = $urandom_range(99);
@@ -178,7 +214,8 @@ module tb_clb_bank;
 
   function automatic void queue_command(logic [1:0] op, int frame, int start, int length,
                                         logic [255:0] data, logic [31:0] mask,
-                                        int kind, int result_length, logic [255:0] result_data);
+                                        int kind, int result_length, logic [255:0] result_data,
+                                        logic [255:0] care = '1, int image_frame = -1);
     command_t command;
     result_t  result;
     command.op = op;
@@ -194,6 +231,8 @@ module tb_clb_bank;
     result.tag = next_tag;
     result.len = result_length;
     result.data = result_data;
+    result.care = care;
+    result.image_frame = image_frame;
     expected.push_back(result);
     next_tag = next_tag + 10'd1;
   endfunction
@@ -207,6 +246,19 @@ module tb_clb_bank;
     queue_command(op, frame, start, length, junk(), $urandom, KIND_READ, 0, slot_sector[frame][start]);
     read_at[length-1][start]++;
     group_reads[frame / 256]++;
+  endfunction
+
+  // Read the whole frame as a raw sector, so that the live segments show the stored encoding
+  function automatic void send_image_read(int frame);
+    logic [255:0] care = '0;
+    for (int start = 0; start < 8; start++) begin
+      for (int segment = start; segment < start + slot_length[frame][start]; segment++) begin
+        care[32*segment +: 32] = '1;
+        image_segments++;
+      end
+    end
+    queue_command(OP_READ, frame, 0, 8, junk(), $urandom, KIND_READ, 0, frame_image[frame], care, frame);
+    image_reads++;
   endfunction
 
   // Evict the slots in the way (an evict read each), then place the sector
@@ -302,6 +354,8 @@ module tb_clb_bank;
   bit     started = 1'b0;
   longint credits_returned = 0;
   longint commands_sent = 0;
+  longint last_sent_cycle = 0;
+  longint last_credit_cycle = 0;
   command_t command;
 
   always @(posedge clk) begin
@@ -339,13 +393,16 @@ module tb_clb_bank;
       started = 1'b1;
 
       if (rst_n) begin
+        // Every credit pulse must belong to a command that the bank still holds
         if (cmd_credit) begin
+          checks++;
+          if (credits_returned >= commands_sent)
+            fail($sformatf("cmd_credit pulsed with no command left in the bank, %0d credits for %0d commands",
+                           credits_returned + 1, commands_sent));
           credits++;
           credits_returned++;
+          last_credit_cycle = cycle;
         end
-        checks++;
-        if (credits > 4)
-          fail("more than four credits returned");
         if (ret_valid)
           check_result();
         if (sent_cycles.size() > 0 && cycle - sent_cycles[0] > longint'(RESULT_TIMEOUT))
@@ -368,6 +425,7 @@ module tb_clb_bank;
         cmd_mask <= command.mask;
         credits--;
         commands_sent++;
+        last_sent_cycle = cycle;
         sent_cycles.push_back(cycle);
         idle_left = command.gap;
       end else begin
@@ -391,47 +449,39 @@ module tb_clb_bank;
     result = expected.pop_front();
     last_latency = int'(cycle - sent_cycles.pop_front());
     result_cycles.push_back(cycle);
-    if (!$isunknown(ret_kind))
+    if (!$isunknown(ret_kind)) begin
       kinds[ret_kind]++;
+      tag_high[ret_kind] |= ret_tag;
+      tag_low[ret_kind] |= ~ret_tag;
+    end
     if (ret_kind !== 2'(result.kind) || ret_tag !== result.tag || ret_len !== 3'(result.len))
       fail($sformatf("result tag %h kind %0d len %0d, expected tag %h kind %0d len %0d",
                      ret_tag, ret_kind, ret_len, result.tag, result.kind, result.len));
-    else if (ret_data !== result.data)
+    else if (result.image_frame >= 0 && (ret_data & result.care) !== (result.data & result.care))
+      fail($sformatf("frame %0d stored image, live segments only\n  got      %h\n  expected %h",
+                     result.image_frame, ret_data & result.care, result.data & result.care));
+    else if (result.image_frame < 0 && ret_data !== result.data)
       fail($sformatf("result tag %h kind %0d data\n  got      %h\n  expected %h",
                      ret_tag, ret_kind, ret_data, result.data));
   endtask
 
-  // Stored image check through the SRAM models
-  function automatic logic [63:0] macro_word(int group, int macro, int row);
-    case (4 * group + macro)
-      0: return dut.u_data_array.groups[0].macros[0].u_sram.u_macro.memory[row];
-      1: return dut.u_data_array.groups[0].macros[1].u_sram.u_macro.memory[row];
-      2: return dut.u_data_array.groups[0].macros[2].u_sram.u_macro.memory[row];
-      3: return dut.u_data_array.groups[0].macros[3].u_sram.u_macro.memory[row];
-      4: return dut.u_data_array.groups[1].macros[0].u_sram.u_macro.memory[row];
-      5: return dut.u_data_array.groups[1].macros[1].u_sram.u_macro.memory[row];
-      6: return dut.u_data_array.groups[1].macros[2].u_sram.u_macro.memory[row];
-      default: return dut.u_data_array.groups[1].macros[3].u_sram.u_macro.memory[row];
-    endcase
-  endfunction
-
-  function automatic void check_frames();
-    int checked = 0;
+  // Stored image check by raw reads of every frame with a live slot
+  task automatic check_frames();
+    int frames = 0;
+    int segments = image_segments;
     for (int frame = 0; frame < 512; frame++) begin
       for (int start = 0; start < 8; start++) begin
-        for (int segment = start; segment < start + slot_length[frame][start]; segment++) begin
-          logic [63:0] word = macro_word(frame / 256, segment / 2, frame % 256);
-          logic [31:0] stored = word[32*(segment%2) +: 32];
-          checks++;
-          checked++;
-          if (stored !== frame_image[frame][32*segment +: 32])
-            fail($sformatf("frame %0d segment %0d holds %h, expected %h",
-                           frame, segment, stored, frame_image[frame][32*segment +: 32]));
+        if (slot_length[frame][start] != 0) begin
+          send_image_read(frame);
+          frames++;
+          break;
         end
       end
+      drain_some();
     end
-    $display("  stored image: %0d live segments checked", checked);
-  endfunction
+    drain();
+    $display("  stored image: %0d frames read raw, %0d live segments compared", frames, image_segments - segments);
+  endtask
 
   task automatic drain();
     while (pending.size() != 0 || expected.size() != 0)
@@ -450,6 +500,9 @@ module tb_clb_bank;
     checks++;
     if (last_latency != LATENCY)
       fail($sformatf("read latency %0d edges, expected %0d", last_latency, LATENCY));
+    checks++;
+    if (last_credit_cycle - last_sent_cycle != longint'(CREDIT_DELAY))
+      fail($sformatf("credit %0d edges after the command, expected %0d", last_credit_cycle - last_sent_cycle, CREDIT_DELAY));
     slot_length[pool[0]][0] = 0;
   endtask
 
@@ -543,7 +596,9 @@ module tb_clb_bank;
     for (int index = 0; index < count; index++) begin
       roll = $urandom_range(99);
       random_live(frame, start);
-      if (frame < 0 || roll >= 65) begin
+      if (frame >= 0 && roll < 4) begin
+        send_image_read(frame);
+      end else if (frame < 0 || roll >= 65) begin
         int vector = $urandom_range(vector_count - 1);
         int length = int'(vector_field(vector, 1)) + 1;
         allocate(length, frame, start);
@@ -609,6 +664,12 @@ module tb_clb_bank;
       if (kinds[kind] == 0)
         fail($sformatf("coverage: no result of kind %0d", kind));
     end
+    for (int kind = 0; kind < 4; kind++) begin
+      checks++;
+      if (tag_high[kind] !== 10'h3ff || tag_low[kind] !== 10'h3ff)
+        fail($sformatf("coverage: ret_tag bits of kind %0d not seen both ways, high %b, low %b",
+                       kind, tag_high[kind], tag_low[kind]));
+    end
     checks++;
     if (shrink_count == 0 || keep_count == 0 || grow_count == 0 || evict_count == 0)
       fail("coverage: a merge outcome or an evict read is missing");
@@ -619,6 +680,7 @@ module tb_clb_bank;
              kinds[0], kinds[1], kinds[2], kinds[3], shrink_count, keep_count, grow_count);
     $display("coverage: %0d evict reads, %0d reads right after a write, vectors of 224 and 228 bits written %0d and %0d times",
              evict_count, read_after_write, threshold_224, threshold_228);
+    $display("coverage: %0d raw frame reads comparing %0d live segments", image_reads, image_segments);
   endfunction
 
   initial begin
@@ -633,7 +695,8 @@ module tb_clb_bank;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("commands=%d", random_commands));
     void'($urandom(seed));
-    $display("bank bench: DECODE_WORDS %0d, seed %0d, vectors from %s", DECODE_WORDS, seed, cases);
+    $display("bank bench: DECODE_WORDS %0d, seed %0d, %0d random commands, clock period %0.3f ns, vectors from %s",
+             DECODE_WORDS, seed, random_commands, period_ns, cases);
 
     // Load the vectors
     vector_words[0] = 'x;
@@ -670,7 +733,7 @@ module tb_clb_bank;
     if (credits_returned != commands_sent)
       fail($sformatf("%0d credits returned for %0d commands", credits_returned, commands_sent));
     check_coverage();
-    $display("%0d commands in %0d cycles", commands_sent, cycle);
+    $display("%0d commands since the last reset, %0d cycles in all", commands_sent, cycle);
     finish_bench();
   end
 
