@@ -61,3 +61,9 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# The bank's own bench checks ret_tag and cmd_credit at the bank's ports, where the top's bench cannot see them.
+[[extra_bench]]
+top = "tb_clb_bank"
+files = ["tests/bank/tb_clb_bank.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -52,7 +52,7 @@ for words in "$@"; do
       "$object_dir/bench" +seed="$seed" $plusargs >> "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    $SIM -f "$file_list" --top tb_clb_bank +seed="$seed" $plusargs > "$log" 2>&1
+    $SIM --timescale 1ns/1ps -f "$file_list" --top tb_clb_bank +seed="$seed" $plusargs > "$log" 2>&1
   fi
   status=$?
   seconds=$(( $(date +%s) - start ))
