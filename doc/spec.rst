@@ -390,6 +390,84 @@ bank  ``fpc_encoder``    classification, prefix sum, repacking
 both  ``clb_clock_gate`` wrapper of the kit's clock gate, test enable on ``scan_en``
 ===== ================== ==================================================
 
+Floorplan
+---------
+
+The die is a rectangle twice as tall as wide. From north to south it holds a
+strip for the L2 port registers, bank row A (``u_bank0`` west at R0,
+``u_bank1`` east as MY), the central band, bank row B (``u_bank2`` west as MX,
+``u_bank3`` east as R180) and a strip for the scheduler ports, the eviction
+buffer, ``fill_merge`` and the miss table's write buffers. The two bank columns
+stand at most 12 um apart, and that channel carries wires. Every bank copy
+faces the band with its pin edge, so one set of bank budgets serves all four.
+
+Bank master
+~~~~~~~~~~~
+
+The eight data SRAMs (16.72 x 42.0 um, pins on the west edge on M4) stand in
+two groups of four against the edge away from the pins. Group ``g`` takes half
+the width and holds two columns of two macros. The west column of a group is
+mirrored, so the pins of both columns face a 14 um logic channel between them.
+
+============================== ========= =============================================
+figure                         value     derivation
+============================== ========= =============================================
+SRAM columns                   66.88 um  four columns of 16.72 um
+logic channels                 2 x 14 um 10 um of rows after 2 um halos, for the address fan-out and hold buffers
+width                          96.12 um  columns, channels and margins, snapped so that the pins of every copy fall on the M5 tracks
+SRAM stack                     84.0 um   two rows of 42.0 um
+cell area after scan and taps  2,234 um2 first synthesis (run S1) with scan flops, taps and end caps
+height                         115.02 um a core of 424 rows (114.48 um), which puts the cells at 52% of the rows left by the SRAMs and halos
+============================== ========= =============================================
+
+The rotator, decoder and encoder lie between the SRAMs and the south edge,
+which carries all 608 signal pins on M5. The bank's grid has M1 and M2 rails
+and M5 and M6 straps at a pitch of 4.32 um, and its supply pins are the M6
+straps. Nothing in the bank is above M6, so the top crosses it on M7.
+
+Top
+~~~
+
+The width follows from the banks: two masters of 96.12 um, the 12 um channel
+and the edge rows. The height is twice the width, and the central band takes
+what the two bank rows and the strips leave. The first synthesis of the top
+(run S2) gave 14,714 registers against the plan's 6,600, so the band is far
+taller than the first estimate of 112 um. The tag SRAM pair of each bank stands
+beside its bank, banks 0 and 2 on the west and banks 1 and 3 on the east, each
+pair mirrored with its pins toward a logic channel. The middle fifth of the
+width is a corridor with the two passing-bus stations, the request router and
+the return arbiter. The AXI4-Lite slave stands at the west edge of the band.
+
+Budgets
+~~~~~~~
+
+The bank's ports are timed from the mean clock arrival at its registers. One
+set holds for every copy, because the mirroring keeps every pin within about
+150 um of the band's registers that face it.
+
+=================== =============== ===================================================
+ports               budget          outside the bank
+=================== =============== ===================================================
+``cmd_*``, ``rst_n`` input 300 ps   command register clock to output about 125 ps, 150 um of wire with a repeater about 100 ps, 30 ps of skew, 5% derate
+``ret_*``, ``cmd_credit`` output 400 ps 150 um of wire about 100 ps, destination select and enable about 120 ps, setup 45 ps, 30 ps of skew
+``scan_in``, ``scan_out`` 650 ps    chains 8 to 39 come straight from the top's west-edge ports
+=================== =============== ===================================================
+
+``scan_en`` is static in functional operation and is held at 0 there by case
+analysis. It rises only for scan shift, which the ``shift`` mode times at
+10 ns.
+
+Power
+-----
+
+The static IR-drop limit of 2% a rail is shared as 0.5% inside a bank and
+1.5% at the top, because the drops add. The estimates at full load are 3 mW
+for every 256x64 SRAM and 5 mW for every 256x128 SRAM. The top's grid has M1
+and M2 rails on its rows, M5 and M6 straps over its rows and SRAMs (the SRAM
+supply pins are M4 straps, joined by the M5 straps), and M7, M8 and M9 over the
+whole die. The M7 straps join M8 to the banks' M6 supply pins and to the top's
+M6 straps.
+
 Clocking
 --------
 
