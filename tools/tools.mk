@@ -21,11 +21,12 @@ define synthesize
 	@grep -h "FLOW-040\|FLOW-042" $(3)/synth.log
 endef
 
-# One layout stage: $(call layout_stage,SCRIPT,LOG)
+# One layout stage: $(call layout_stage,SCRIPT,LOG[,VARIABLES])
+# The stage checks read the warnings that they accept from layout_hooks.tcl.
 define layout_stage
 	@echo "layout: $(1)"
-	$(PLACE_ROUTE) -exit -no_splash $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-	@grep -h "^check: \|^scan: \|^place: \|^floorplan: done\|^worst slack\|^tns" $(2)
+	$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl $(PLACE_ROUTE) -exit -no_splash $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@grep -h "^check: \|^scan: \|^place: \|^floorplan: done\|^use: \|^views: \|^groute: \|^worst slack\|^tns" $(2)
 endef
 
 # Placed netlist against the RTL, with scan held off: $(call prove_placed,TOP,NETLIST,SYNTHESIS_FOLDER,FOLDER,CLOCKS)

@@ -1,0 +1,9 @@
+# Router hooks for the layout stages
+
+# Lines of check_setup that the stage checks accept. The top holds scan_en at 0
+# by case analysis in func, while the bank's timing view keeps its scan arcs for
+# the shift mode, so laypnr warns that the constant may switch gates inside the
+# bank's model unseen. Flat timing of both levels sees those gates.
+set accepted_setup_lines {
+    {^\[WARNING STA-3793\] tied pins may make gates within a model switch as one, unseen here: u_bank[0-3]/scan_en(, u_bank[0-3]/scan_en)*\.$}
+}
