@@ -5,6 +5,10 @@ create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold scan_en at 0. It is static in functional operation and rises only for
+# scan shift, which the shift mode times at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -1,6 +1,7 @@
 # Layout flow and its checks
 
 BANK_BUILD := build/clb_bank
+BANK_VIEWS := $(BANK_BUILD)/views
 TOP_BUILD := build/clb_top
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 RTL_SOURCES := $(wildcard rtl/*.v)
@@ -8,7 +9,7 @@ BANK_SIGNOFF ?= signoff/clb_bank.toml
 TOP_SIGNOFF ?= signoff/clb_top.toml
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_LIMITS=signoff/clb_bank.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-equiv bank-early bank-picture check-floorplan check-floorplan-selftest top-synth top-early flow-ci
+.PHONY: bank-synth bank-floorplan bank-place bank-views bank-equiv bank-early bank-picture check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-early top-picture flow-ci
 
 # Bank synthesis
 $(BANK_BUILD)/synth/clb_bank.v: $(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl
@@ -47,18 +48,56 @@ check-floorplan-selftest: $(BANK_BUILD)/placed.def
 bank-early: $(BANK_BUILD)/placed.def
 	signoff run $(BANK_SIGNOFF) --early $<
 
-# Bank picture
+# Bank picture, drawn finely enough to show the cells and scaled to 800 pixels tall
 bank-picture: $(BANK_BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x64 PICTURE_DEF=$< PICTURE_RESOLUTION=0.08 PICTURE_PNG=$(BANK_BUILD)/placed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
+	magick $(BANK_BUILD)/placed.png -resize x800 $(BANK_BUILD)/placed.png
 
-# Trial top synthesis with the bank as a black box
+# Bank abstract and timing views of the placed bank, one session a corner
+BANK_VIEW_INPUTS := $(BANK_BUILD)/2_place.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/views.tcl $(FLOW_COMMON)
+
+$(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib &: $(BANK_VIEW_INPUTS)
+	mkdir -p $(BANK_VIEWS)
+	$(call layout_stage,flow/clb_bank/views.tcl,$(BANK_VIEWS)/slow.log,VIEW_CORNER=slow)
+
+$(BANK_VIEWS)/clb_bank_%.lib: $(BANK_VIEW_INPUTS)
+	mkdir -p $(BANK_VIEWS)
+	$(call layout_stage,flow/clb_bank/views.tcl,$(BANK_VIEWS)/$*.log,VIEW_CORNER=$*)
+
+bank-views: $(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib $(BANK_VIEWS)/clb_bank_fast.lib $(BANK_VIEWS)/clb_bank_typical.lib
+
+# Top synthesis with the bank as a black box
 $(TOP_BUILD)/synth/clb_top.v: $(RTL_SOURCES) constraints/clb_top.sdc tools/synth.tcl
 	$(call synthesize,clb_top,constraints/clb_top.sdc,$(TOP_BUILD)/synth)
 
 top-synth: $(TOP_BUILD)/synth/clb_top.v
 
-top-early: $(TOP_BUILD)/synth/clb_top.v
+# Top floorplan: banks, tag SRAMs, grid, pins, scan flops and register anchors
+TOP_SCRIPTS := flow/clb_top/config.tcl flow/clb_top/outline.tcl $(FLOW_COMMON)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/clb_top.v $(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib constraints/clb_top.sdc flow/clb_top/1_floorplan.tcl $(TOP_SCRIPTS)
+	$(call layout_stage,flow/clb_top/1_floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
+
+# Top placement, chains and repair
+$(TOP_BUILD)/2_place.odb $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v &: $(TOP_BUILD)/1_floorplan.odb constraints/clb_top.sdc flow/clb_top/2_place.tcl $(TOP_SCRIPTS)
+	$(call layout_stage,flow/clb_top/2_place.tcl,$(TOP_BUILD)/2_place.log)
+
+# Top global route, with track use by region and the handshake paths
+$(TOP_BUILD)/3_groute.odb: $(TOP_BUILD)/2_place.odb constraints/clb_top.sdc flow/clb_top/3_groute.tcl $(TOP_SCRIPTS)
+	$(call layout_stage,flow/clb_top/3_groute.tcl,$(TOP_BUILD)/3_groute.log)
+
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-place: $(TOP_BUILD)/2_place.odb
+top-groute: $(TOP_BUILD)/3_groute.odb
+
+# Early sign-off on the placed top
+top-early: $(TOP_BUILD)/placed.def bank-views
 	signoff run $(TOP_SIGNOFF) --early $<
 
+# Top picture, drawn finely enough to show the cells and scaled to 800 pixels tall
+top-picture: $(TOP_BUILD)/placed.def $(BANK_VIEWS)/clb_bank.lef
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x128 PICTURE_LEFS=$(BANK_VIEWS)/clb_bank.lef PICTURE_DEF=$< PICTURE_RESOLUTION=0.13 PICTURE_PNG=$(TOP_BUILD)/placed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
+	magick $(TOP_BUILD)/placed.png -resize x800 $(TOP_BUILD)/placed.png
+
 # Continuous integration
-flow-ci: bank-place check-floorplan check-floorplan-selftest bank-equiv bank-early top-early
+flow-ci: bank-place check-floorplan check-floorplan-selftest bank-equiv bank-early bank-views top-early

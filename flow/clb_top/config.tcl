@@ -6,21 +6,56 @@ set netlist build/clb_top/synth/clb_top.v
 set sdc constraints/clb_top.sdc
 set out_dir build/clb_top
 set macro_masters {fakeram_256x128}
+set bank_master clb_bank
+set bank_lef build/clb_bank/views/clb_bank.lef
+set bank_lib build/clb_bank/views/clb_bank_slow.lib
 
 # Runs
 set_thread_count 4
 
-# Floorplan, north to south: L2 strip, bank row A, central band, bank row B, scheduler strip
+# Floorplan, north to south: L2 strip, bank row A, central band, bank row B,
+# scheduler strip. Heights are whole rows of 0.27 um.
 set die_width 208.24
 set die_height 416.61
-set strip_height 12.0
-set bank_width 96.12
-set bank_height 115.02
-set bank_margin 2.0
-set bank_channel 12.0
+set core_margin_x 0.54
+set core_margin_y 0.27
+set north_strip_height 11.88
+set south_strip_height 29.97
+set bank_channel 11.976
 set bank_orients {u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180}
+set macro_halo 1.0
 set signal_layers M2-M7
-set supply_pin_layer M9
 
-# Scan
+# Tag SRAM pairs, west to east, with the channel between the two of a pair
+set sram_pairs {0 2 1 3}
+set sram_channel 7.92
+set sram_orients {MY R0}
+
+# Anchored registers, by instance name
+set north_registers {u_l2_port.*}
+set south_registers {u_sch_port.* u_fill_merge.* u_miss_table.g_buffer*}
+set station_height 10.8
+set station_offset 14.04
+
+# Pins
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+
+# Power grid
+set supply_pin_layer M9
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 4.32
+set strap_m6_width 0.288
+set strap_m6_pitch 8.64
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set strap_upper_width 1.6
+set strap_upper_pitch 21.6
+set strap_spacing 0.096
+set strap_upper_spacing 1.0
+
+# Placement
+set place_density 0.60
+set basin_fanout 16
 set scan_chains 8

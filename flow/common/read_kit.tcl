@@ -11,10 +11,14 @@ foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
 
-# Read the slow corner, cells before macros so that the cells set the units
+# Read one corner, the slow one unless the stage sets kit_corner, cells before
+# macros so that the cells set the units. The fakeram views are typical only.
+if {![info exists kit_corner]} {
+    set kit_corner SS
+}
 foreach vt {RVT LVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] 0]
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]] 0]
     }
 }
 foreach master $macro_masters {
