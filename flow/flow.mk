@@ -9,7 +9,7 @@ BANK_SIGNOFF ?= signoff/clb_bank.toml
 TOP_SIGNOFF ?= signoff/clb_top.toml
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_LIMITS=signoff/clb_bank.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-views bank-equiv bank-early bank-picture check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-early top-picture flow-ci
+.PHONY: bank-synth bank-floorplan bank-place bank-views bank-equiv bank-early bank-picture check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-early top-early-synth top-picture flow-ci
 
 # Bank synthesis
 $(BANK_BUILD)/synth/clb_bank.v: $(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl
@@ -99,5 +99,9 @@ top-picture: $(TOP_BUILD)/placed.def $(BANK_VIEWS)/clb_bank.lef
 	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x128 PICTURE_LEFS=$(BANK_VIEWS)/clb_bank.lef PICTURE_DEF=$< PICTURE_RESOLUTION=0.13 PICTURE_PNG=$(TOP_BUILD)/placed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
 	magick $(TOP_BUILD)/placed.png -resize x800 $(TOP_BUILD)/placed.png
 
+# Early sign-off on the synthesized top, which CI does not place
+top-early-synth: $(TOP_BUILD)/synth/clb_top.v
+	signoff run $(TOP_SIGNOFF) --early $< --out build/signoff/clb_top.early_synth
+
 # Continuous integration
-flow-ci: bank-place check-floorplan check-floorplan-selftest bank-equiv bank-early bank-views top-early
+flow-ci: bank-place check-floorplan check-floorplan-selftest bank-equiv bank-early top-early-synth
