@@ -9,7 +9,10 @@ if {$scan_enable eq "NULL"} {
 
 # Find the flops, and stop on any register without a scan twin
 set flops {}
+# The top's retiming flops of the bank chains are chain stages already, so
+# they stay plain flops and join no chain of their own.
 foreach inst [$block getInsts] {
+    if {[string match bank_scan_* [$inst getName]]} continue
     if {[regexp {^DFFHQNx([123])_ASAP7_75t_([LRS]+)$} [[$inst getMaster] getName] -> drive vt]} {
         lappend flops [list $inst SDFHx${drive}_ASAP7_75t_$vt]
     }
