@@ -186,8 +186,10 @@ with OKAY. Its write is dropped, and its read returns the reset value or the
 value before the reset. The first access
 after the walk ends is served normally. A fill of a miss sent before the reset
 is accepted and dropped when it comes. The scheduler must not hold a fill
-across four ``rst_n`` pulses, because the 2-bit generation then repeats. Even
-then the fill is taken only if its sector address also matches.
+across four ``rst_n`` pulses, because the 2-bit generation then repeats and a
+fill of the same sector from before the first pulse would be taken. Offering
+every fill within 768 cycles of its miss meets this, because three complete
+tag walks take at least 771 cycles.
 
 ``axil_rst_n`` alone. The AXI4-Lite channels return to idle, and a transfer in
 flight is dropped without a response. The registers, the counters and all

@@ -128,9 +128,12 @@ four write-data buffers. The miss leaves on ``sch_miss`` with the tag
 ``{generation[1:0], entry[3:0]}`` and the sector address. Misses leave in the
 order in which their entries were taken.
 
-A fill is matched when its entry is valid, its generation is the entry's and
-``sch_fill_addr`` is the entry's sector. Any other fill is accepted and
-dropped. For a read, the fill data answers L2 at once through the fill response
+A fill is matched when its entry has sent its miss and waits, its generation
+is the entry's and ``sch_fill_addr`` is the entry's sector. Any other fill is
+accepted and dropped. The address check stops a fill of another sector, and the
+generation stops a fill of the same sector from before a reset. The generation
+is two bits wide, so it works only while the scheduler holds no fill across
+four resets of ``rst_n``, which the interface requires. For a read, the fill data answers L2 at once through the fill response
 register, which has priority over the banks at the response port. For a write,
 ``fill_merge`` merges the write data into the fill by byte mask. With the buffer
 enabled, the (merged) sector then becomes a fill job for ``alloc``, dirty if it
@@ -190,6 +193,11 @@ stall, so a request never waits between its lookup and its bank command.
 
 Every change of a set's tags or frame holds the set's lock from its tag read
 until its tag row write, and that write is the last step of every change. A
+victim is cleared only in ``alloc``'s own copy of the row and reaches the tag
+SRAM with the job's final row write. A fill job takes its lock in the cycle of
+its tag read. A write miss ends its bank's outstanding merge at edge 4,
+together with its lock. An eviction buffer entry guards its sector from its
+reservation, before its data arrives. A
 miss entry retires only after its tag row write. A victim's address and data
 stay in the eviction buffer (four entries) from its evict read until the
 ``sch_evict`` handshake, and the tag stage holds that sector until then. The
