@@ -54,6 +54,29 @@ cells. A dash means that the stage did not produce the figure.
      - 15,619
      - \-
      - `p1-bank-placement.rst`_
+   * - P2
+     - clb_top
+     - placement
+     - -604.0
+     - -144,400
+     - +22.5 (ideal clock)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `p2-top-placement.rst`_
+   * - G2
+     - clb_top
+     - global route
+     - -710.6
+     - -301,400
+     - +22.6 (ideal clock)
+     - 14,412
+     - \-
+     - \-
+     - \-
+     - `p2-top-placement.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
+.. _p2-top-placement.rst: p2-top-placement.rst
