@@ -37,6 +37,7 @@
    "rtl/miss_table.v",
    "rtl/fill_merge.v",
    "rtl/ret_arb.v",
+   "rtl/evict_table.v",
    "rtl/sch_port.v",
    "rtl/axil_regs.v",
    "rtl/pass_station.v",

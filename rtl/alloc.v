@@ -34,6 +34,7 @@ module alloc (
   input  wire [3:0]   fill_job_entry,
   input  wire [34:0]  fill_job_addr,
   input  wire [255:0] fill_job_data,
+  input  wire [2:0]   fill_job_len,
   input  wire         fill_job_dirty,
   output wire         fill_job_done,
   output wire         retire_valid,
@@ -80,6 +81,7 @@ module alloc (
   localparam [3:0] JOB_FINAL       = 4'd8;
   localparam [3:0] JOB_SCAN        = 4'd9;
   localparam [3:0] JOB_FLUSH_EVICT = 4'd10;
+  localparam [3:0] JOB_FETCH       = 4'd11;
 
   localparam [1:0] KIND_MERGE = 2'd0;
   localparam [1:0] KIND_GROW  = 2'd1;
@@ -96,6 +98,7 @@ module alloc (
   reg       flush_explicit;
   reg       switch_off;
   reg [1:0] settle;
+  reg       drained_q;
   reg       open_q;
 
   // Job state
@@ -225,15 +228,6 @@ module alloc (
   // register in the return arbiter carries their data.
   wire evict_ok = evict_free & ((evict_count == 3'd0) | (evict_bank == job_bank));
 
-  // Classify the fill
-  wire [2:0] fill_len;
-
-  size_classifier u_classifier (
-    .clk              (clk),
-    .sector           (fill_job_data),
-    .length_minus_one (fill_len)
-  );
-
   // Choose the next job
   reg [1:0] result_pick;
 
@@ -264,9 +258,12 @@ module alloc (
   wire [31:0] new_slot = {job_dirty, 1'b1, job_len, run_start, job_tag};
 
   // Detect the drain
+  // The drain is registered, because the request port's idle flag comes
+  // across bank row A. Nothing enters while the ports are closed, so a
+  // drain seen once settled still holds a cycle later.
   wire drained = req_idle & pipe_idle & ~|lock_valid & ~|result_valid & (job_state == JOB_IDLE) & miss_empty;
   wire settled = (settle == 2'd3);
-  wire walk_begin = (mode_state == MODE_DRAIN) & settled & drained;
+  wire walk_begin = (mode_state == MODE_DRAIN) & settled & drained_q;
 
   // Step through the job
   always @(posedge clk) begin
@@ -312,13 +309,18 @@ module alloc (
         // when a write to the set has passed the tag stage meanwhile.
         JOB_READ: begin
           if (op_grant) begin
-            job_state <= JOB_CAPTURE;
+            job_state <= JOB_FETCH;
             op_valid_q <= 1'b0;
             lock_q <= op_lock_q;
           end else if (op_lock_q) begin
             job_state <= JOB_IDLE;
             op_valid_q <= 1'b0;
           end
+        end
+
+        // The tag array registers the row a cycle after the SRAM read
+        JOB_FETCH: begin
+          job_state <= JOB_CAPTURE;
         end
 
         JOB_CAPTURE: begin
@@ -421,9 +423,10 @@ module alloc (
       job_tag <= fill_job_addr[34:11];
     end
 
-    // The classifier takes three cycles, which have passed by the search
+    // The classifier takes three cycles after the merge, which have passed
+    // by the search
     if ((job_state == JOB_SEARCH) & (job_kind == KIND_FILL))
-      job_len <= fill_len;
+      job_len <= fill_job_len;
 
     // A grown sector keeps the tag of its old slot
     if ((job_state == JOB_EDIT) & (job_kind == KIND_GROW))
@@ -564,8 +567,10 @@ module alloc (
       flush_explicit <= 1'b0;
       switch_off <= 1'b0;
       settle <= 2'd0;
+      drained_q <= 1'b0;
       open_q <= 1'b0;
     end else begin
+      drained_q <= drained & settled;
       open_q <= ~walk_active & (mode_state == MODE_RUN) & ~flush_pending & ~flush_start & (ctrl_enable == enabled_q);
       if (!settled)
         settle <= settle + 2'd1;
@@ -607,7 +612,7 @@ module alloc (
         default: begin
           if (flush_start)
             flush_pending <= 1'b1;
-          if (settled & drained & evict_empty) begin
+          if (settled & drained_q & evict_empty) begin
             mode_state <= MODE_RUN;
             enabled_q <= 1'b1;
           end

@@ -58,33 +58,32 @@ module clb_top (
 );
 
   // Register the core reset
-  // The reset port feeds two flops, so its 500 ps budget meets light loads. The
-  // port readies and valids are masked by a copy of their own, kept apart from
-  // the reset tree, so no transfer is taken in the cycle before the units see
-  // the reset.
+  // The port units mask their readies and valids with copies of their own,
+  // one in each strip, so the reset port feeds three flops and no mask
+  // crosses a bank row.
   reg core_reset_n;
-  reg port_reset_n;
 
   always @(posedge clk)
     core_reset_n <= rst_n;
 
-  always @(posedge clk)
-    port_reset_n <= rst_n;
-
-  wire l2_req_ready_unit;
-  wire l2_rsp_valid_unit;
-  wire sch_miss_valid_unit;
-  wire sch_fill_ready_unit;
-  wire sch_evict_valid_unit;
-
-  assign l2_req_ready    = l2_req_ready_unit & port_reset_n;
-  assign l2_rsp_valid    = l2_rsp_valid_unit & port_reset_n;
-  assign sch_miss_valid  = sch_miss_valid_unit & port_reset_n;
-  assign sch_fill_ready  = sch_fill_ready_unit & port_reset_n;
-  assign sch_evict_valid = sch_evict_valid_unit & port_reset_n;
-
   // Tie off the top's own chains, which layout stitches
   assign scan_out[7:0] = 8'd0;
+
+  // Retime the bank chains at the west edge
+  // Chains 8 to 39 run up to 325 um between the west-edge ports and the
+  // banks, so each gets one plain flop on the way in and one on the way out.
+  // Layout keeps these flops out of the top's own chains.
+  reg  [31:0] bank_scan_in_q;
+  reg  [31:0] bank_scan_out_q;
+  wire [31:0] bank_scan_out;
+
+  always @(posedge clk)
+    bank_scan_in_q <= scan_in[39:8];
+
+  always @(posedge clk)
+    bank_scan_out_q <= bank_scan_out;
+
+  assign scan_out[39:8] = bank_scan_out_q;
 
   // Request and response port
   wire         l2_open;
@@ -104,10 +103,11 @@ module clb_top (
   l2_port u_l2_port (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .open          (l2_open),
     .l2_req_valid  (l2_req_valid),
-    .l2_req_ready  (l2_req_ready_unit),
+    .l2_req_ready  (l2_req_ready),
     .l2_req_write  (l2_req_write),
     .l2_req_id     (l2_req_id),
     .l2_req_addr   (l2_req_addr),
@@ -125,7 +125,7 @@ module clb_top (
     .rsp_push_id   (rsp_push_id),
     .rsp_push_data (rsp_push_data),
     .rsp_space     (rsp_space),
-    .l2_rsp_valid  (l2_rsp_valid_unit),
+    .l2_rsp_valid  (l2_rsp_valid),
     .l2_rsp_ready  (l2_rsp_ready),
     .l2_rsp_id     (l2_rsp_id),
     .l2_rsp_data   (l2_rsp_data)
@@ -261,6 +261,7 @@ module clb_top (
   tag_array u_tag_array (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .access_enable (access_enable),
     .access_write  (access_write),
     .access_index  (access_index),
@@ -289,6 +290,7 @@ module clb_top (
   wire [3:0]   fill_job_entry;
   wire [34:0]  fill_job_addr;
   wire [255:0] fill_job_data;
+  wire [2:0]   fill_job_len;
   wire         fill_job_dirty;
   wire         fill_job_done;
   wire         alloc_retire;
@@ -331,6 +333,7 @@ module clb_top (
     .fill_job_entry     (fill_job_entry),
     .fill_job_addr      (fill_job_addr),
     .fill_job_data      (fill_job_data),
+    .fill_job_len       (fill_job_len),
     .fill_job_dirty     (fill_job_dirty),
     .fill_job_done      (fill_job_done),
     .retire_valid       (alloc_retire),
@@ -371,8 +374,6 @@ module clb_top (
   wire         match_write;
   wire [7:0]   match_id;
   wire [3:0]   match_entry;
-  wire [1:0]   match_buffer;
-  wire [1:0]   buffer_select;
   wire [255:0] buffer_data;
   wire [31:0]  buffer_mask;
   wire         fill_retire;
@@ -403,8 +404,6 @@ module clb_top (
     .match_write        (match_write),
     .match_id           (match_id),
     .match_entry        (match_entry),
-    .match_buffer       (match_buffer),
-    .buffer_select      (buffer_select),
     .buffer_data        (buffer_data),
     .buffer_mask        (buffer_mask),
     .alloc_retire       (alloc_retire),
@@ -434,6 +433,7 @@ module clb_top (
   fill_merge u_fill_merge (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .enabled            (enabled),
     .fill_valid         (fill_valid),
     .fill_tag           (fill_tag),
@@ -448,8 +448,6 @@ module clb_top (
     .match_write        (match_write),
     .match_id           (match_id),
     .match_entry        (match_entry),
-    .match_buffer       (match_buffer),
-    .buffer_select      (buffer_select),
     .buffer_data        (buffer_data),
     .buffer_mask        (buffer_mask),
     .fill_rsp_push      (fill_rsp_push),
@@ -460,6 +458,7 @@ module clb_top (
     .fill_job_entry     (fill_job_entry),
     .fill_job_addr      (fill_job_addr),
     .fill_job_data      (fill_job_data),
+    .fill_job_len       (fill_job_len),
     .fill_job_dirty     (fill_job_dirty),
     .fill_job_done      (fill_job_done),
     .evict_direct       (evict_direct),
@@ -507,22 +506,55 @@ module clb_top (
     .evict_data       (evict_data)
   );
 
+  // Eviction table beside the tag stage
+  wire         load_valid;
+  wire [1:0]   load_index;
+  wire [34:0]  load_addr;
+  wire [255:0] load_data;
+  wire         evict_taken;
+
+  evict_table u_evict_table (
+    .clk                (clk),
+    .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .evict_reserve      (evict_reserve),
+    .evict_reserve_addr (evict_reserve_addr),
+    .evict_direct       (evict_direct),
+    .evict_direct_addr  (evict_direct_addr),
+    .evict_direct_data  (evict_direct_data),
+    .evict_data_valid   (evict_data_valid),
+    .evict_data_index   (evict_data_index),
+    .evict_data         (evict_data),
+    .evict_taken        (evict_taken),
+    .evict_free         (evict_free),
+    .evict_free_index   (evict_free_index),
+    .evict_direct_space (evict_direct_space),
+    .evict_empty        (evict_empty),
+    .entry_valid        (evict_entry_valid),
+    .entry_addr         (evict_entry_addr),
+    .load_valid         (load_valid),
+    .load_index         (load_index),
+    .load_addr          (load_addr),
+    .load_data          (load_data)
+  );
+
   // Scheduler port
   sch_port u_sch_port (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .port_rst_n         (rst_n),
     .scan_en            (scan_en),
     .open               (~walk_active),
     .miss_push          (miss_push),
     .miss_push_tag      (miss_push_tag),
     .miss_push_addr     (miss_push_addr),
     .miss_space         (miss_space),
-    .sch_miss_valid     (sch_miss_valid_unit),
+    .sch_miss_valid     (sch_miss_valid),
     .sch_miss_ready     (sch_miss_ready),
     .sch_miss_tag       (sch_miss_tag),
     .sch_miss_addr      (sch_miss_addr),
     .sch_fill_valid     (sch_fill_valid),
-    .sch_fill_ready     (sch_fill_ready_unit),
+    .sch_fill_ready     (sch_fill_ready),
     .sch_fill_tag       (sch_fill_tag),
     .sch_fill_addr      (sch_fill_addr),
     .sch_fill_data      (sch_fill_data),
@@ -531,21 +563,12 @@ module clb_top (
     .fill_addr          (fill_addr),
     .fill_data          (fill_data),
     .fill_take          (fill_take),
-    .evict_free         (evict_free),
-    .evict_free_index   (evict_free_index),
-    .evict_reserve      (evict_reserve),
-    .evict_reserve_addr (evict_reserve_addr),
-    .evict_data_valid   (evict_data_valid),
-    .evict_data_index   (evict_data_index),
-    .evict_data         (evict_data),
-    .evict_direct       (evict_direct),
-    .evict_direct_addr  (evict_direct_addr),
-    .evict_direct_data  (evict_direct_data),
-    .evict_direct_space (evict_direct_space),
-    .evict_entry_valid  (evict_entry_valid),
-    .evict_entry_addr   (evict_entry_addr),
-    .evict_empty        (evict_empty),
-    .sch_evict_valid    (sch_evict_valid_unit),
+    .load_valid         (load_valid),
+    .load_index         (load_index),
+    .load_addr          (load_addr),
+    .load_data          (load_data),
+    .evict_taken        (evict_taken),
+    .sch_evict_valid    (sch_evict_valid),
     .sch_evict_ready    (sch_evict_ready),
     .sch_evict_addr     (sch_evict_addr),
     .sch_evict_data     (sch_evict_data)
@@ -606,8 +629,8 @@ module clb_top (
     .clk        (clk),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:8]),
-    .scan_out   (scan_out[15:8]),
+    .scan_in    (bank_scan_in_q[7:0]),
+    .scan_out   (bank_scan_out[7:0]),
     .cmd_valid  (cmd_valid[0]),
     .cmd_op     (cmd_op[1:0]),
     .cmd_tag    (cmd_tag[9:0]),
@@ -628,8 +651,8 @@ module clb_top (
     .clk        (clk),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16]),
+    .scan_in    (bank_scan_in_q[15:8]),
+    .scan_out   (bank_scan_out[15:8]),
     .cmd_valid  (cmd_valid[1]),
     .cmd_op     (cmd_op[3:2]),
     .cmd_tag    (cmd_tag[19:10]),
@@ -650,8 +673,8 @@ module clb_top (
     .clk        (clk),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24]),
+    .scan_in    (bank_scan_in_q[23:16]),
+    .scan_out   (bank_scan_out[23:16]),
     .cmd_valid  (cmd_valid[2]),
     .cmd_op     (cmd_op[5:4]),
     .cmd_tag    (cmd_tag[29:20]),
@@ -672,8 +695,8 @@ module clb_top (
     .clk        (clk),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:32]),
-    .scan_out   (scan_out[39:32]),
+    .scan_in    (bank_scan_in_q[31:24]),
+    .scan_out   (bank_scan_out[31:24]),
     .cmd_valid  (cmd_valid[3]),
     .cmd_op     (cmd_op[7:6]),
     .cmd_tag    (cmd_tag[39:30]),

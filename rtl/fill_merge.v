@@ -3,6 +3,7 @@
 module fill_merge (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         enabled,
 
   input  wire         fill_valid,
@@ -19,8 +20,6 @@ module fill_merge (
   input  wire         match_write,
   input  wire [7:0]   match_id,
   input  wire [3:0]   match_entry,
-  input  wire [1:0]   match_buffer,
-  output wire [1:0]   buffer_select,
   input  wire [255:0] buffer_data,
   input  wire [31:0]  buffer_mask,
 
@@ -33,6 +32,7 @@ module fill_merge (
   output wire [3:0]   fill_job_entry,
   output wire [34:0]  fill_job_addr,
   output wire [255:0] fill_job_data,
+  output wire [2:0]   fill_job_len,
   output wire         fill_job_dirty,
   input  wire         fill_job_done,
 
@@ -50,23 +50,25 @@ module fill_merge (
   localparam [1:0] STATE_RESULT = 2'd2;
   localparam [1:0] STATE_READY  = 2'd3;
 
-  // The fill stays at the head of the fill port register until it is done
-  // with, so only the match result is kept here.
-  reg [1:0] state;
-  reg       rsp_pending;
-  reg       job_pending;
-  reg       direct_pending;
-  reg       retire_q;
-  reg       write;
-  reg [7:0] id;
-  reg [3:0] entry;
-  reg [1:0]  buffer;
-  reg [31:0] mask;
+  reg [1:0]   state;
+  reg         rsp_pending;
+  reg         job_pending;
+  reg         direct_pending;
+  reg         retire_q;
+  reg [5:0]   fill_tag_q;
+  reg [34:0]  fill_addr_q;
+  reg [255:0] fill_data_q;
+  reg         write;
+  reg [7:0]   id;
+  reg [3:0]   entry;
+  reg [34:0]  job_addr;
 
   wire [255:0] merged;
 
   // Decode the handshakes
+  wire load = (state == STATE_IDLE) & fill_valid;
   wire matched = (state == STATE_RESULT) & match_done & match_hit;
+  wire merge = matched & match_write;
   wire dropped = (state == STATE_RESULT) & ~(match_done & match_hit);
   wire rsp_push = (state == STATE_READY) & rsp_pending & fill_rsp_space;
   wire direct_push = (state == STATE_READY) & direct_pending & evict_direct_space;
@@ -117,46 +119,81 @@ module fill_merge (
     end
   end
 
+  // Take the fill into the band
+  // The fill port register in the south strip is popped whenever this
+  // register is free, so the pop depends on band registers alone and no
+  // handshake goes to the strip and back in one cycle.
+  wire fill_clk;
+
+  clb_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always @(posedge fill_clk) begin
+    fill_tag_q <= fill_tag;
+    fill_addr_q <= fill_addr;
+  end
+
+  // Merge a write's bytes into the fill register
+  // The write buffer that the match names is merged in place at the match
+  // result, so every use of the sector after it reads a register.
+  wire data_clk;
+
+  byte_merge u_merge (
+    .old_data (fill_data_q),
+    .new_data (buffer_data),
+    .mask     (buffer_mask),
+    .merged   (merged)
+  );
+
+  clb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load | merge),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk)
+    fill_data_q <= load ? fill_data : merged;
+
   // Keep the match details
+  // The job's address is a copy of its own, so that it can stand beside
+  // alloc while the fill register serves the match and the eviction table.
   always @(posedge clk) begin
     if (matched) begin
       write <= match_write;
       id <= match_id;
       entry <= match_entry;
-      buffer <= match_buffer;
-      mask <= match_write ? buffer_mask : 32'd0;
+      job_addr <= fill_addr_q;
     end
   end
 
-  // Merge a write's bytes into the fill
-  // The head and the write buffer both hold still until the fill is done
-  // with, so the merge needs no register. The buffer is chosen by a register
-  // of this strip, so the merged data leaves it without a round trip.
-  assign buffer_select = buffer;
-
-  byte_merge u_merge (
-    .old_data (fill_data),
-    .new_data (buffer_data),
-    .mask     (mask),
-    .merged   (merged)
+  // Classify the sector for alloc
+  size_classifier u_classifier (
+    .clk              (clk),
+    .sector           (fill_data_q),
+    .length_minus_one (fill_job_len)
   );
 
   // Outputs
-  assign fill_take = dropped | finished;
+  assign fill_take = (state == STATE_IDLE);
   assign match_request = (state == STATE_MATCH);
-  assign match_tag = fill_tag;
-  assign match_addr = fill_addr;
+  assign match_tag = fill_tag_q;
+  assign match_addr = fill_addr_q;
   assign fill_rsp_push = rsp_push;
   assign fill_rsp_id = id;
-  assign fill_rsp_data = fill_data;
+  assign fill_rsp_data = fill_data_q;
   assign fill_job_valid = (state == STATE_READY) & job_pending;
   assign fill_job_entry = entry;
-  assign fill_job_addr = fill_addr;
-  assign fill_job_data = merged;
+  assign fill_job_addr = job_addr;
+  assign fill_job_data = fill_data_q;
   assign fill_job_dirty = write;
   assign evict_direct = direct_push;
-  assign evict_direct_addr = fill_addr;
-  assign evict_direct_data = merged;
+  assign evict_direct_addr = fill_addr_q;
+  assign evict_direct_data = fill_data_q;
   assign fill_retire = retire_q;
   assign fill_retire_entry = entry;
 

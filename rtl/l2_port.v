@@ -3,6 +3,7 @@
 module l2_port (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,
   input  wire         scan_en,
   input  wire         open,
   input  wire         l2_req_valid,
@@ -36,7 +37,19 @@ module l2_port (
   wire [REQUEST_WIDTH-1:0] request_in;
   wire [REQUEST_WIDTH-1:0] request_head;
   wire                     request_valid;
+  wire                     request_ready;
+  wire                     response_valid;
   reg                      idle_q;
+  reg                      port_reset_n;
+
+  // Mask the handshakes with this strip's own copy of the reset
+  // The copy is taken from the reset port, not from the core reset, so the
+  // port closes at the first edge that samples rst_n low.
+  always @(posedge clk)
+    port_reset_n <= port_rst_n;
+
+  assign l2_req_ready = request_ready & port_reset_n;
+  assign l2_rsp_valid = response_valid & port_reset_n;
 
   // Request port register
   // Store only the sector address, because bits 4 to 0 are ignored. req_addr
@@ -51,7 +64,7 @@ module l2_port (
     .scan_en   (scan_en),
     .open      (open),
     .in_valid  (l2_req_valid),
-    .in_ready  (l2_req_ready),
+    .in_ready  (request_ready),
     .in_data   (request_in),
     .out_valid (request_valid),
     .out_ready (stage_space),
@@ -72,7 +85,7 @@ module l2_port (
     if (!rst_n)
       idle_q <= 1'b1;
     else
-      idle_q <= ~request_valid & ~l2_req_ready & ~open;
+      idle_q <= ~request_valid & ~request_ready & ~open;
   end
 
   assign req_idle = idle_q;
@@ -88,7 +101,7 @@ module l2_port (
     .in_valid  (rsp_push),
     .in_ready  (rsp_space),
     .in_data   ({rsp_push_id, rsp_push_data}),
-    .out_valid (l2_rsp_valid),
+    .out_valid (response_valid),
     .out_ready (l2_rsp_ready),
     .out_data  ({l2_rsp_id, l2_rsp_data})
   );

@@ -29,8 +29,6 @@ module miss_table (
   output wire         match_write,
   output wire [7:0]   match_id,
   output wire [3:0]   match_entry,
-  output wire [1:0]   match_buffer,
-  input  wire [1:0]   buffer_select,
   output wire [255:0] buffer_data,
   output wire [31:0]  buffer_mask,
 
@@ -62,6 +60,18 @@ module miss_table (
   reg [7:0] id_q;
   reg [3:0] entry_q;
   reg [1:0] buffer_q;
+
+  // Registered insert
+  reg        insert_valid_q;
+  reg        insert_write_q;
+  reg [7:0]  insert_id_q;
+  reg [34:0] insert_addr_q;
+  reg [1:0]  insert_buffer_q;
+
+  // Miss on its way to the port
+  reg        miss_valid_q;
+  reg [5:0]  miss_tag_q;
+  reg [34:0] miss_addr_q;
 
   // Retire pulse towards the reservations
   reg retire_q;
@@ -114,13 +124,40 @@ module miss_table (
       alloc_entry_q <= alloc_retire_entry;
   end
 
+  // Register the insert beside the entries
+  // The id and address fan out to all sixteen entries, so the entry is
+  // written a cycle after the lookup. The write data goes straight into its
+  // buffer, and the probe checks the registered insert as well.
+  always @(posedge clk) begin
+    if (!rst_n)
+      insert_valid_q <= 1'b0;
+    else
+      insert_valid_q <= insert_valid;
+  end
+
+  wire insert_clk;
+
+  clb_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (insert_valid),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always @(posedge insert_clk) begin
+    insert_write_q <= insert_write;
+    insert_id_q <= insert_id;
+    insert_addr_q <= insert_addr;
+    insert_buffer_q <= free_buffer;
+  end
+
   // Decode the events
   wire       retire = alloc_retire_q | fill_retire;
   wire [3:0] retire_entry = alloc_retire_q ? alloc_entry_q : fill_retire_entry;
   wire       retire_is_write = entry_write[retire_entry];
   wire [1:0] retire_buffer = entry_buffer[2*retire_entry +: 2];
 
-  wire [15:0] insert_select = insert_valid ? (16'd1 << free_entry) : 16'd0;
+  wire [15:0] insert_select = insert_valid_q ? (16'd1 << free_entry) : 16'd0;
   wire [15:0] retire_select = retire ? (16'd1 << retire_entry) : 16'd0;
   wire [3:0]  buffer_take = (insert_valid & insert_write) ? (4'd1 << free_buffer) : 4'd0;
   wire [3:0]  buffer_give = (retire & retire_is_write) ? (4'd1 << retire_buffer) : 4'd0;
@@ -131,7 +168,8 @@ module miss_table (
                          & (entry_addr[35*match_index +: 35] == match_addr);
   wire [15:0] fill_select = (match_request & match_found) ? (16'd1 << match_index) : 16'd0;
 
-  wire order_pop = (order_count != 5'd0) & miss_space;
+  wire miss_take = miss_valid_q & miss_space;
+  wire order_pop = (order_count != 5'd0) & (~miss_valid_q | miss_space);
 
   // Update the entry state
   always @(posedge clk) begin
@@ -142,6 +180,7 @@ module miss_table (
       order_head <= 4'd0;
       order_tail <= 4'd0;
       order_count <= 5'd0;
+      miss_valid_q <= 1'b0;
       done_q <= 1'b0;
       hit_q <= 1'b0;
       retire_q <= 1'b0;
@@ -151,8 +190,9 @@ module miss_table (
       entry_filled <= (entry_filled | fill_select) & ~insert_select;
       buffer_used <= (buffer_used & ~buffer_give) | buffer_take;
       order_head <= order_head + {3'd0, order_pop};
-      order_tail <= order_tail + {3'd0, insert_valid};
-      order_count <= order_count + {4'd0, insert_valid} - {4'd0, order_pop};
+      order_tail <= order_tail + {3'd0, insert_valid_q};
+      order_count <= order_count + {4'd0, insert_valid_q} - {4'd0, order_pop};
+      miss_valid_q <= order_pop | (miss_valid_q & ~miss_take);
       done_q <= match_request;
       hit_q <= match_request & match_found;
       retire_q <= retire;
@@ -178,6 +218,7 @@ module miss_table (
   generate
     for (e = 0; e < 16; e = e + 1) begin : g_entry
       reg [34:0] addr;
+      reg [34:0] probe_sector;
       reg [7:0]  id;
       reg [1:0]  buffer;
       reg        write;
@@ -190,18 +231,22 @@ module miss_table (
         .gated_clk   (entry_clk)
       );
 
+      // The probe keeps a copy of the sector of its own, so that the copy
+      // can stand beside the tag stage while addr serves the fill match and
+      // the miss port, which pull it towards the south strip.
       always @(posedge entry_clk) begin
-        addr <= insert_addr;
-        id <= insert_id;
-        buffer <= free_buffer;
-        write <= insert_write;
+        addr <= insert_addr_q;
+        probe_sector <= insert_addr_q;
+        id <= insert_id_q;
+        buffer <= insert_buffer_q;
+        write <= insert_write_q;
       end
 
       assign entry_addr[35*e +: 35] = addr;
       assign entry_id[8*e +: 8] = id;
       assign entry_buffer[2*e +: 2] = buffer;
       assign entry_write[e] = write;
-      assign probe_match[e] = entry_valid[e] & (addr == probe_addr);
+      assign probe_match[e] = entry_valid[e] & (probe_sector == probe_addr);
     end
   endgenerate
 
@@ -214,13 +259,29 @@ module miss_table (
       reg [3:0] queued;
 
       always @(posedge clk) begin
-        if (insert_valid & (order_tail == PLACE))
+        if (insert_valid_q & (order_tail == PLACE))
           queued <= free_entry;
       end
 
       assign order[4*k +: 4] = queued;
     end
   endgenerate
+
+  // Register the oldest miss before it leaves for the strip
+  wire [3:0] oldest = order[4*order_head +: 4];
+  wire       miss_clk;
+
+  clb_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (order_pop),
+    .test_enable (scan_en),
+    .gated_clk   (miss_clk)
+  );
+
+  always @(posedge miss_clk) begin
+    miss_tag_q <= {generation, oldest};
+    miss_addr_q <= entry_addr[35*oldest +: 35];
+  end
 
   // Store the write data
   genvar b;
@@ -248,20 +309,19 @@ module miss_table (
   endgenerate
 
   // Outputs
-  assign probe_hit = |probe_match;
-  assign miss_push = order_pop;
-  assign miss_push_tag = {generation, order[4*order_head +: 4]};
-  assign miss_push_addr = entry_addr[35*order[4*order_head +: 4] +: 35];
+  assign probe_hit = |probe_match | (insert_valid_q & (insert_addr_q == probe_addr));
+  assign miss_push = miss_valid_q;
+  assign miss_push_tag = miss_tag_q;
+  assign miss_push_addr = miss_addr_q;
   assign match_done = done_q;
   assign match_hit = hit_q;
   assign match_write = write_q;
   assign match_id = id_q;
   assign match_entry = entry_q;
-  assign match_buffer = buffer_q;
-  assign buffer_data = buffer_store[256*buffer_select +: 256];
+  assign buffer_data = buffer_store[256*buffer_q +: 256];
   assign buffer_mask = mask_store[32*buffer_q +: 32];
   assign retire_valid = retire_q;
   assign retire_write = retire_write_q;
-  assign miss_empty = ~|entry_valid;
+  assign miss_empty = ~|entry_valid & ~insert_valid_q;
 
 endmodule

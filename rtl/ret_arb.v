@@ -47,6 +47,11 @@ module ret_arb (
   reg [1:0]   last_bank;
   reg [3:0]   release_q;
 
+  // Response register in the corridor
+  reg         out_valid;
+  reg [7:0]   out_id;
+  reg [255:0] out_data;
+
   // Merge results
   reg [3:0]   done_valid;
   reg [3:0]   grow_flag;
@@ -97,7 +102,8 @@ module ret_arb (
       end
   end
 
-  wire push = rsp_space & (fill_valid | pick_found);
+  wire out_take = out_valid & rsp_space;
+  wire push = (~out_valid | rsp_space) & (fill_valid | pick_found);
   wire pop_fill = push & fill_valid;
   wire [3:0] pop_queue = (push & ~fill_valid) ? (4'd1 << pick) : 4'd0;
   wire fill_valid_next = (fill_valid & ~pop_fill) | fill_rsp_push;
@@ -165,16 +171,35 @@ module ret_arb (
   always @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
+      out_valid <= 1'b0;
       fill_space_q <= 1'b0;
       last_bank <= 2'd3;
       release_q <= 4'd0;
     end else begin
       fill_valid <= fill_valid_next;
+      out_valid <= push | (out_valid & ~out_take);
       fill_space_q <= ~fill_valid_next;
       release_q <= pop_queue;
       if (push & ~fill_valid)
         last_bank <= pick;
     end
+  end
+
+  // Load the response register
+  // The arbiter's select and the 264-bit mux take most of the cycle, so the
+  // response crosses bank row A to the port register a cycle later.
+  wire out_clk;
+
+  clb_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    out_id <= fill_valid ? fill_id : queue_head[264*pick+256 +: 8];
+    out_data <= fill_valid ? fill_data : queue_head[264*pick +: 256];
   end
 
   // Keep merge results and grown sectors
@@ -246,9 +271,9 @@ module ret_arb (
     evict_data_q <= ret_data[256*evict_bank +: 256];
 
   // Outputs
-  assign rsp_push = push;
-  assign rsp_push_id = fill_valid ? fill_id : queue_head[264*pick+256 +: 8];
-  assign rsp_push_data = fill_valid ? fill_data : queue_head[264*pick +: 256];
+  assign rsp_push = out_valid;
+  assign rsp_push_id = out_id;
+  assign rsp_push_data = out_data;
   assign rsp_release = release_q;
   assign fill_rsp_space = fill_space_q;
   assign result_valid = done_valid;

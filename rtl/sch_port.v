@@ -3,6 +3,7 @@
 module sch_port (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,
   input  wire         scan_en,
   input  wire         open,
   input  wire         miss_push,
@@ -23,47 +24,44 @@ module sch_port (
   output wire [34:0]  fill_addr,
   output wire [255:0] fill_data,
   input  wire         fill_take,
-  output wire         evict_free,
-  output wire [1:0]   evict_free_index,
-  input  wire         evict_reserve,
-  input  wire [34:0]  evict_reserve_addr,
-  input  wire         evict_data_valid,
-  input  wire [1:0]   evict_data_index,
-  input  wire [255:0] evict_data,
-  input  wire         evict_direct,
-  input  wire [34:0]  evict_direct_addr,
-  input  wire [255:0] evict_direct_data,
-  output wire         evict_direct_space,
-  output wire [3:0]   evict_entry_valid,
-  output wire [139:0] evict_entry_addr,
-  output wire         evict_empty,
+  input  wire         load_valid,
+  input  wire [1:0]   load_index,
+  input  wire [34:0]  load_addr,
+  input  wire [255:0] load_data,
+  output wire         evict_taken,
   output wire         sch_evict_valid,
   input  wire         sch_evict_ready,
   output wire [34:0]  sch_evict_addr,
   output wire [255:0] sch_evict_data
 );
 
-  reg [3:0]   entry_valid;
   reg [3:0]   entry_loaded;
-  reg [1:0]   tail;
-  reg [1:0]   head;
-  reg         free_q;
-  reg         empty_q;
+  reg [1:0]   issue;
   reg         port_valid;
   reg [34:0]  port_addr;
   reg [255:0] port_data;
+  reg         taken_q;
+  reg         port_reset_n;
 
-  wire          claim;
-  wire [3:0]    claim_select;
-  wire [3:0]    data_select;
-  wire [3:0]    retire_select;
+  wire [3:0]    load_select;
+  wire [3:0]    issue_select;
   wire          port_take;
-  wire [1:0]    issue;
   wire          port_load;
-  wire [3:0]    valid_next;
-  wire [3:0]    loaded_next;
+  wire [139:0]  entry_addr;
   wire [1023:0] entry_data;
   wire          port_clk;
+  wire          miss_valid;
+  wire          fill_ready;
+
+  // Mask the handshakes with this strip's own copy of the reset
+  // The copy is taken from the reset port, not from the core reset, so the
+  // port closes at the first edge that samples rst_n low.
+  always @(posedge clk)
+    port_reset_n <= port_rst_n;
+
+  assign sch_miss_valid = miss_valid & port_reset_n;
+  assign sch_fill_ready = fill_ready & port_reset_n;
+  assign sch_evict_valid = port_valid & port_reset_n;
 
   // Miss port register
   clb_skid_buffer #(
@@ -76,7 +74,7 @@ module sch_port (
     .in_valid  (miss_push),
     .in_ready  (miss_space),
     .in_data   ({miss_push_tag, miss_push_addr}),
-    .out_valid (sch_miss_valid),
+    .out_valid (miss_valid),
     .out_ready (sch_miss_ready),
     .out_data  ({sch_miss_tag, sch_miss_addr})
   );
@@ -90,48 +88,33 @@ module sch_port (
     .scan_en   (scan_en),
     .open      (open),
     .in_valid  (sch_fill_valid),
-    .in_ready  (sch_fill_ready),
+    .in_ready  (fill_ready),
     .in_data   ({sch_fill_tag, sch_fill_addr, sch_fill_data}),
     .out_valid (fill_valid),
     .out_ready (fill_take),
     .out_data  ({fill_tag, fill_addr, fill_data})
   );
 
-  // Reservations and direct pushes share the tail
-  assign claim = evict_reserve | evict_direct;
-  assign claim_select = {3'b000, claim} << tail;
-  assign data_select = {3'b000, evict_data_valid} << evict_data_index;
-
-  // Retire the head entry at its handshake
+  // Issue the entries in the order of the band's claims
+  // The band reuses an entry only after its handshake, so a load never
+  // meets an entry that still waits for the port.
+  assign load_select = {3'b000, load_valid} << load_index;
   assign port_take = port_valid & sch_evict_ready;
-  assign retire_select = {3'b000, port_take} << head;
-
-  // Load the next entry in claim order once its data is in
-  assign issue = head + {1'b0, port_valid};
-  assign port_load = (~port_valid | port_take) & entry_valid[issue] & entry_loaded[issue];
-
-  // Entry flags
-  assign valid_next = (entry_valid & ~retire_select) | claim_select;
-  assign loaded_next = (entry_loaded & ~(claim_select & {4{evict_reserve}})) | data_select | (claim_select & {4{evict_direct}});
+  assign port_load = (~port_valid | port_take) & entry_loaded[issue];
+  assign issue_select = {3'b000, port_load} << issue;
 
   // Control state
   always @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= 4'b0000;
       entry_loaded <= 4'b0000;
-      tail <= 2'd0;
-      head <= 2'd0;
+      issue <= 2'd0;
       port_valid <= 1'b0;
-      free_q <= 1'b0;
-      empty_q <= 1'b1;
+      taken_q <= 1'b0;
     end else begin
-      entry_valid <= valid_next;
-      entry_loaded <= loaded_next;
-      tail <= tail + {1'b0, claim};
-      head <= head + {1'b0, port_take};
+      entry_loaded <= (entry_loaded & ~issue_select) | load_select;
+      issue <= issue + {1'b0, port_load};
       port_valid <= port_load | (port_valid & ~port_take);
-      free_q <= ~&valid_next;
-      empty_q <= ~|valid_next;
+      taken_q <= port_take;
     end
   end
 
@@ -141,32 +124,22 @@ module sch_port (
     for (e = 0; e < 4; e = e + 1) begin : g_entry
       reg [34:0]  addr;
       reg [255:0] data;
-      wire        addr_clk;
-      wire        data_clk;
+      wire        entry_clk;
 
-      clb_clock_gate u_addr_gate (
+      clb_clock_gate u_gate (
         .clk         (clk),
-        .enable      (claim_select[e]),
+        .enable      (load_select[e]),
         .test_enable (scan_en),
-        .gated_clk   (addr_clk)
+        .gated_clk   (entry_clk)
       );
 
-      always @(posedge addr_clk)
-        addr <= evict_direct ? evict_direct_addr : evict_reserve_addr;
+      always @(posedge entry_clk) begin
+        addr <= load_addr;
+        data <= load_data;
+      end
 
-      clb_clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (data_select[e] | (claim_select[e] & evict_direct)),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-      );
-
-      // A direct push and evict data for another entry can arrive together
-      always @(posedge data_clk)
-        data <= data_select[e] ? evict_data : evict_direct_data;
-
-      assign evict_entry_addr[35*e+34:35*e] = addr;
-      assign entry_data[256*e+255:256*e] = data;
+      assign entry_addr[35*e +: 35] = addr;
+      assign entry_data[256*e +: 256] = data;
     end
   endgenerate
 
@@ -179,17 +152,12 @@ module sch_port (
   );
 
   always @(posedge port_clk) begin
-    port_addr <= evict_entry_addr[35*issue +: 35];
+    port_addr <= entry_addr[35*issue +: 35];
     port_data <= entry_data[256*issue +: 256];
   end
 
   // Outputs
-  assign evict_free = free_q;
-  assign evict_free_index = tail;
-  assign evict_direct_space = free_q;
-  assign evict_entry_valid = entry_valid;
-  assign evict_empty = empty_q;
-  assign sch_evict_valid = port_valid;
+  assign evict_taken = taken_q;
   assign sch_evict_addr = port_addr;
   assign sch_evict_data = port_data;
 

@@ -123,19 +123,32 @@ module tag_pipe (
   reg         s3_valid;
   reg         s3_alloc;
   reg         s3_command;
-  reg         s3_hit;
   reg         s3_write;
   reg [7:0]   s3_id;
   reg [34:0]  s3_sector;
-  reg [1:0]   s3_slot;
   reg [1:0]   s3_command_op;
   reg [9:0]   s3_command_tag;
-  reg [2:0]   s3_start;
-  reg [2:0]   s3_len;
+  reg [2:0]   s3_command_start;
+  reg [2:0]   s3_command_len;
   reg [255:0] s3_data;
   reg [31:0]  s3_mask;
 
-  wire [1:0] s3_bank = s3_sector[1:0];
+  reg         s4_valid;
+  reg         s4_alloc;
+  reg         s4_command;
+  reg         s4_hit;
+  reg         s4_write;
+  reg [7:0]   s4_id;
+  reg [34:0]  s4_sector;
+  reg [1:0]   s4_slot;
+  reg [1:0]   s4_command_op;
+  reg [9:0]   s4_command_tag;
+  reg [2:0]   s4_start;
+  reg [2:0]   s4_len;
+  reg [255:0] s4_data;
+  reg [31:0]  s4_mask;
+
+  wire [1:0] s4_bank = s4_sector[1:0];
 
   // Reservations and locks
   reg [11:0] cmd_count;
@@ -158,6 +171,7 @@ module tag_pipe (
   // Check the head's hazards
   wire s2_match = s2_valid & ~s2_alloc & (s2_sector == head_sector);
   wire s3_match = s3_valid & ~s3_alloc & (s3_sector == head_sector);
+  wire s4_match = s4_valid & ~s4_alloc & (s4_sector == head_sector);
 
   wire [3:0] evict_match;
 
@@ -176,7 +190,7 @@ module tag_pipe (
                 & entry_one
                 & (~head_write | buffer_one);
 
-  assign pass = head_valid & ~op_valid & ~s2_match & ~s3_match & ~probe_hit & ~|evict_match
+  assign pass = head_valid & ~op_valid & ~s2_match & ~s3_match & ~s4_match & ~probe_hit & ~|evict_match
               & ~set_locked & ~alloc_locked & reserved;
 
   // Grant the alloc operation
@@ -231,28 +245,7 @@ module tag_pipe (
     s2_mask <= head_mask;
   end
 
-  // Compare the tags
-  wire [3:0] slot_hit;
-
-  genvar s;
-  generate
-    for (s = 0; s < 4; s = s + 1) begin : g_slot
-      assign slot_hit[s] = read_data[32*s+30] & (read_data[32*s +: 24] == s2_sector[34:11]);
-    end
-  endgenerate
-
-  wire       lookup_hit = enabled & ~s2_alloc & |slot_hit;
-  wire [1:0] lookup_slot = {slot_hit[3] | slot_hit[2], slot_hit[3] | slot_hit[1]};
-  wire [2:0] lookup_start = ({3{slot_hit[0]}} & read_data[26:24])
-                          | ({3{slot_hit[1]}} & read_data[58:56])
-                          | ({3{slot_hit[2]}} & read_data[90:88])
-                          | ({3{slot_hit[3]}} & read_data[122:120]);
-  wire [2:0] lookup_len = ({3{slot_hit[0]}} & read_data[29:27])
-                        | ({3{slot_hit[1]}} & read_data[61:59])
-                        | ({3{slot_hit[2]}} & read_data[93:91])
-                        | ({3{slot_hit[3]}} & read_data[125:123]);
-
-  // Load edge 3
+  // Load edge 3 while the tag array registers the row
   wire s3_clk;
 
   always @(posedge clk) begin
@@ -260,12 +253,10 @@ module tag_pipe (
       s3_valid <= 1'b0;
       s3_alloc <= 1'b0;
       s3_command <= 1'b0;
-      s3_hit <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s3_alloc <= s2_valid & s2_alloc;
       s3_command <= s2_valid & s2_command;
-      s3_hit <= s2_valid & lookup_hit;
     end
   end
 
@@ -280,32 +271,88 @@ module tag_pipe (
     s3_write <= s2_write;
     s3_id <= s2_id;
     s3_sector <= s2_sector;
-    s3_slot <= lookup_slot;
     s3_command_op <= s2_command_op;
     s3_command_tag <= s2_command_tag;
-    s3_start <= s2_alloc ? s2_command_start : lookup_start;
-    s3_len <= s2_alloc ? s2_command_len : lookup_len;
+    s3_command_start <= s2_command_start;
+    s3_command_len <= s2_command_len;
     s3_data <= s2_data;
     s3_mask <= s2_mask;
   end
 
-  // Issue bank commands at edge 4
-  wire       s3_request = s3_valid & ~s3_alloc;
-  wire       s3_miss = s3_request & ~s3_hit;
-  wire       command_next = s3_alloc ? s3_command : s3_request & s3_hit;
-  wire [1:0] command_op = s3_alloc ? s3_command_op : (s3_write ? OP_MERGE : OP_READ);
-  wire [9:0] command_tag = s3_alloc ? s3_command_tag : (s3_write ? {8'd0, s3_slot} : {2'b00, s3_id});
+  // Compare the tags
+  wire [3:0] slot_hit;
 
-  reg [3:0]   cmd_valid_q;
-  reg [255:0] command_data;
-  reg [31:0]  command_mask;
-  wire        data_clk;
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slot
+      assign slot_hit[s] = read_data[32*s+30] & (read_data[32*s +: 24] == s3_sector[34:11]);
+    end
+  endgenerate
+
+  wire       lookup_hit = enabled & ~s3_alloc & |slot_hit;
+  wire [1:0] lookup_slot = {slot_hit[3] | slot_hit[2], slot_hit[3] | slot_hit[1]};
+  wire [2:0] lookup_start = ({3{slot_hit[0]}} & read_data[26:24])
+                          | ({3{slot_hit[1]}} & read_data[58:56])
+                          | ({3{slot_hit[2]}} & read_data[90:88])
+                          | ({3{slot_hit[3]}} & read_data[122:120]);
+  wire [2:0] lookup_len = ({3{slot_hit[0]}} & read_data[29:27])
+                        | ({3{slot_hit[1]}} & read_data[61:59])
+                        | ({3{slot_hit[2]}} & read_data[93:91])
+                        | ({3{slot_hit[3]}} & read_data[125:123]);
+
+  // Load edge 4
+  wire s4_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s4_alloc <= 1'b0;
+      s4_command <= 1'b0;
+      s4_hit <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_alloc <= s3_valid & s3_alloc;
+      s4_command <= s3_valid & s3_command;
+      s4_hit <= s3_valid & lookup_hit;
+    end
+  end
+
+  clb_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always @(posedge s4_clk) begin
+    s4_write <= s3_write;
+    s4_id <= s3_id;
+    s4_sector <= s3_sector;
+    s4_slot <= lookup_slot;
+    s4_command_op <= s3_command_op;
+    s4_command_tag <= s3_command_tag;
+    s4_start <= s3_alloc ? s3_command_start : lookup_start;
+    s4_len <= s3_alloc ? s3_command_len : lookup_len;
+    s4_data <= s3_data;
+    s4_mask <= s3_mask;
+  end
+
+  // Issue bank commands at edge 5
+  wire       s4_request = s4_valid & ~s4_alloc;
+  wire       s4_miss = s4_request & ~s4_hit;
+  wire       command_next = s4_alloc ? s4_command : s4_request & s4_hit;
+  wire [1:0] command_op = s4_alloc ? s4_command_op : (s4_write ? OP_MERGE : OP_READ);
+  wire [9:0] command_tag = s4_alloc ? s4_command_tag : (s4_write ? {8'd0, s4_slot} : {2'b00, s4_id});
+
+  reg  [3:0]   cmd_valid_q;
+  wire [511:0] row_data;
+  wire [63:0]  row_mask;
 
   always @(posedge clk) begin
     if (!rst_n)
       cmd_valid_q <= 4'd0;
     else
-      cmd_valid_q <= command_next ? (4'd1 << s3_bank) : 4'd0;
+      cmd_valid_q <= command_next ? (4'd1 << s4_bank) : 4'd0;
   end
 
   genvar b;
@@ -322,7 +369,7 @@ module tag_pipe (
 
       clb_clock_gate u_gate (
         .clk         (clk),
-        .enable      (command_next & (s3_bank == BANK)),
+        .enable      (command_next & (s4_bank == BANK)),
         .test_enable (scan_en),
         .gated_clk   (bank_clk)
       );
@@ -330,9 +377,9 @@ module tag_pipe (
       always @(posedge bank_clk) begin
         op <= command_op;
         tag <= command_tag;
-        frame <= s3_sector[10:2];
-        start <= s3_start;
-        len <= s3_len;
+        frame <= s4_sector[10:2];
+        start <= s4_start;
+        len <= s4_len;
       end
 
       assign cmd_op[2*b +: 2] = op;
@@ -340,35 +387,51 @@ module tag_pipe (
       assign cmd_frame[9*b +: 9] = frame;
       assign cmd_start[3*b +: 3] = start;
       assign cmd_len[3*b +: 3] = len;
-      assign cmd_data[256*b +: 256] = command_data;
-      assign cmd_mask[32*b +: 32] = command_mask;
+      assign cmd_data[256*b +: 256] = row_data[256*(b/2) +: 256];
+      assign cmd_mask[32*b +: 32] = row_mask[32*(b/2) +: 32];
     end
   endgenerate
 
-  // Hold the command data once for the four banks
-  // A bank takes the data only in the cycle of its cmd_valid, so the data
-  // and mask need not stay per bank. The control fields stay per bank,
-  // because an idle bank sends the frame straight to its SRAM address.
-  clb_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (command_next & (s3_alloc | s3_write)),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  // Hold the command data once for each bank row
+  // A bank takes the data only in the cycle of its cmd_valid, so the two
+  // banks of a row share the data and mask. The control fields stay per
+  // bank, because an idle bank sends the frame straight to its SRAM address.
+  // One register for all four banks cannot reach the pins of both rows
+  // within the banks' input budget.
+  genvar r;
+  generate
+    for (r = 0; r < 2; r = r + 1) begin : g_row
+      localparam [0:0] ROW = r;
 
-  always @(posedge data_clk) begin
-    command_data <= s3_data;
-    command_mask <= s3_mask;
-  end
+      reg [255:0] data;
+      reg [31:0]  mask;
+      wire        row_clk;
+
+      clb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (command_next & (s4_alloc | s4_write) & (s4_bank[1] == ROW)),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always @(posedge row_clk) begin
+        data <= s4_data;
+        mask <= s4_mask;
+      end
+
+      assign row_data[256*r +: 256] = data;
+      assign row_mask[32*r +: 32] = mask;
+    end
+  endgenerate
 
   // Count the reservations
   // Returns are added first and the take of this cycle only picks the sum
   // or the sum less one, so the late pass and grant stay off the adders.
   wire [3:0] pass_bank = pass ? (4'd1 << head_bank) : 4'd0;
   wire [3:0] grant_bank = (op_grant & op_command) ? (4'd1 << op_bank) : 4'd0;
-  wire [3:0] miss_bank = s3_miss ? (4'd1 << s3_bank) : 4'd0;
+  wire [3:0] miss_bank = s4_miss ? (4'd1 << s4_bank) : 4'd0;
   wire [3:0] lock_set = (pass & head_write) ? (4'd1 << head_bank) : 4'd0;
-  wire [3:0] lock_clear = ((s3_miss & s3_write) ? (4'd1 << s3_bank) : 4'd0)
+  wire [3:0] lock_clear = ((s4_miss & s4_write) ? (4'd1 << s4_bank) : 4'd0)
                         | ((op_grant & op_release) ? (4'd1 << op_bank) : 4'd0);
 
   wire [11:0] cmd_returned;
@@ -379,14 +442,14 @@ module tag_pipe (
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_credit
       assign cmd_returned[3*b +: 3] = cmd_count[3*b +: 3] + {2'd0, cmd_credit[b]} + {2'd0, miss_bank[b]};
-      assign rsp_returned[3*b +: 3] = rsp_count[3*b +: 3] + {2'd0, miss_bank[b] & ~s3_write} + {2'd0, rsp_release[b]};
+      assign rsp_returned[3*b +: 3] = rsp_count[3*b +: 3] + {2'd0, miss_bank[b] & ~s4_write} + {2'd0, rsp_release[b]};
       assign cmd_next[3*b +: 3] = (pass_bank[b] | grant_bank[b]) ? cmd_returned[3*b +: 3] - 3'd1 : cmd_returned[3*b +: 3];
       assign rsp_next[3*b +: 3] = (pass_bank[b] & ~head_write) ? rsp_returned[3*b +: 3] - 3'd1 : rsp_returned[3*b +: 3];
     end
   endgenerate
 
-  wire [4:0] entry_returned = entry_count + {4'd0, s3_request & s3_hit} + {4'd0, retire_valid};
-  wire [2:0] buffer_returned = buffer_count + {2'd0, s3_request & s3_hit & s3_write} + {2'd0, retire_valid & retire_write};
+  wire [4:0] entry_returned = entry_count + {4'd0, s4_request & s4_hit} + {4'd0, retire_valid};
+  wire [2:0] buffer_returned = buffer_count + {2'd0, s4_request & s4_hit & s4_write} + {2'd0, retire_valid & retire_write};
   wire [4:0] entry_next = pass ? entry_returned - 5'd1 : entry_returned;
   wire [2:0] buffer_next = (pass & head_write) ? buffer_returned - 3'd1 : buffer_returned;
 
@@ -433,21 +496,21 @@ module tag_pipe (
     if (!rst_n)
       count_q <= 4'd0;
     else
-      count_q <= {s3_miss & s3_write, s3_miss & ~s3_write, s3_request & s3_hit & s3_write, s3_request & s3_hit & ~s3_write};
+      count_q <= {s4_miss & s4_write, s4_miss & ~s4_write, s4_request & s4_hit & s4_write, s4_request & s4_hit & ~s4_write};
   end
 
   // Outputs
   assign probe_addr = head_sector;
-  assign insert_valid = s3_miss;
-  assign insert_write = s3_write;
-  assign insert_id = s3_id;
-  assign insert_addr = s3_sector;
-  assign insert_data = s3_data;
-  assign insert_mask = s3_mask;
+  assign insert_valid = s4_miss;
+  assign insert_write = s4_write;
+  assign insert_id = s4_id;
+  assign insert_addr = s4_sector;
+  assign insert_data = s4_data;
+  assign insert_mask = s4_mask;
   assign cmd_valid = cmd_valid_q;
   assign lock_valid = lock_q;
   assign lock_frame = lock_frame_q;
-  assign pipe_idle = ~head_valid & ~s2_valid & ~s3_valid;
+  assign pipe_idle = ~head_valid & ~s2_valid & ~s3_valid & ~s4_valid;
   assign count_read_hit = count_q[0];
   assign count_write_hit = count_q[1];
   assign count_read_miss = count_q[2];

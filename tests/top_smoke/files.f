@@ -13,6 +13,7 @@ rtl/fpc_encoder.v
 rtl/bank_ctrl.v
 rtl/clb_bank.v
 rtl/l2_port.v
+rtl/evict_table.v
 rtl/sch_port.v
 rtl/axil_regs.v
 rtl/pass_station.v

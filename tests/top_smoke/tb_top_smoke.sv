@@ -477,8 +477,8 @@ module tb_top_smoke;
     wait_reads(100);
     latency = answer_cycle[id] - 1 - accept_cycle[id];
     $display("measure: hit latency %0d edges", latency);
-    if (latency != 10)
-      fail($sformatf("hit latency %0d edges, expected 10", latency));
+    if (latency != 12)
+      fail($sformatf("hit latency %0d edges, expected 12", latency));
 
     // Write hits: same length, shrink, grow
     $display("phase: write hits");
