@@ -33,7 +33,7 @@ set sram_orients {MY R0}
 
 # Anchored registers, by instance name
 set north_registers {u_l2_port.*}
-set south_registers {u_sch_port.* u_fill_merge.* u_miss_table.g_buffer*}
+set south_registers {u_sch_port.*}
 set station_height 10.8
 set station_offset 14.04
 
