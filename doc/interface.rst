@@ -25,6 +25,9 @@ port           dir   meaning
 ``scan_out``   out   40 scan chain outputs, 0 when not shifting in the RTL
 ============== ===== ================================================================
 
+Chains 8 to 39 pass through one retiming flop at the top on each side of their
+bank, so each is two flops longer than the bank's own chain.
+
 Every port is sampled and driven on the rising edge of its clock. ``rst_n``
 must be held low for at least one ``clk`` cycle, ``axil_rst_n`` for at least
 one ``axil_clk`` cycle. Both resets are synchronous, so no transfer takes place
@@ -203,7 +206,7 @@ Latency and throughput
 The hit latency is counted in ``clk`` edges from the edge that accepts the
 request on ``l2_req`` to the edge that loads the response port register, so the
 response is first seen valid one edge later. Without contention a read hit
-takes 10 edges with ``DECODE_WORDS`` = 8 and 11 otherwise. The specification's
+takes 12 edges with ``DECODE_WORDS`` = 8 and 13 otherwise. The specification's
 limit is 13. Read hits spread across the four banks are answered at one sector
 per cycle while ``l2_rsp_ready`` stays high.
 

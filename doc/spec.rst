@@ -175,10 +175,10 @@ Requests to one sector complete in the order in which ``l2_req`` accepted them.
 The tag stage is the only place where a request waits. It holds a request
 while any of these is true:
 
-* its sector matches a lookup in flight at edge 2 or 3,
+* its sector matches a lookup in flight at edge 2, 3 or 4,
 * its sector matches a valid miss entry,
-* its sector matches a valid eviction buffer entry, until that entry's
-  ``sch_evict`` handshake,
+* its sector matches a valid eviction buffer entry, until one cycle after that
+  entry's ``sch_evict`` handshake,
 * its set is locked,
 * it is a write and its bank has a merge outstanding,
 * it cannot reserve a bank command credit (two must be free, because one per
@@ -186,16 +186,23 @@ while any of these is true:
   entry, and a write-data buffer (writes),
 * ``alloc`` takes the pipeline slot in this cycle.
 
-The reservations are returned at edge 4 when they are not needed: a hit returns
+The reservations are returned at edge 5 when they are not needed: a hit returns
 the miss entry and the write buffer, a miss returns the bank credit and the
-response slot, and a write miss also releases its lock. Edges 2 to 4 never
+response slot, and a write miss also releases its lock. Edges 2 to 5 never
 stall, so a request never waits between its lookup and its bank command.
+
+The eviction buffer's data lives in the south strip, but the band keeps its
+own copy of every entry's valid bit and sector (``evict_table``), so that the
+hazard check never reaches into the strip. The copy is set at the reservation
+or direct push and cleared one cycle after the registered handshake comes
+back from the strip. A disabled-mode write's miss entry retires one cycle
+after the copy holds its sector, so no cycle leaves the sector unguarded.
 
 Every change of a set's tags or frame holds the set's lock from its tag read
 until its tag row write, and that write is the last step of every change. A
 victim is cleared only in ``alloc``'s own copy of the row and reaches the tag
 SRAM with the job's final row write. A fill job takes its lock in the cycle of
-its tag read. A write miss ends its bank's outstanding merge at edge 4,
+its tag read. A write miss ends its bank's outstanding merge at edge 5,
 together with its lock. An eviction buffer entry guards its sector from its
 reservation, before its data arrives. A
 miss entry retires only after its tag row write. A victim's address and data
@@ -233,8 +240,8 @@ Bank commands
 
 Each bank has its own command control register facing it (valid, operation,
 tag, frame, start and length). The 256-bit data and the byte mask of a command
-come from one register in the corridor that all four banks share, because at
-most one command is issued per cycle. The command tag tells the return arbiter
+come from one register for each bank row, because at most one command is
+issued per cycle and a single shared register could not reach both rows. The command tag tells the return arbiter
 where a result goes:
 
 ======================= =============================
@@ -258,12 +265,13 @@ touches a tag SRAM or a bank passes through edge 2 of the tag pipeline.
 =============================== =========================================== ========
 job                             steps                                       cycles
 =============================== =========================================== ========
-merge done                      read, capture, edit, final                  4
-fill or grow, nothing evicted   read, capture, edit, search, fit, final     6
+merge done                      read, fetch, capture, edit, final           5
+fill or grow, nothing evicted   read, fetch, capture, edit, search, fit,    7
+                                final
 each clean victim               victim, search, fit                         +3
 each dirty victim               victim, evict, search, fit                  +4
-flush step, empty row           read, capture, edit, scan                   4
-flush step with valid slots     as above, then final, +2 a dirty slot       5 and up
+flush step, empty row           read, fetch, capture, edit, scan            5
+flush step with valid slots     as above, then final, +2 a dirty slot       6 and up
 =============================== =========================================== ========
 
 The final operation carries the bank write command and the tag row write
@@ -271,7 +279,7 @@ together, and it is issued only when the bank has a command credit. A grown
 sector keeps the length that the bank reported, which equals the classifier's
 by the format's rules. Merge results go before fills, but a fill that waits
 gets the turn after each merge job, so that steady write hits cannot starve it.
-A full flush of an empty buffer takes about 10,300 cycles.
+A full flush of an empty buffer takes about 12,350 cycles.
 
 Flush and enable
 ~~~~~~~~~~~~~~~~
@@ -311,9 +319,10 @@ A four-state simulation therefore starts it unknown, and misses cannot be
 matched until it is given a value. Run such simulations from a random two-state
 start of the design, or give the register a start value in the simulator.
 
-The reset port drives a single register at the top, and its copy resets every
-unit and the banks. The port readies and valids are masked by that copy, so
-the ports close at the first edge that samples ``rst_n`` low.
+The reset port drives one register at the top, whose copy resets every unit
+and the banks, and one register in each port unit, which masks that unit's
+readies and valids, so the ports close at the first edge that samples
+``rst_n`` low.
 
 ``axil_rst_n`` alone resets only the AXI4-Lite protocol state. The registers
 belong to the ``clk`` domain. The passing bus is never reset.
@@ -323,32 +332,36 @@ Read-hit pipeline
 
 Edges are counted from the edge that loads the L2 request port register.
 
-==== ======================================= ==========================
-edge register                                place
-==== ======================================= ==========================
-0    L2 request port register (skid buffer)  north strip
-1    tag stage, hazard check, reservations   central band
-2    tag SRAM address                        central band
-3    lookup result (slot, start, length)     central band
-4    bank command register                   central band, facing the bank
-5    data SRAM address                       bank
-6    rotated sector                          bank
-7    decoder stage 1 (prefix sum)            bank
-8    decoder stage 2, bank return register   bank
-9    response queue                          central band
-10   L2 response port register               north strip
-==== ======================================= ==========================
+==== ========================================= ==========================
+edge register                                  place
+==== ========================================= ==========================
+0    L2 request port register (skid buffer)    north strip
+1    tag stage, hazard check, reservations     central band
+2    tag SRAM address                          central band
+3    tag row register beside each side's SRAMs central band
+4    lookup result (slot, start, length)       central band
+5    bank command register                     central band, facing the bank row
+6    data SRAM address                         bank
+7    rotated sector                            bank
+8    decoder stage 1 (prefix sum)              bank
+9    decoder stage 2, bank return register     bank
+10   response queue                            central band
+11   response register                         corridor
+12   L2 response port register                 north strip
+==== ========================================= ==========================
 
-A read hit without contention takes 10 edges, against the specification's
-limit of 13. With ``DECODE_WORDS`` below 8 the decoder takes one more edge
-(11). The spare edges are margin, because the bank rows leave no room for
-stations between the strips and the band.
+A read hit without contention takes 12 edges, against the specification's
+limit of 13. With ``DECODE_WORDS`` below 8 the decoder takes one more edge and
+the hit takes 13, exactly the limit. The tag row register and the response
+register were added after the first placement (run P2), because the SRAM read
+data and the response arbiter could not reach the next register across the
+band in one cycle.
 
 Bank pipeline
 -------------
 
 A command that reaches an idle bank with an empty queue goes straight to the
-data SRAM address pins and is read at edge 5. Otherwise it waits in the
+data SRAM address pins and is read at edge 6. Otherwise it waits in the
 four-entry command queue, and ``cmd_credit`` pulses in the cycle after the
 command starts. Reads start one per cycle with ``DECODE_WORDS`` = 8, and every
 second cycle at 4. A merge or a write is a read-modify-write that keeps the
@@ -357,14 +370,14 @@ bank busy for 8 cycles (10 below 8 words a cycle):
 ==== ========================================================
 edge step of a merge or write
 ==== ========================================================
-5    data SRAMs read the frame
-6    sector rotated down to segment 0
-7    decoder stage 1 (prefix sum)
-8    decoder stage 2 and byte merge
-9    classification of the merged words
-10   prefix sum of the field widths
-11   repacking
-12   rotation up to the start segment, splice into the frame, SRAM write and result
+6    data SRAMs read the frame
+7    sector rotated down to segment 0
+8    decoder stage 1 (prefix sum)
+9    decoder stage 2 and byte merge
+10   classification of the merged words
+11   prefix sum of the field widths
+12   repacking
+13   rotation up to the start segment, splice into the frame, SRAM write and result
 ==== ========================================================
 
 A write is executed as a merge in which every byte is new, so the bank always
@@ -382,11 +395,12 @@ level unit               job
 top   ``l2_port``        request and response port registers, north strip
 top   ``tag_pipe``       tag stage, hazard checks, reservations, lookup, bank commands
 top   ``tag_array``      eight 256x128 SRAMs behind ``clb_sram_256x128``, reset walk
-top   ``alloc``          size classifier, free-run search, victims, eviction sequence
+top   ``alloc``          free-run search, victims, eviction sequence, flush and mode changes
 top   ``miss_table``     outstanding misses with tags and generation, write data
-top   ``fill_merge``     byte merge of write data into a fill, south strip
+top   ``fill_merge``     fill register, byte merge of write data, size classifier
+top   ``evict_table``    band copy of the eviction buffer's sectors for the hazard check
 top   ``ret_arb``        response queues, merge and grow registers, response arbiter
-top   ``sch_port``       miss, fill and eviction port registers, eviction buffer
+top   ``sch_port``       miss, fill and eviction port registers, eviction buffer data, south strip
 top   ``axil_regs``      AXI4-Lite slave, control state and counters
 top   ``pass_station``   one 544-bit station of the passing bus, two instances
 bank  ``bank_ctrl``      command queue, credits, frame read-modify-write
@@ -404,8 +418,8 @@ Floorplan
 The die is a rectangle twice as tall as wide. From north to south it holds a
 strip for the L2 port registers, bank row A (``u_bank0`` west at R0,
 ``u_bank1`` east as MY), the central band, bank row B (``u_bank2`` west as MX,
-``u_bank3`` east as R180) and a strip for the scheduler ports, the eviction
-buffer, ``fill_merge`` and the miss table's write buffers. The two bank columns
+``u_bank3`` east as R180) and a strip for the scheduler port registers and the
+eviction buffer's data. The two bank columns
 stand at most 12 um apart, and that channel carries wires. Every bank copy
 faces the band with its pin edge, so one set of bank budgets serves all four.
 
@@ -445,6 +459,24 @@ beside its bank, banks 0 and 2 on the west and banks 1 and 3 on the east, each
 pair mirrored with its pins toward a logic channel. The middle fifth of the
 width is a corridor with the two passing-bus stations, the request router and
 the return arbiter. The AXI4-Lite slave stands at the west edge of the band.
+
+============================== ============ ===============================================
+figure                         value        derivation
+============================== ============ ===============================================
+width                          208.24 um    two banks of 96.12 um, a channel of 11.976 um (half an M5 pitch under 12 um, so both columns stay on track) and about 2 um a side
+height                         416.61 um    twice the width, 1,543 rows
+north strip                    11.88 um     the L2 port registers and skid buffers
+south strip                    29.97 um     measured: at 15.12 um it was 75% full, at 20.25 um it overflowed at global route (run P2)
+central band                   144.72 um    what the bank rows and the strips leave
+corridor                       41.65 um     the middle fifth of the width
+tag SRAM pairs                 2 x 16.72 um around a 7.92 um channel, centred in the band with 30.4 um of rows above and below
+============================== ============ ===============================================
+
+The first placement (run P2) kept ``fill_merge`` and the miss table's write
+buffers in the south strip, as the first plan had them, and the strip and bank
+row B then carried three 256-bit buses and overflowed. They now live in the
+band, which has room, and a single registered 256-bit bus crosses row B in
+each direction.
 
 Budgets
 ~~~~~~~
@@ -497,4 +529,7 @@ has eight chains, and the top has eight of its own. Chains 8 to 39 of the top
 pass to the banks, eight each, in bank order. Each chain holds flops of one
 clock. The flops are swapped for scan flops after the floorplan and stitched by
 location after global placement, so the RTL declares the scan ports and ties
-``scan_out`` low.
+the top's own ``scan_out`` low. The banks' chains pass through one plain
+retiming flop each way at the top (``bank_scan_in_q`` and ``bank_scan_out_q``),
+because the east banks are about 325 um from the west-edge scan ports. Those
+flops belong to the banks' chains and stay out of the top's own.
