@@ -124,16 +124,16 @@ address and write data are accepted together, one write at a time, and a
 write's response follows the write's effect on the registers. Reads are served
 one at a time. Every response is OKAY.
 
-======= =============== ===== =====================================================
-offset  register        kind  bits
-======= =============== ===== =====================================================
-0x00    ``CTRL``        rw    0 ``ENABLE``: the requested mode. 1 ``FLUSH``: write 1 to start a flush, reads 1 until it ends
-0x04    ``STATUS``      ro    0 ``ENABLED``: the mode in force. 1 ``BUSY``: a flush or a mode change is running
-0x10    ``READ_HITS``   ro    reads that hit
-0x14    ``WRITE_HITS``  ro    writes that hit
-0x18    ``READ_MISSES`` ro    reads that missed, every read in disabled mode
-0x1C    ``WRITE_MISSES``ro    writes that missed, every write in disabled mode
-======= =============== ===== =====================================================
+====== ================ ==== ==============================================================================================
+offset register         kind bits
+====== ================ ==== ==============================================================================================
+0x00   ``CTRL``         rw   0 ``ENABLE``: the requested mode. 1 ``FLUSH``: write 1 to start a flush, reads 1 until it ends
+0x04   ``STATUS``       ro   0 ``ENABLED``: the mode in force. 1 ``BUSY``: a flush or a mode change is running
+0x10   ``READ_HITS``    ro   reads that hit
+0x14   ``WRITE_HITS``   ro   writes that hit
+0x18   ``READ_MISSES``  ro   reads that missed, every read in disabled mode
+0x1C   ``WRITE_MISSES`` ro   writes that missed, every write in disabled mode
+====== ================ ==== ==============================================================================================
 
 A write to ``CTRL`` takes effect only when ``s_axil_wstrb[0]`` is 1. Other
 offsets read 0 and ignore writes. The counters are 32 bits wide, wrap around,
@@ -154,20 +154,20 @@ returns the value sampled in the ``clk`` domain after the read is accepted.
 Where requests meet
 -------------------
 
-================================================ ============================================================
-case                                             outcome
-================================================ ============================================================
-two requests to one sector                       complete in acceptance order: a read returns every earlier write's bytes
-a read and a write to one sector, back to back   the second waits until the first's lookup has passed, so the sector is fetched once
-requests to different sectors of one set         free order, except that a change of the set (write hit, fill, eviction) holds others of that set until it ends
-a fill and a request to its sector               the request waits until the fill is installed (enabled) or answered and evicted (disabled)
+================================================= ================================================================================================================
+case                                              outcome
+================================================= ================================================================================================================
+two requests to one sector                        complete in acceptance order: a read returns every earlier write's bytes
+a read and a write to one sector, back to back    the second waits until the first's lookup has passed, so the sector is fetched once
+requests to different sectors of one set          free order, except that a change of the set (write hit, fill, eviction) holds others of that set until it ends
+a fill and a request to its sector                the request waits until the fill is installed (enabled) or answered and evicted (disabled)
 a fill and a request to another sector of the set the request waits while the fill's placement holds the set
 an eviction and a miss of the same sector         the miss leaves on ``sch_miss`` only after the eviction's ``sch_evict`` handshake
-two misses                                       leave in acceptance order. Their fills may return in any order
-responses to different sectors                   free order
-a write to ``CTRL`` during traffic               requests already accepted complete. New requests wait (``l2_req_ready`` low) until the flush or mode change ends
-a read of a counter during traffic               returns a value between the counts before and after the read's crossing
-================================================ ============================================================
+two misses                                        leave in acceptance order. Their fills may return in any order
+responses to different sectors                    free order
+a write to ``CTRL`` during traffic                requests already accepted complete. New requests wait (``l2_req_ready`` low) until the flush or mode change ends
+a read of a counter during traffic                returns a value between the counts before and after the read's crossing
+================================================= ================================================================================================================
 
 Enable changes in detail. Clearing ``ENABLE`` flushes every dirty sector to the
 scheduler before the mode changes, so no data is lost. Setting ``ENABLE`` waits

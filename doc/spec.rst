@@ -54,16 +54,16 @@ taken from them.
 Address map and storage
 -----------------------
 
-========================= =============== ===================================
-field                     bits            use
-========================= =============== ===================================
-sector address            ``A[39:5]``     ``sch_*_addr``, hazard compares
-bank                      ``A[6:5]``      consecutive sectors in consecutive banks
-frame (set) in the bank   ``A[15:7]``     512 frames a bank
-tag                       ``A[39:16]``    24 bits, stored in the slot
-tag SRAM                  ``{A[6:5], A[15]}`` two SRAMs a bank
-tag SRAM row              ``A[14:7]``     256 rows
-========================= =============== ===================================
+======================= =================== ========================================
+field                   bits                use
+======================= =================== ========================================
+sector address          ``A[39:5]``         ``sch_*_addr``, hazard compares
+bank                    ``A[6:5]``          consecutive sectors in consecutive banks
+frame (set) in the bank ``A[15:7]``         512 frames a bank
+tag                     ``A[39:16]``        24 bits, stored in the slot
+tag SRAM                ``{A[6:5], A[15]}`` two SRAMs a bank
+tag SRAM row            ``A[14:7]``         256 rows
+======================= =================== ========================================
 
 Address bits 4 to 0 are ignored. A set is one frame of one bank, and the tag
 row of the set holds four 32-bit slots. Slot ``s`` is row bits ``32s+31`` to
@@ -485,13 +485,13 @@ The bank's ports are timed from the mean clock arrival at its registers. One
 set holds for every copy, because the mirroring keeps every pin within about
 150 um of the band's registers that face it.
 
-=================== =============== ===================================================
-ports               budget          outside the bank
-=================== =============== ===================================================
-``cmd_*``, ``rst_n`` input 300 ps   command register clock to output about 125 ps, 150 um of wire with a repeater about 100 ps, 30 ps of skew, 5% derate
+========================= ============= ====================================================================================================================
+ports                     budget        outside the bank
+========================= ============= ====================================================================================================================
+``cmd_*``, ``rst_n``      input 300 ps  command register clock to output about 125 ps, 150 um of wire with a repeater about 100 ps, 30 ps of skew, 5% derate
 ``ret_*``, ``cmd_credit`` output 400 ps 150 um of wire about 100 ps, destination select and enable about 120 ps, setup 45 ps, 30 ps of skew
-``scan_in``, ``scan_out`` 650 ps    chains 8 to 39 come straight from the top's west-edge ports
-=================== =============== ===================================================
+``scan_in``, ``scan_out`` 650 ps        from the top's retiming flops of the bank chains
+========================= ============= ====================================================================================================================
 
 ``scan_en`` is static in functional operation and is held at 0 there by case
 analysis. It rises only for scan shift, which the ``shift`` mode times at
