@@ -73,9 +73,12 @@ First review
      - The central band is too shallow for the bank-facing registers and the
        horizontal routing across the tag SRAMs.
      - high
-     - Strips of 12 um, a band of about 112 um, and the top's M6 straps counted
-       in the band's routing budget.
-     - placement and global route of ``clb_top`` (open)
+     - A band sized from the top's first synthesis (144.72 um), the top's M6
+       straps counted in the band's routing budget, and, after the first global
+       route overflowed in the south strip, ``fill_merge`` and the write buffers
+       moved into the band.
+     - global route of ``clb_top``: runs P2 and G2 (band without overflow),
+       and the re-pipelined top without overflow anywhere
    * - R10
      - The top's estimate of 17,000 cells is below its own registers.
      - medium
@@ -84,8 +87,10 @@ First review
    * - R11
      - ``l2_rsp_ready`` cannot close across bank row A in one cycle.
      - medium
-     - Two-entry skid buffers at every port register.
-     - routed timing of the port-ready paths (open)
+     - Two-entry skid buffers at every port register, and a reset copy in
+       each port unit for the masking of its handshakes.
+     - placed timing of the port handshakes: ``l2_rsp_ready`` +177 ps at
+       global route (run G2); routed timing is open
    * - R12
      - The top's grid never reaches the tag SRAMs' supply pins.
      - medium
