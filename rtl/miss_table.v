@@ -223,6 +223,7 @@ module miss_table (
       reg [1:0]  buffer;
       reg        write;
       wire       entry_clk;
+      wire       probe_clk;
 
       clb_clock_gate u_gate (
         .clk         (clk),
@@ -231,16 +232,26 @@ module miss_table (
         .gated_clk   (entry_clk)
       );
 
-      // The probe keeps a copy of the sector of its own, so that the copy
-      // can stand beside the tag stage while addr serves the fill match and
-      // the miss port, which pull it towards the south strip.
       always @(posedge entry_clk) begin
         addr <= insert_addr_q;
-        probe_sector <= insert_addr_q;
         id <= insert_id_q;
         buffer <= insert_buffer_q;
         write <= insert_write_q;
       end
+
+      // Copy the sector for the probe
+      // The copy has a clock gate of its own, so that it can stand beside the
+      // tag stage while addr serves the fill match and the miss port, which
+      // pull addr towards the south strip.
+      clb_clock_gate u_probe_gate (
+        .clk         (clk),
+        .enable      (insert_select[e]),
+        .test_enable (scan_en),
+        .gated_clk   (probe_clk)
+      );
+
+      always @(posedge probe_clk)
+        probe_sector <= insert_addr_q;
 
       assign entry_addr[35*e +: 35] = addr;
       assign entry_id[8*e +: 8] = id;

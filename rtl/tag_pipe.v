@@ -79,12 +79,15 @@ module tag_pipe (
   localparam [1:0] OP_MERGE = 2'd2;
 
   // Hold two requests at the tag stage
+  // The stage keeps a second copy of the sector for the hazard compares, so
+  // that layout can place it with the compares while the first copy drives
+  // the tag SRAM address and edge 2.
   wire         head_valid;
-  wire [331:0] head;
+  wire [366:0] head;
   wire         pass;
 
   clb_skid_buffer #(
-    .WIDTH (332)
+    .WIDTH (367)
   ) u_stage (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -92,19 +95,20 @@ module tag_pipe (
     .open      (1'b1),
     .in_valid  (req_push),
     .in_ready  (stage_space),
-    .in_data   ({req_write, req_id, req_addr[39:5], req_data, req_mask}),
+    .in_data   ({req_addr[39:5], req_write, req_id, req_addr[39:5], req_data, req_mask}),
     .out_valid (head_valid),
     .out_ready (pass),
     .out_data  (head)
   );
 
+  wire [34:0]  compare_sector = head[366:332];
   wire         head_write = head[331];
   wire [7:0]   head_id = head[330:323];
   wire [34:0]  head_sector = head[322:288];
   wire [255:0] head_data = head[287:32];
   wire [31:0]  head_mask = head[31:0];
-  wire [1:0]   head_bank = head_sector[1:0];
-  wire [8:0]   head_frame = head_sector[10:2];
+  wire [1:0]   head_bank = compare_sector[1:0];
+  wire [8:0]   head_frame = compare_sector[10:2];
 
   // Pipeline registers
   reg         s2_valid;
@@ -159,36 +163,60 @@ module tag_pipe (
   reg [35:0] lock_frame_q;
 
   // Flags of the counts, registered beside them
+  reg [3:0] cmd_three;
   reg [3:0] cmd_two;
   reg [3:0] cmd_one;
+  reg [3:0] rsp_two;
   reg [3:0] rsp_one;
+  reg       entry_two;
   reg       entry_one;
+  reg       buffer_two;
   reg       buffer_one;
 
   wire [8:0] head_lock_frame = lock_frame_q[9*head_bank +: 9];
   wire [8:0] op_lock_frame = lock_frame_q[9*op_bank +: 9];
 
+  // Decode the takes of the operation at edge 2
+  // The counts and locks take what passed a cycle later, from the edge 2
+  // registers, so the late pass drives only the stage and edge 2. The checks
+  // below add that take back, which keeps the reservations exact.
+  wire [1:0] s2_bank = s2_sector[1:0];
+  wire [8:0] s2_frame = s2_sector[10:2];
+  wire       s2_request = s2_valid & ~s2_alloc;
+  wire       s2_lock = s2_request & s2_write;
+  wire [3:0] s2_bank_select = 4'd1 << s2_bank;
+  wire [3:0] take_cmd = (s2_valid & (~s2_alloc | s2_command)) ? s2_bank_select : 4'd0;
+  wire [3:0] take_rsp = (s2_request & ~s2_write) ? s2_bank_select : 4'd0;
+  wire [3:0] lock_set = s2_lock ? s2_bank_select : 4'd0;
+
   // Check the head's hazards
-  wire s2_match = s2_valid & ~s2_alloc & (s2_sector == head_sector);
-  wire s3_match = s3_valid & ~s3_alloc & (s3_sector == head_sector);
-  wire s4_match = s4_valid & ~s4_alloc & (s4_sector == head_sector);
+  wire s2_match = s2_valid & ~s2_alloc & (s2_sector == compare_sector);
+  wire s3_match = s3_valid & ~s3_alloc & (s3_sector == compare_sector);
+  wire s4_match = s4_valid & ~s4_alloc & (s4_sector == compare_sector);
 
   wire [3:0] evict_match;
 
   genvar e;
   generate
     for (e = 0; e < 4; e = e + 1) begin : g_evict
-      assign evict_match[e] = evict_entry_valid[e] & (evict_entry_addr[35*e +: 35] == head_sector);
+      assign evict_match[e] = evict_entry_valid[e] & (evict_entry_addr[35*e +: 35] == compare_sector);
     end
   endgenerate
 
-  wire set_locked = lock_q[head_bank] & (head_write | (head_lock_frame == head_frame));
+  wire lock_held = lock_q[head_bank] & (head_write | (head_lock_frame == head_frame));
+  wire lock_taken = s2_lock & (s2_bank == head_bank) & (head_write | (s2_frame == head_frame));
+  wire set_locked = lock_held | lock_taken;
   wire alloc_locked = alloc_lock_valid & (alloc_lock_bank == head_bank) & (alloc_lock_frame == head_frame);
 
-  wire reserved = cmd_two[head_bank]
-                & (head_write | rsp_one[head_bank])
-                & entry_one
-                & (~head_write | buffer_one);
+  wire cmd_free = take_cmd[head_bank] ? cmd_three[head_bank] : cmd_two[head_bank];
+  wire rsp_free = take_rsp[head_bank] ? rsp_two[head_bank] : rsp_one[head_bank];
+  wire entry_free = s2_request ? entry_two : entry_one;
+  wire buffer_free = s2_lock ? buffer_two : buffer_one;
+
+  wire reserved = cmd_free
+                & (head_write | rsp_free)
+                & entry_free
+                & (~head_write | buffer_free);
 
   assign pass = head_valid & ~op_valid & ~s2_match & ~s3_match & ~s4_match & ~probe_hit & ~|evict_match
               & ~set_locked & ~alloc_locked & reserved;
@@ -196,8 +224,10 @@ module tag_pipe (
   // Grant the alloc operation
   // Only a fill's tag read checks the lock, and a read that is refused does
   // no harm, so the SRAM enables wait for the credit alone.
-  wire op_set_locked = lock_q[op_bank] & (op_lock_frame == op_frame);
-  wire op_credit = ~op_command | cmd_one[op_bank];
+  wire op_lock_held = lock_q[op_bank] & (op_lock_frame == op_frame);
+  wire op_lock_taken = s2_lock & (s2_bank == op_bank) & (s2_frame == op_frame);
+  wire op_set_locked = op_lock_held | op_lock_taken;
+  wire op_credit = ~op_command | (take_cmd[op_bank] ? cmd_two[op_bank] : cmd_one[op_bank]);
 
   assign op_grant = op_valid & op_credit & (~op_lock | ~op_set_locked);
 
@@ -206,8 +236,8 @@ module tag_pipe (
   // the read at the pass edge is the lookup.
   assign access_write = op_valid & op_write & op_credit;
   assign access_enable = op_valid ? (op_read | access_write) : head_valid;
-  assign access_index = op_valid ? {op_bank, op_frame[8]} : {head_bank, head_frame[8]};
-  assign access_row = op_valid ? op_frame[7:0] : head_frame[7:0];
+  assign access_index = op_valid ? {op_bank, op_frame[8]} : {head_sector[1:0], head_sector[10]};
+  assign access_row = op_valid ? op_frame[7:0] : head_sector[9:2];
   assign access_data = op_row;
 
   // Load edge 2
@@ -425,33 +455,22 @@ module tag_pipe (
   endgenerate
 
   // Count the reservations
-  // Returns are added first and the take of this cycle only picks the sum
-  // or the sum less one, so the late pass and grant stay off the adders.
-  wire [3:0] pass_bank = pass ? (4'd1 << head_bank) : 4'd0;
-  wire [3:0] grant_bank = (op_grant & op_command) ? (4'd1 << op_bank) : 4'd0;
   wire [3:0] miss_bank = s4_miss ? (4'd1 << s4_bank) : 4'd0;
-  wire [3:0] lock_set = (pass & head_write) ? (4'd1 << head_bank) : 4'd0;
   wire [3:0] lock_clear = ((s4_miss & s4_write) ? (4'd1 << s4_bank) : 4'd0)
                         | ((op_grant & op_release) ? (4'd1 << op_bank) : 4'd0);
 
-  wire [11:0] cmd_returned;
-  wire [11:0] rsp_returned;
   wire [11:0] cmd_next;
   wire [11:0] rsp_next;
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_credit
-      assign cmd_returned[3*b +: 3] = cmd_count[3*b +: 3] + {2'd0, cmd_credit[b]} + {2'd0, miss_bank[b]};
-      assign rsp_returned[3*b +: 3] = rsp_count[3*b +: 3] + {2'd0, miss_bank[b] & ~s4_write} + {2'd0, rsp_release[b]};
-      assign cmd_next[3*b +: 3] = (pass_bank[b] | grant_bank[b]) ? cmd_returned[3*b +: 3] - 3'd1 : cmd_returned[3*b +: 3];
-      assign rsp_next[3*b +: 3] = (pass_bank[b] & ~head_write) ? rsp_returned[3*b +: 3] - 3'd1 : rsp_returned[3*b +: 3];
+      assign cmd_next[3*b +: 3] = cmd_count[3*b +: 3] + {2'd0, cmd_credit[b]} + {2'd0, miss_bank[b]} - {2'd0, take_cmd[b]};
+      assign rsp_next[3*b +: 3] = rsp_count[3*b +: 3] + {2'd0, miss_bank[b] & ~s4_write} + {2'd0, rsp_release[b]} - {2'd0, take_rsp[b]};
     end
   endgenerate
 
-  wire [4:0] entry_returned = entry_count + {4'd0, s4_request & s4_hit} + {4'd0, retire_valid};
-  wire [2:0] buffer_returned = buffer_count + {2'd0, s4_request & s4_hit & s4_write} + {2'd0, retire_valid & retire_write};
-  wire [4:0] entry_next = pass ? entry_returned - 5'd1 : entry_returned;
-  wire [2:0] buffer_next = (pass & head_write) ? buffer_returned - 3'd1 : buffer_returned;
+  wire [4:0] entry_next = entry_count + {4'd0, s4_request & s4_hit} + {4'd0, retire_valid} - {4'd0, s2_request};
+  wire [2:0] buffer_next = buffer_count + {2'd0, s4_request & s4_hit & s4_write} + {2'd0, retire_valid & retire_write} - {2'd0, s2_lock};
 
   integer k;
 
@@ -461,10 +480,14 @@ module tag_pipe (
       rsp_count <= {4{3'd4}};
       entry_count <= 5'd16;
       buffer_count <= 3'd4;
+      cmd_three <= 4'hf;
       cmd_two <= 4'hf;
       cmd_one <= 4'hf;
+      rsp_two <= 4'hf;
       rsp_one <= 4'hf;
+      entry_two <= 1'b1;
       entry_one <= 1'b1;
+      buffer_two <= 1'b1;
       buffer_one <= 1'b1;
       lock_q <= 4'd0;
     end else begin
@@ -473,11 +496,15 @@ module tag_pipe (
       entry_count <= entry_next;
       buffer_count <= buffer_next;
       for (k = 0; k < 4; k = k + 1) begin
+        cmd_three[k] <= (cmd_next[3*k +: 3] >= 3'd3);
         cmd_two[k] <= (cmd_next[3*k +: 3] >= 3'd2);
         cmd_one[k] <= (cmd_next[3*k +: 3] != 3'd0);
+        rsp_two[k] <= (rsp_next[3*k +: 3] >= 3'd2);
         rsp_one[k] <= (rsp_next[3*k +: 3] != 3'd0);
       end
+      entry_two <= (entry_next >= 5'd2);
       entry_one <= (entry_next != 5'd0);
+      buffer_two <= (buffer_next >= 3'd2);
       buffer_one <= (buffer_next != 3'd0);
       lock_q <= (lock_q & ~lock_clear) | lock_set;
     end
@@ -486,7 +513,7 @@ module tag_pipe (
   always @(posedge clk) begin
     for (k = 0; k < 4; k = k + 1)
       if (lock_set[k])
-        lock_frame_q[9*k +: 9] <= head_frame;
+        lock_frame_q[9*k +: 9] <= s2_frame;
   end
 
   // Pulse the lookup counters
@@ -500,7 +527,7 @@ module tag_pipe (
   end
 
   // Outputs
-  assign probe_addr = head_sector;
+  assign probe_addr = compare_sector;
   assign insert_valid = s4_miss;
   assign insert_write = s4_write;
   assign insert_id = s4_id;
