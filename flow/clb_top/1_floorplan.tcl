@@ -146,7 +146,11 @@ foreach pair $data_pairs {
     set_io_pin_constraint -group -pin_names $pair
 }
 set_io_pin_constraint -pin_names [get_ports {s_axil_* axil_clk axil_rst_n}] -region left:$sram_high-[format %.3f [expr {$band_top - 2}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_in* scan_out*}] -region left:[format %.3f [expr {$band_bottom + 2}]]-$sram_low
+set_io_pin_constraint -pin_names [get_ports {clk scan_en scan_in* scan_out*}] -region left:[format %.3f [expr {$band_bottom + 2}]]-$sram_low
+
+# Put the reset pin at the south end of that span, nearest the south strip,
+# because its copy there has one cycle from the pin
+set_io_pin_constraint -pin_names [get_ports rst_n] -region left:[format %.3f [expr {$band_bottom + 2}]]-[format %.3f [expr {$band_bottom + 6}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # Swap in the scan flops
@@ -155,10 +159,12 @@ global_connect
 
 # Anchor the port registers in their strips and the passing-bus stations in
 # the corridor, each beside its pins. Without them the placer decides early on
-# which side of a bank row a register lands and never moves it across.
+# which side of a bank row a register lands and never moves it across. The
+# south reset copy comes after its strip, so that it moves to its own box.
 set anchors [list \
     north_strip [dict get $regions north_strip] $north_registers l2_* \
     south_strip [dict get $regions south_strip] $south_registers sch_* \
+    south_reset $reset_box $reset_registers rst_n \
     south_station $south_station {u_pass_south.*} pass_in* \
     north_station $north_station {u_pass_north.*} pass_out*]
 foreach {name box patterns ports} $anchors {

@@ -42,6 +42,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "place: $released anchored registers released"
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the placed wires. The placer's own rebuffering leaves weak
+# drivers on the wires that cross the bank rows and the band, such as the
+# passing bus and the reset copies.
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 check_macros

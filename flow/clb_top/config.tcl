@@ -34,8 +34,9 @@ set sram_orients {MY R0}
 # Anchored registers, by instance name
 set north_registers {u_l2_port.*}
 set south_registers {u_sch_port.*}
+set reset_registers {u_sch_port.port_reset_n*}
 set station_height 10.8
-set station_offset 14.04
+set station_offset 1.35
 
 # Pins
 set pin_layers_vertical {M5 M7}
@@ -59,3 +60,4 @@ set strap_upper_spacing 1.0
 set place_density 0.60
 set basin_fanout 16
 set scan_chains 8
+set scan_ends_at_ports 1

@@ -35,6 +35,9 @@ set corridor_east [expr {3 * $die_width / 5}]
 set south_station [list $corridor_west [expr {$band_bottom + $station_offset}] $corridor_east [expr {$band_bottom + $station_offset + $station_height}]]
 set north_station [list $corridor_west [expr {$band_top - $station_offset - $station_height}] $corridor_east [expr {$band_top - $station_offset}]]
 
+# South reset copy, at the west end of the strip below the reset pin
+set reset_box [list $core_margin_x [expr {$row_b_bottom - 5.4}] [expr {$core_margin_x + 4.0}] [expr {$row_b_bottom - 1.35}]]
+
 # Regions for anchors and reports, in um
 set regions [dict create]
 dict set regions north_strip [list $core_margin_x $north_strip_bottom $core_right $core_top]

@@ -145,6 +145,9 @@ proc anchor_registers {box patterns port_patterns} {
         set column [expr {$index / [llength $rows]}]
         lassign [lindex $rows [expr {$index % [llength $rows]}]] y orient
         set x [expr {$x0 + int($column * $step / $site_width) * $site_width}]
+
+        # Free a register that an earlier box fixed, so the later box wins
+        $inst setPlacementStatus PLACED
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM

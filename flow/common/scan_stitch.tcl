@@ -115,6 +115,58 @@ foreach port $ports {
     }
 }
 
+# Swap the flops nearest to each chain's scan_in and scan_out pins into its
+# first and last places. A slice far from the pin edge otherwise starts and
+# ends a long way from its ports, and those two hops are timed in every mode.
+# The long hops move inside the chains, where only the shift mode times them.
+if {[info exists scan_ends_at_ports] && $scan_ends_at_ports} {
+    set location [dict create]
+    dict for {port flops} $domains {
+        foreach flop $flops {
+            dict set location [lindex $flop 0] [lrange $flop 1 2]
+        }
+    }
+    set taken [dict create]
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        lassign [lindex $chains $index] chain port flops
+        foreach pin_name {scan_in scan_out} place [list 0 [expr {[llength $flops] - 1}]] {
+            lassign [[$block findBTerm "$pin_name\[$chain\]"] getFirstPinLocation] found pin_x pin_y
+            set best ""
+            set best_distance 0
+            foreach flop [dict get $domains $port] {
+                set inst [lindex $flop 0]
+                if {[dict exists $taken $inst]} continue
+                set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            dict set taken $best 1
+            set current [lindex $flops $place]
+            if {$current eq $best} continue
+
+            # Find the chosen flop's chain and trade it for the current end
+            for {set other 0} {$other < [llength $chains]} {incr other} {
+                set members [lindex $chains $other 2]
+                set position [lsearch -exact $members $best]
+                if {$position < 0} continue
+                lset chains $other 2 $position $current
+                if {$other == $index} {
+                    set flops [lindex $chains $index 2]
+                }
+                break
+            }
+            lset flops $place $best
+            lset chains $index 2 $flops
+        }
+        lassign [lindex $chains $index] chain port flops
+        set first [dict get $location [lindex $flops 0]]
+        set last [dict get $location [lindex $flops end]]
+        puts [format "scan: chain %d starts at %.1f %.1f and ends at %.1f %.1f um" $chain [expr {[lindex $first 0] / double($dbu)}] [expr {[lindex $first 1] / double($dbu)}] [expr {[lindex $last 0] / double($dbu)}] [expr {[lindex $last 1] / double($dbu)}]]
+    }
+}
+
 # Connect SI and the scan outputs
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach entry $chains {
