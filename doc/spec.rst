@@ -190,6 +190,9 @@ The reservations are returned at edge 5 when they are not needed: a hit returns
 the miss entry and the write buffer, a miss returns the bank credit and the
 response slot, and a write miss also releases its lock. Edges 2 to 5 never
 stall, so a request never waits between its lookup and its bank command.
+The reservation counts and the lock registers take a request's reservations
+one cycle after it passes, from its edge 2 register. Until then the tag stage
+counts the request at edge 2 as holding them, so the checks stay exact.
 
 The eviction buffer's data lives in the south strip, but the band keeps its
 own copy of every entry's valid bit and sector (``evict_table``), so that the
@@ -322,7 +325,9 @@ start of the design, or give the register a start value in the simulator.
 The reset port drives one register at the top, whose copy resets every unit
 and the banks, and one register in each port unit, which masks that unit's
 readies and valids, so the ports close at the first edge that samples
-``rst_n`` low.
+``rst_n`` low. The reset pin sits at the south end of its span on the west
+edge, and the south strip's copy stands beside it, because the pin's 500 ps
+budget leaves too little for the wire to the strip.
 
 ``axil_rst_n`` alone resets only the AXI4-Lite protocol state. The registers
 belong to the ``clk`` domain. The passing bus is never reset.
@@ -532,4 +537,6 @@ location after global placement, so the RTL declares the scan ports and ties
 the top's own ``scan_out`` low. The banks' chains pass through one plain
 retiming flop each way at the top (``bank_scan_in_q`` and ``bank_scan_out_q``),
 because the east banks are about 325 um from the west-edge scan ports. Those
-flops belong to the banks' chains and stay out of the top's own.
+flops belong to the banks' chains and stay out of the top's own. Each of the
+top's eight chains starts and ends at the flops nearest its ``scan_in`` and
+``scan_out`` pins.

@@ -76,7 +76,30 @@ cells. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - `p2-top-placement.rst`_
+   * - P3
+     - clb_top
+     - placement
+     - +0.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `p3-top-repipelined.rst`_
+   * - G3
+     - clb_top
+     - global route
+     - -94.1
+     - -597
+     - +6.4 (ideal clock)
+     - 192
+     - \-
+     - \-
+     - \-
+     - `p3-top-repipelined.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
 .. _p2-top-placement.rst: p2-top-placement.rst
+.. _p3-top-repipelined.rst: p3-top-repipelined.rst
