@@ -7,3 +7,8 @@
 set accepted_setup_lines {
     {^\[WARNING STA-3793\] tied pins may make gates within a model switch as one, unseen here: u_bank[0-3]/scan_en(, u_bank[0-3]/scan_en)*\.$}
 }
+
+# The kit's fast XNOR2x2 and XOR2x2 views lack one of the A to Y arcs of the
+# slow ones. laypnr passes the arc by with STA-1122, which would stop the
+# constraint check of the first read_sdc that times the design at both corners.
+suppress_message STA 1122
