@@ -2,6 +2,7 @@
 
 BANK_BUILD := build/clb_bank
 BANK_VIEWS := $(BANK_BUILD)/views
+BANK_FINAL := $(BANK_BUILD)/final
 TOP_BUILD := build/clb_top
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 RTL_SOURCES := $(wildcard rtl/*.v)
@@ -9,7 +10,7 @@ BANK_SIGNOFF ?= signoff/clb_bank.toml
 TOP_SIGNOFF ?= signoff/clb_top.toml
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_LIMITS=signoff/clb_bank.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-views bank-equiv bank-early bank-picture check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-early top-early-synth top-picture flow-ci
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-early top-early-synth top-picture flow-ci
 
 # Bank synthesis
 $(BANK_BUILD)/synth/clb_bank.v: $(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl
@@ -53,16 +54,51 @@ bank-picture: $(BANK_BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x64 PICTURE_DEF=$< PICTURE_RESOLUTION=0.08 PICTURE_PNG=$(BANK_BUILD)/placed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
 	magick $(BANK_BUILD)/placed.png -resize x800 $(BANK_BUILD)/placed.png
 
-# Bank abstract and timing views of the placed bank, one session a corner
-BANK_VIEW_INPUTS := $(BANK_BUILD)/2_place.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/views.tcl $(FLOW_COMMON)
+# Bank clock tree, repair and detailed placement
+$(BANK_BUILD)/3_cts.odb: $(BANK_BUILD)/2_place.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/3_cts.tcl $(FLOW_COMMON)
+	$(call layout_stage,flow/clb_bank/3_cts.tcl,$(BANK_BUILD)/3_cts.log)
+
+# Bank global route, repair, detailed route and fill
+$(BANK_BUILD)/4_route.odb: $(BANK_BUILD)/3_cts.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/4_route.tcl $(FLOW_COMMON)
+	$(call layout_stage,flow/clb_bank/4_route.tcl,$(BANK_BUILD)/4_route.log)
+
+# Bank final layout, netlist and parasitics
+$(BANK_FINAL)/clb_bank.def $(BANK_FINAL)/clb_bank.v $(BANK_FINAL)/clb_bank.spef &: $(BANK_BUILD)/4_route.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/5_finish.tcl $(FLOW_COMMON)
+	$(call layout_stage,flow/clb_bank/5_finish.tcl,$(BANK_BUILD)/5_finish.log)
+
+# Bank GDS: the kit's cells as instances, the data SRAMs as empty cells
+KIT := $(FLOW_HOME)/platforms/asap7
+BANK_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef
+BANK_CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(BANK_FINAL)/clb_bank.gds: $(BANK_FINAL)/clb_bank.def flow/common/stream_gds.py
+	@echo "gds: $@"
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(BANK_LEFS)" -rd libraries="$(BANK_CELL_GDS)" -rd empty=fakeram_256x64 > $(BANK_BUILD)/5_gds.log 2>&1 || { tail -20 $(BANK_BUILD)/5_gds.log; exit 1; }
+	@grep -h "^gds: " $(BANK_BUILD)/5_gds.log
+
+bank-cts: $(BANK_BUILD)/3_cts.odb
+bank-route: $(BANK_BUILD)/4_route.odb
+bank-final: $(BANK_FINAL)/clb_bank.def $(BANK_FINAL)/clb_bank.v $(BANK_FINAL)/clb_bank.gds
+
+# Routed bank netlist against the RTL
+bank-equiv-final: $(BANK_FINAL)/clb_bank.v
+	$(call prove_placed,clb_bank,$(BANK_FINAL)/clb_bank.v,$(BANK_BUILD)/synth,$(BANK_BUILD)/equiv_final,'clk')
+
+# Routed bank picture, scaled to 800 pixels tall
+bank-picture-routed: $(BANK_FINAL)/clb_bank.def
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x64 PICTURE_DEF=$< PICTURE_RESOLUTION=0.08 PICTURE_PNG=$(BANK_BUILD)/routed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
+	magick $(BANK_BUILD)/routed.png -resize x800 $(BANK_BUILD)/routed.png
+
+# Bank abstract and timing views of the routed bank, one session a corner
+BANK_VIEW_INPUTS := $(BANK_BUILD)/4_route.odb $(BANK_FINAL)/clb_bank.spef constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/final_views.tcl $(FLOW_COMMON)
 
 $(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib &: $(BANK_VIEW_INPUTS)
 	mkdir -p $(BANK_VIEWS)
-	$(call layout_stage,flow/clb_bank/views.tcl,$(BANK_VIEWS)/slow.log,VIEW_CORNER=slow)
+	$(call layout_stage,flow/clb_bank/final_views.tcl,$(BANK_VIEWS)/slow.log,VIEW_CORNER=slow)
 
 $(BANK_VIEWS)/clb_bank_%.lib: $(BANK_VIEW_INPUTS)
 	mkdir -p $(BANK_VIEWS)
-	$(call layout_stage,flow/clb_bank/views.tcl,$(BANK_VIEWS)/$*.log,VIEW_CORNER=$*)
+	$(call layout_stage,flow/clb_bank/final_views.tcl,$(BANK_VIEWS)/$*.log,VIEW_CORNER=$*)
 
 bank-views: $(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib $(BANK_VIEWS)/clb_bank_fast.lib $(BANK_VIEWS)/clb_bank_typical.lib
 

@@ -174,7 +174,8 @@ foreach macro $macros {
     while {[[$reach getBBox] yMax] < [[$block getCoreArea] yMax] - 48} {
         set above ""
         foreach other $macros {
-            if {[[$other getBBox] yMin] == [[$reach getBBox] yMax] && [[$other getBBox] xMin] == [[$reach getBBox] xMin]} {
+            set gap [expr {[[$other getBBox] yMin] - [[$reach getBBox] yMax]}]
+            if {$gap >= 0 && $gap <= round($sram_stack_gap * $dbu) && [[$other getBBox] xMin] == [[$reach getBBox] xMin]} {
                 set above $other
             }
         }
@@ -263,7 +264,7 @@ proc scan_loads {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]

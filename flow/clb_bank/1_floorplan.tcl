@@ -46,7 +46,7 @@ foreach name $sram_names index {0 1 2 3 4 5 6 7} {
     } else {
         set x [expr {floor((min($core_right, ($group + 1) * $half) - $sram_width) / $pitch + 1e-6) * $pitch}]
     }
-    set y [expr {floor(($core_top - ($row + 1) * $sram_height) / $pitch + 1e-6) * $pitch}]
+    set y [expr {floor(($core_top - ($row + 1) * $sram_height - $row * $sram_stack_gap) / $pitch + 1e-6) * $pitch}]
     set orient [lindex $macro_column_orients $column]
     puts "floorplan: $name group $group row $row at [format {%.3f %.3f} $x $y] $orient"
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact

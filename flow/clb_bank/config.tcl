@@ -18,6 +18,10 @@ set core_margin_y 0.27
 set target_utilization 52.0
 set utilization_tolerance 3.0
 set macro_halo 2.0
+# Gap between the two SRAMs of a column, two M4 tracks. Abutted, the lowest pin
+# of the upper SRAM (rd_out[0], 48 nm above its edge) lies inside the 72 nm that
+# the wide M4 obstruction of the lower one keeps clear, and cannot be routed clean.
+set sram_stack_gap 0.096
 set macro_column_orients {MY R0}
 set pin_edge bottom
 set pin_layer M5

@@ -1,0 +1,26 @@
+# ASAP7 views at the slow and fast corners
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+
+# Read both corners, cells before macros so that the cells set the units. The
+# fakeram views are typical only, so both corners take the same file.
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+    foreach vt {RVT LVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]] 0]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+}
