@@ -1640,6 +1640,43 @@ module clb_tb;
       previous_hits = value;
     endtask
 
+    // Drive dense traffic into bank row B
+    // Requests come back to back into a few sets of banks 2 and 3, so merges,
+    // fill placements and reads queue up behind each other in the banks and
+    // the shared data register of the row changes while commands wait.
+    task run_dense_row_b(int total);
+      sector_t pool [$];
+      int pushed;
+      bit [7:0] id;
+      note($sformatf("random: dense traffic on banks 2 and 3, %0d requests", total));
+      for (int set = 0; set < 6; set++)
+        for (int tag = 0; tag < 5; tag++)
+          pool.push_back(sector_at(2 + set % 2, 300 + set, 24'h7C000 + 64 * set + tag));
+      set_scheduler(1, 12, 1'b1, 100, 0);
+      response_ready_percent = 100;
+      request_gap_percent = 0;
+
+      pushed = 0;
+      while (pushed < total) begin
+        while (request_queue.size() < 4 && pushed < total) begin
+          sector_t sector;
+          request_t request;
+          sector = pool[test_rand() % pool.size()];
+          if (test_chance(50)) begin
+            push_read(sector, id);
+          end else begin
+            request = random_request(sector, 1'b1, test_rand(), test_rand());
+            push_write(sector, request.data, request.mask);
+          end
+          pushed++;
+        end
+        step();
+      end
+      wait_responses();
+      wait_quiet();
+      check_counter_totals("random after the dense traffic");
+    endtask
+
     task run_random(int mix);
       int total;
       int read_percent;
@@ -1715,6 +1752,7 @@ module clb_tb;
       wait_responses();
       wait_quiet();
       check_counter_totals("random before the flush");
+      run_dense_row_b(1500);
       flush_buffer();
       wait_quiet();
       final_compare("random after the flush");
@@ -2146,6 +2184,49 @@ module clb_tb;
 
     // Run modes
 
+    // Clear ENABLE around write misses
+    // The sweep moves the write across the cycle in which the mode change
+    // starts its drain. The fill comes late, so a drain that misses the new
+    // entry walks the sets without it and the dirty sector is left behind.
+    task run_modes_write_miss_sweep();
+      sector_t sector;
+      sector_data_t data;
+      int taken;
+      int serial;
+      bit [7:0] id;
+      bit [31:0] value;
+      note("modes: ENABLE cleared while a write miss enters the miss table");
+      set_quiet_ports();
+      fill_delay_min = 150;
+      fill_delay_max = 150;
+      for (int offset = 0; offset < 10; offset++) begin
+        set_enable(1'b1, 2000, taken);
+        sector = sector_at(offset % 4, 400 + offset, 24'h9F000 + offset);
+        data = random_sector(test_rand(), 40);
+        axil_issue(1'b1, REG_CTRL, 32'h0, 4'h1, 0, 0, serial);
+        enable_requested = 1'b0;
+        step(offset);
+        push_write(sector, data, 32'hFFFF_FFFF);
+        axil_wait(serial, value);
+
+        // Wait for disabled mode, then read the sector back from the scheduler
+        begin
+          int start;
+          start = cycle;
+          forever begin
+            axil_read(REG_STATUS, value);
+            if (value[1:0] == 2'b00)
+              break;
+            check_timeout(start, 20000, "disabled mode after clearing ENABLE");
+          end
+        end
+        push_read(sector, id);
+        wait_responses();
+        wait_quiet();
+      end
+      check_counter_totals("modes after the write miss sweep");
+    endtask
+
     task run_modes();
       int taken;
       bit [31:0] value;
@@ -2216,6 +2297,7 @@ module clb_tb;
       wait_responses();
       wait_quiet();
       check_counter_totals("modes");
+      run_modes_write_miss_sweep();
       final_compare("modes");
     endtask
 
@@ -2944,6 +3026,58 @@ module clb_tb;
       check_model_counters("S7");
     endtask
 
+    task case_s8();
+      sector_t written;
+      sector_t filled;
+      sector_data_t data;
+      int misses_before;
+      bit [7:0] id;
+      start_case("S8: fill of a raw sector chosen while a write hit takes the lock of its set");
+
+      // Sweep the write against the fill, because their meeting cycle is not visible at the ports
+      for (int offset = -4; offset < 12; offset++) begin
+        written = sector_at(1, 200 + offset + 4, 24'h20100 + offset + 4);
+        filled = sector_at(1, 200 + offset + 4, 24'h20180 + offset + 4);
+        preload_sector(written, random_sector(test_rand(), 100));
+        preload_sector(filled, random_sector(test_rand(), 100));
+        issue_read(written);
+        wait_quiet();
+
+        // Hold the fill of the other raw sector, then release it around the write
+        fill_hold = 1'b1;
+        push_read(filled, id);
+        wait_misses(miss_log.size() + 1);
+        misses_before = misses_of(written);
+        data = random_sector(test_rand(), 100);
+        if (offset < 0) begin
+          push_write(written, data, 32'hFFFF_FFFF);
+          step(-offset);
+          fill_hold = 1'b0;
+        end else begin
+          fill_hold = 1'b0;
+          step(offset);
+          push_write(written, data, 32'hFFFF_FFFF);
+        end
+        wait_quiet();
+
+        // Predict in the order the ports showed: a second miss of the written sector means the fill went first
+        if (misses_of(written) > misses_before) begin
+          model_request(1'b0, filled, '0, 32'h0);
+          model_request(1'b1, written, data, 32'hFFFF_FFFF);
+        end else begin
+          model_request(1'b1, written, data, 32'hFFFF_FFFF);
+          model_request(1'b0, filled, '0, 32'h0);
+        end
+        issue_read(written);
+        wait_quiet();
+        issue_read(filled);
+        wait_quiet();
+        check_victims($sformatf("S8 offset %0d", offset), 0, 1'b1);
+        clear_logs();
+      end
+      check_model_counters("S8");
+    endtask
+
     task run_ordering();
       bring_up(1'b1);
       model_enabled = 1'b1;
@@ -2959,6 +3093,7 @@ module clb_tb;
       case_s3(1'b1);
       case_s6();
       case_s7();
+      case_s8();
       case_r5();
       final_compare("ordering before resets");
       case_r6();
@@ -2981,7 +3116,7 @@ module clb_tb;
         "random": max_cycles = 100000;
         "format": max_cycles = 60000;
         "resets": max_cycles = 80000;
-        "modes": max_cycles = 150000;
+        "modes": max_cycles = 320000;
         "registers": max_cycles = 60000;
         "ordering": max_cycles = 150000;
         default: max_cycles = 1000;
