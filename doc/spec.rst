@@ -442,7 +442,7 @@ figure                         value     derivation
 SRAM columns                   66.88 um  four columns of 16.72 um
 logic channels                 2 x 14 um 10 um of rows after 2 um halos, for the address fan-out and hold buffers
 width                          96.12 um  columns, channels and margins, snapped so that the pins of every copy fall on the M5 tracks
-SRAM stack                     84.0 um   two rows of 42.0 um
+SRAM stack                     84.096 um two rows of 42.0 um, 0.096 um apart so that a pin keeps its clearance to the neighbour's obstruction
 cell area after scan and taps  2,234 um2 first synthesis (run S1) with scan flops, taps and end caps
 height                         115.02 um a core of 424 rows (114.48 um), which puts the cells at 52% of the rows left by the SRAMs and halos
 ============================== ========= =============================================

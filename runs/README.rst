@@ -98,8 +98,25 @@ cells. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - `p3-top-repipelined.rst`_
+   * - B1
+     - clb_bank
+     - sign-off
+     - +27.1
+     - 0
+     - +9.1 (fast)
+     - \-
+     - 0
+     - 13,873
+     - 2,626
+     - `b1-bank-signoff.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
 .. _p2-top-placement.rst: p2-top-placement.rst
 .. _p3-top-repipelined.rst: p3-top-repipelined.rst
+.. _b1-bank-signoff.rst: b1-bank-signoff.rst
+
+The mutant survivors and the known weaknesses of the benches are recorded in
+`m1-mutants.rst`_.
+
+.. _m1-mutants.rst: m1-mutants.rst

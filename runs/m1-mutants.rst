@@ -1,0 +1,50 @@
+M1: mutant survivors and known weaknesses of the benches
+========================================================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. Every survivor got a better test where one could be found at
+the ports within the interface document. The figures below are from
+``signoff run signoff/clb_top.toml --only bench,mutants`` on the re-pipelined
+top and ``make function-bank``.
+
+=========== ================ ======================= ================
+level       draw             caught                  bar
+=========== ================ ======================= ================
+clb_top     all              29 of 30                26 of 30
+clb_top     control          19 of 20                14 of 20
+clb_bank    all              30 of 30                26 of 30
+clb_bank    control          20 of 20                14 of 20
+=========== ================ ======================= ================
+
+Survivors caught by new cases, first draw: raw sectors in frames one row bit
+apart (format run), a raw fill after a write hit in slot 3, a merge result and
+a fill behind a full eviction buffer, one-cycle resets behind read hits
+(ordering and resets runs), and the bank's own bench for ``ret_tag`` and
+``cmd_credit``. Second draw: dense traffic into row B's banks, a write hit
+swept against a held fill, and write misses swept against a cleared enable.
+
+Still surviving:
+
+* ``tag_pipe``: the check that keeps one command credit per bank for
+  ``alloc`` stuck true (``cmd_three``). A request can then spend the kept
+  credit, and the count wraps and recovers when the credits return. A wrong
+  result needs a fifth command in a four-deep bank queue behind an ``alloc``
+  write, which no case has built yet. This is a listed miss.
+* ``tag_pipe``: ``~s4_alloc`` stuck true in the stage-4 hazard compare. It
+  only makes the check stricter, so a request may wait longer behind an
+  ``alloc`` operation. The documents bound no such wait, so no port-level test
+  can show it.
+
+Weaknesses found by the models, the benches or by reasoning:
+
+* The generation of the miss tag has no reset. A four-state simulation starts
+  it unknown and no miss completes, so the simulator runs the bench from a
+  random two-state start of the design.
+* A fill of the same sector held by the scheduler across four resets of
+  ``rst_n`` would be taken. The interface forbids it, and the message model
+  shows the case when the rule is dropped.
+* The fairness turn between merge results and a waiting fill shows at the
+  ports only through the order of evictions, which the interface states.
+* The message model leaves out L2 response back-pressure and register writes
+  during a flush or mode change, and the pipeline model caps each run at four
+  requests. Neither checks starvation.
