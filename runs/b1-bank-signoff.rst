@@ -5,7 +5,8 @@ The bank was taken from its placement (run P1) through the clock tree,
 routing, fill, final extraction and the GDS merge, and ``signoff run
 signoff/clb_bank.toml`` was run whole three times. The third run passed every
 check but ``record``, which needs the figures recorded once in
-runs/signoff.csv. A later run with ``--record`` wrote them.
+runs/signoff.csv. A fourth run, with ``--record``, wrote them and gave
+``SIGNOFF PASS clb_bank: 27 passed``.
 
 =================================== ============== ==============
 figure                              run 1          run 3

@@ -44,14 +44,14 @@ Figures that rest on the fakeram views, which are typical only, are estimates.
 
 Closed: the specification, the interface, the design review table, the
 protocol models, the full RTL of both levels, the testbench with mutants and
-coverage, the constraints of both modes, the bank's whole flow to GDS with its
-sign-off run (B1), and both levels placed at full size within 5% of the
-period.
+coverage, the constraints of both modes, the bank partition, which is signed
+off (`signoff run signoff/clb_bank.toml` gave SIGNOFF PASS, run B1), and both
+levels placed at full size within 5% of the period.
 
 Open: the top's clock tree, routing, GDS and whole sign-off run, flat timing
 across the hierarchy, the bus plan and the budgets document, and the project's
-own scan-shift and four-state checks. The design is not signed off. Open
-sign-off items stand in `signoff/pending`.
+own scan-shift and four-state checks. The top level, and so the design, is not
+signed off.
 
 ## Using the repository
 
