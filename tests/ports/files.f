@@ -3,6 +3,7 @@ tb/models/fakeram_256x128.v
 rtl/clb_clock_gate.v
 rtl/clb_skid_buffer.v
 rtl/l2_port.v
+rtl/evict_table.v
 rtl/sch_port.v
 rtl/axil_regs.v
 rtl/pass_station.v

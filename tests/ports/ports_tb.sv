@@ -33,6 +33,14 @@ module ports_tb;
   logic rst_n = 1'b0;
   logic axil_rst_n = 1'b0;
 
+  // Register the core reset as the top does
+  // The port units take rst_n itself for their own copies, so they close at
+  // the first edge that samples rst_n low and reset one edge later.
+  logic core_reset_n = 1'b0;
+
+  always @(posedge clk)
+    core_reset_n <= rst_n;
+
   int     running = NONE;
   bit     stream_seeded [1:6];
   bit     checking = 1'b0;
@@ -244,7 +252,8 @@ module ports_tb;
 
   l2_port u_l2 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_reset_n),
+    .port_rst_n    (rst_n),
     .scan_en       (1'b0),
     .open          (l2_open),
     .l2_req_valid  (l2_req_valid),
@@ -281,6 +290,7 @@ module ports_tb;
   int                      l2_responses = 0;
   logic [REQUEST_BITS-1:0] l2_request_queue [$];
   logic [263:0]            l2_response_queue [$];
+  bit                      l2_port_open = 1'b0;
   bit                      l2_ready_model = 1'b0;
   bit                      l2_idle_model = 1'b1;
   bit                      l2_space_model = 1'b0;
@@ -300,6 +310,11 @@ module ports_tb;
 
     if (running == L2 && checking) begin
 
+      // Check the ports against the reset copy
+      if (!l2_port_open && (l2_req_ready || l2_rsp_valid))
+        fail($sformatf("l2: port open after the edge that sampled rst_n low (l2_req_ready %b, l2_rsp_valid %b)",
+                       l2_req_ready, l2_rsp_valid));
+
       // Check the request side
       if (l2_req_ready !== l2_ready_model)
         fail($sformatf("l2: l2_req_ready %b, expected %b", l2_req_ready, l2_ready_model));
@@ -313,7 +328,7 @@ module ports_tb;
       // Check the response side
       if (rsp_space !== l2_space_model)
         fail($sformatf("l2: rsp_space %b, expected %b", rsp_space, l2_space_model));
-      if (l2_rsp_valid !== (l2_response_queue.size() > 0))
+      if (l2_rsp_valid !== (l2_port_open && l2_response_queue.size() > 0))
         fail($sformatf("l2: l2_rsp_valid %b with %0d held", l2_rsp_valid, l2_response_queue.size()));
       if (l2_stalled && {l2_rsp_id, l2_rsp_data} !== l2_stalled_payload)
         fail("l2: response changed while stalled");
@@ -321,8 +336,8 @@ module ports_tb;
 
     if (running == L2) begin
 
-      // Follow the handshakes
-      if (!rst_n) begin
+      // Follow the handshakes, with the unit reset one edge after rst_n
+      if (!core_reset_n || !checking) begin
         l2_request_queue.delete();
         l2_response_queue.delete();
       end else begin
@@ -346,9 +361,10 @@ module ports_tb;
         if (rsp_push)
           l2_response_queue.push_back({rsp_push_id, rsp_push_data});
       end
-      l2_ready_model = rst_n && l2_open && l2_request_queue.size() < 2;
-      l2_idle_model = !rst_n || (held == 0 && !l2_req_ready && !l2_open);
-      l2_space_model = rst_n && l2_response_queue.size() < 2;
+      l2_port_open = rst_n;
+      l2_ready_model = rst_n && core_reset_n && l2_open && l2_request_queue.size() < 2;
+      l2_idle_model = !core_reset_n || (held == 0 && !l2_req_ready && !l2_open);
+      l2_space_model = core_reset_n && l2_response_queue.size() < 2;
       l2_stalled = rst_n && l2_rsp_valid && !l2_rsp_ready;
       l2_stalled_payload = {l2_rsp_id, l2_rsp_data};
 
@@ -367,7 +383,10 @@ module ports_tb;
       rsp_push_id <= 8'($urandom);
       rsp_push_data <= random_sector();
       l2_rsp_ready <= chance(l2_ready_percent);
-      checking = 1'b1;
+
+      // Start checking once the unit has seen its reset
+      if (!core_reset_n)
+        checking = 1'b1;
     end
   end
 
@@ -424,7 +443,7 @@ module ports_tb;
     $display("l2: done");
   endtask
 
-  // Scheduler port
+  // Scheduler port and eviction table
   logic         sch_open = 1'b0;
   logic         miss_want = 1'b0;
   wire          miss_push;
@@ -462,6 +481,11 @@ module ports_tb;
   wire  [3:0]   evict_entry_valid;
   wire  [139:0] evict_entry_addr;
   wire          evict_empty;
+  wire          load_valid;
+  wire  [1:0]   load_index;
+  wire  [34:0]  load_addr;
+  wire  [255:0] load_data;
+  wire          evict_taken;
   wire          sch_evict_valid;
   logic         sch_evict_ready = 1'b0;
   wire  [34:0]  sch_evict_addr;
@@ -473,47 +497,64 @@ module ports_tb;
   assign evict_reserve = reserve_want & evict_free;
   assign evict_direct = direct_want & evict_direct_space;
 
-  sch_port u_sch (
+  evict_table u_evict_table (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_reset_n),
     .scan_en            (1'b0),
-    .open               (sch_open),
-    .miss_push          (miss_push),
-    .miss_push_tag      (miss_push_tag),
-    .miss_push_addr     (miss_push_addr),
-    .miss_space         (miss_space),
-    .sch_miss_valid     (sch_miss_valid),
-    .sch_miss_ready     (sch_miss_ready),
-    .sch_miss_tag       (sch_miss_tag),
-    .sch_miss_addr      (sch_miss_addr),
-    .sch_fill_valid     (sch_fill_valid),
-    .sch_fill_ready     (sch_fill_ready),
-    .sch_fill_tag       (sch_fill_tag),
-    .sch_fill_addr      (sch_fill_addr),
-    .sch_fill_data      (sch_fill_data),
-    .fill_valid         (fill_valid),
-    .fill_tag           (fill_tag),
-    .fill_addr          (fill_addr),
-    .fill_data          (fill_data),
-    .fill_take          (fill_take),
-    .evict_free         (evict_free),
-    .evict_free_index   (evict_free_index),
     .evict_reserve      (evict_reserve),
     .evict_reserve_addr (evict_reserve_addr),
-    .evict_data_valid   (evict_data_valid),
-    .evict_data_index   (evict_data_index),
-    .evict_data         (evict_data),
     .evict_direct       (evict_direct),
     .evict_direct_addr  (evict_direct_addr),
     .evict_direct_data  (evict_direct_data),
+    .evict_data_valid   (evict_data_valid),
+    .evict_data_index   (evict_data_index),
+    .evict_data         (evict_data),
+    .evict_taken        (evict_taken),
+    .evict_free         (evict_free),
+    .evict_free_index   (evict_free_index),
     .evict_direct_space (evict_direct_space),
-    .evict_entry_valid  (evict_entry_valid),
-    .evict_entry_addr   (evict_entry_addr),
     .evict_empty        (evict_empty),
-    .sch_evict_valid    (sch_evict_valid),
-    .sch_evict_ready    (sch_evict_ready),
-    .sch_evict_addr     (sch_evict_addr),
-    .sch_evict_data     (sch_evict_data)
+    .entry_valid        (evict_entry_valid),
+    .entry_addr         (evict_entry_addr),
+    .load_valid         (load_valid),
+    .load_index         (load_index),
+    .load_addr          (load_addr),
+    .load_data          (load_data)
+  );
+
+  sch_port u_sch (
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .port_rst_n      (rst_n),
+    .scan_en         (1'b0),
+    .open            (sch_open),
+    .miss_push       (miss_push),
+    .miss_push_tag   (miss_push_tag),
+    .miss_push_addr  (miss_push_addr),
+    .miss_space      (miss_space),
+    .sch_miss_valid  (sch_miss_valid),
+    .sch_miss_ready  (sch_miss_ready),
+    .sch_miss_tag    (sch_miss_tag),
+    .sch_miss_addr   (sch_miss_addr),
+    .sch_fill_valid  (sch_fill_valid),
+    .sch_fill_ready  (sch_fill_ready),
+    .sch_fill_tag    (sch_fill_tag),
+    .sch_fill_addr   (sch_fill_addr),
+    .sch_fill_data   (sch_fill_data),
+    .fill_valid      (fill_valid),
+    .fill_tag        (fill_tag),
+    .fill_addr       (fill_addr),
+    .fill_data       (fill_data),
+    .fill_take       (fill_take),
+    .load_valid      (load_valid),
+    .load_index      (load_index),
+    .load_addr       (load_addr),
+    .load_data       (load_data),
+    .evict_taken     (evict_taken),
+    .sch_evict_valid (sch_evict_valid),
+    .sch_evict_ready (sch_evict_ready),
+    .sch_evict_addr  (sch_evict_addr),
+    .sch_evict_data  (sch_evict_data)
   );
 
   // Traffic mix
@@ -530,6 +571,7 @@ module ports_tb;
   // Miss and fill models
   logic [40:0]  miss_queue [$];
   logic [296:0] fill_queue [$];
+  bit           sch_port_open = 1'b0;
   bit           miss_space_model = 1'b0;
   bit           fill_ready_model = 1'b0;
   bit           miss_stalled = 1'b0;
@@ -537,48 +579,67 @@ module ports_tb;
   int           miss_moves = 0;
   int           fill_moves = 0;
 
-  // Eviction buffer model
-  bit   [3:0]   entry_valid_model = '0;
-  bit   [3:0]   entry_loaded_model = '0;
-  logic [34:0]  entry_addr_model [4];
-  logic [255:0] entry_data_model [4];
-  int           entry_age [4];
-  int           claim_order [$];
-  int           data_pending [$];
+  // Band copy of the eviction buffer
+  bit   [3:0]   table_valid = '0;
+  logic [34:0]  table_addr [4];
   bit   [1:0]   tail_model = '0;
+  bit   [1:0]   head_model = '0;
   bit           free_model = 1'b0;
   bit           empty_model = 1'b1;
+  bit           taken_model = 1'b0;
+  int           retired_entry = -1;
+
+  // Load bus, south entries and eviction port register
+  bit           load_valid_model = 1'b0;
+  bit   [1:0]   load_index_model = '0;
+  logic [34:0]  load_addr_model;
+  logic [255:0] load_data_model;
+  bit   [3:0]   south_loaded = '0;
+  logic [34:0]  south_addr [4];
+  logic [255:0] south_data [4];
+  bit   [1:0]   issue_model = '0;
+  bit           port_valid_model = 1'b0;
+  logic [34:0]  port_addr_model;
+  logic [255:0] port_data_model;
+
+  // Expected evictions in claim order, with the data each entry will carry
+  logic [34:0]  claim_addr [4];
+  logic [255:0] claim_data [4];
+  int           claim_order [$];
+  int           data_pending [$];
+  bit   [3:0]   awaiting_data = '0;
   bit           evict_stalled = 1'b0;
   logic [290:0] evict_stalled_payload;
   int           evictions = 0;
   int           reservations = 0;
   int           direct_pushes = 0;
-  int           overlaps = 0;
+  int           hazard_checks = 0;
+  int           out_of_order = 0;
 
   always @(posedge clk) begin
-    int front;
-    int pick;
-    bit front_ready;
-    int draw;
+    int  pick;
+    int  draw;
+    bit  take;
+    bit  port_load;
+    bit  claim;
+    bit  direct_next;
 
     if (!stream_seeded[3]) begin
       seed_process(3);
       stream_seeded[3] = 1'b1;
     end
 
-    front_ready = 1'b0;
-    front = 0;
-    if (claim_order.size() > 0) begin
-      front = claim_order[0];
-      front_ready = entry_loaded_model[front] && entry_age[front] >= 1;
-    end
-
     if (running == SCH && checking) begin
+
+      // Check the ports against the reset copy
+      if (!sch_port_open && (sch_miss_valid || sch_fill_ready || sch_evict_valid))
+        fail($sformatf("sch: port open after the edge that sampled rst_n low (miss %b, fill %b, evict %b)",
+                       sch_miss_valid, sch_fill_ready, sch_evict_valid));
 
       // Check the miss and fill sides
       if (miss_space !== miss_space_model)
         fail($sformatf("sch: miss_space %b, expected %b", miss_space, miss_space_model));
-      if (sch_miss_valid !== (miss_queue.size() > 0))
+      if (sch_miss_valid !== (sch_port_open && miss_queue.size() > 0))
         fail($sformatf("sch: sch_miss_valid %b with %0d held", sch_miss_valid, miss_queue.size()));
       if (miss_stalled && {sch_miss_tag, sch_miss_addr} !== miss_stalled_payload)
         fail("sch: miss changed while stalled");
@@ -587,12 +648,12 @@ module ports_tb;
       if (fill_valid !== (fill_queue.size() > 0))
         fail($sformatf("sch: fill_valid %b with %0d held", fill_valid, fill_queue.size()));
 
-      // Check the eviction buffer
-      if (evict_entry_valid !== entry_valid_model)
-        fail($sformatf("sch: evict_entry_valid %b, expected %b", evict_entry_valid, entry_valid_model));
+      // Check the band copy
+      if (evict_entry_valid !== table_valid)
+        fail($sformatf("sch: evict_entry_valid %b, expected %b", evict_entry_valid, table_valid));
       for (int e = 0; e < 4; e++)
-        if (entry_valid_model[e] && evict_entry_addr[35*e +: 35] !== entry_addr_model[e])
-          fail($sformatf("sch: entry %0d address %h, expected %h", e, evict_entry_addr[35*e +: 35], entry_addr_model[e]));
+        if (table_valid[e] && evict_entry_addr[35*e +: 35] !== table_addr[e])
+          fail($sformatf("sch: entry %0d address %h, expected %h", e, evict_entry_addr[35*e +: 35], table_addr[e]));
       if (evict_free !== free_model || evict_direct_space !== free_model)
         fail($sformatf("sch: evict_free %b, evict_direct_space %b, expected %b", evict_free, evict_direct_space, free_model));
       if (evict_free_index !== tail_model)
@@ -600,27 +661,52 @@ module ports_tb;
       if (evict_empty !== empty_model)
         fail($sformatf("sch: evict_empty %b, expected %b", evict_empty, empty_model));
 
-      // The front entry is shown one edge after its data is in
-      if (sch_evict_valid !== front_ready)
-        fail($sformatf("sch: sch_evict_valid %b, expected %b", sch_evict_valid, front_ready));
-      if (sch_evict_valid && front_ready &&
-          {sch_evict_addr, sch_evict_data} !== {entry_addr_model[front], entry_data_model[front]})
-        fail($sformatf("sch: eviction of %h, expected entry %0d with %h", sch_evict_addr, front, entry_addr_model[front]));
+      // The hazard copy of a sector stays one cycle past its handshake
+      if (retired_entry >= 0) begin
+        if (evict_taken !== 1'b1)
+          fail("sch: evict_taken low in the cycle after a handshake");
+        if (evict_entry_valid[retired_entry] !== 1'b1)
+          fail($sformatf("sch: entry %0d left the hazard copy at its handshake", retired_entry));
+        hazard_checks++;
+      end else if (evict_taken !== 1'b0) begin
+        fail("sch: evict_taken high without a handshake");
+      end
+
+      // Check the load bus
+      if (load_valid !== load_valid_model || load_index !== load_index_model)
+        fail($sformatf("sch: load_valid %b index %0d, expected %b index %0d", load_valid, load_index,
+                       load_valid_model, load_index_model));
+      if (load_valid_model && {load_addr, load_data} !== {load_addr_model, load_data_model})
+        fail($sformatf("sch: load of %h, expected %h", load_addr, load_addr_model));
+
+      // Check the eviction port
+      if (sch_evict_valid !== (sch_port_open && port_valid_model))
+        fail($sformatf("sch: sch_evict_valid %b, expected %b", sch_evict_valid, sch_port_open && port_valid_model));
+      if (sch_evict_valid && {sch_evict_addr, sch_evict_data} !== {port_addr_model, port_data_model})
+        fail($sformatf("sch: eviction of %h, expected %h", sch_evict_addr, port_addr_model));
       if (evict_stalled && {sch_evict_addr, sch_evict_data} !== evict_stalled_payload)
         fail("sch: eviction changed while stalled");
     end
 
     if (running == SCH) begin
 
-      // Follow the handshakes
-      if (!rst_n) begin
+      // Follow the handshakes, with the units reset one edge after rst_n
+      if (!core_reset_n || !checking) begin
         miss_queue.delete();
         fill_queue.delete();
         claim_order.delete();
         data_pending.delete();
-        entry_valid_model = '0;
-        entry_loaded_model = '0;
+        awaiting_data = '0;
+        table_valid = '0;
         tail_model = '0;
+        head_model = '0;
+        taken_model = 1'b0;
+        load_valid_model = 1'b0;
+        load_index_model = '0;
+        south_loaded = '0;
+        issue_model = '0;
+        port_valid_model = 1'b0;
+        retired_entry = -1;
       end else begin
         if (sch_miss_valid && sch_miss_ready && miss_queue.size() > 0) begin
           if ({sch_miss_tag, sch_miss_addr} !== miss_queue[0])
@@ -640,54 +726,87 @@ module ports_tb;
         if (sch_fill_valid && sch_fill_ready)
           fill_queue.push_back({sch_fill_tag, sch_fill_addr, sch_fill_data});
 
-        // Retire the front at its handshake
-        if (sch_evict_valid && sch_evict_ready && front_ready) begin
-          entry_valid_model[front] = 1'b0;
-          claim_order.delete(0);
+        // Evictions leave in claim order
+        take = port_valid_model && sch_evict_ready;
+        if (take) begin
+          if (claim_order.size() == 0)
+            fail("sch: eviction taken with no claim outstanding");
+          else if ({sch_evict_addr, sch_evict_data} !== {claim_addr[claim_order[0]], claim_data[claim_order[0]]})
+            fail($sformatf("sch: eviction of %h, expected entry %0d with %h", sch_evict_addr, claim_order[0],
+                           claim_addr[claim_order[0]]));
+          if (claim_order.size() > 0)
+            claim_order.delete(0);
           evictions++;
         end
 
-        for (int e = 0; e < 4; e++)
-          if (entry_loaded_model[e])
-            entry_age[e]++;
+        // Move the port register and the south entries
+        port_load = (!port_valid_model || take) && south_loaded[issue_model];
+        if (port_load) begin
+          port_addr_model = south_addr[issue_model];
+          port_data_model = south_data[issue_model];
+          south_loaded[issue_model] = 1'b0;
+          issue_model = issue_model + 1'b1;
+        end
+        port_valid_model = port_load || (port_valid_model && !take);
+        if (load_valid_model) begin
+          south_loaded[load_index_model] = 1'b1;
+          south_addr[load_index_model] = load_addr_model;
+          south_data[load_index_model] = load_data_model;
+        end
 
+        // Retire the head a cycle after its handshake
+        if (taken_model) begin
+          table_valid[head_model] = 1'b0;
+          head_model = head_model + 1'b1;
+        end
+        retired_entry = take ? int'(head_model) : -1;
+        taken_model = take;
+
+        // Drive the load bus from evict data or a direct push
+        if (evict_data_valid && evict_direct)
+          fail("sch: bench sent evict data beside a direct push");
         if (evict_data_valid) begin
-          if (!entry_valid_model[evict_data_index] || entry_loaded_model[evict_data_index])
+          if (!table_valid[evict_data_index] || !awaiting_data[evict_data_index])
             fail("sch: bench sent data to an entry that is not waiting");
-          entry_data_model[evict_data_index] = evict_data;
-          entry_loaded_model[evict_data_index] = 1'b1;
-          entry_age[evict_data_index] = 0;
-          if (evict_direct)
-            overlaps++;
+          awaiting_data[evict_data_index] = 1'b0;
+          load_addr_model = table_addr[evict_data_index];
+          load_data_model = evict_data;
+          load_index_model = evict_data_index;
+          claim_data[evict_data_index] = evict_data;
+        end else if (evict_direct) begin
+          load_addr_model = evict_direct_addr;
+          load_data_model = evict_direct_data;
+          load_index_model = tail_model;
         end
+        load_valid_model = evict_data_valid || evict_direct;
 
-        if (evict_reserve) begin
-          entry_valid_model[tail_model] = 1'b1;
-          entry_loaded_model[tail_model] = 1'b0;
-          entry_addr_model[tail_model] = evict_reserve_addr;
+        // Claim the tail
+        claim = evict_reserve || evict_direct;
+        if (claim) begin
+          table_valid[tail_model] = 1'b1;
+          table_addr[tail_model] = evict_direct ? evict_direct_addr : evict_reserve_addr;
+          claim_addr[tail_model] = table_addr[tail_model];
           claim_order.push_back(int'(tail_model));
-          data_pending.push_back(int'(tail_model));
+          if (evict_direct) begin
+            claim_data[tail_model] = evict_direct_data;
+            direct_pushes++;
+          end else begin
+            data_pending.push_back(int'(tail_model));
+            awaiting_data[tail_model] = 1'b1;
+            reservations++;
+          end
           tail_model = tail_model + 1'b1;
-          reservations++;
-        end
-
-        if (evict_direct) begin
-          entry_valid_model[tail_model] = 1'b1;
-          entry_loaded_model[tail_model] = 1'b1;
-          entry_age[tail_model] = 0;
-          entry_addr_model[tail_model] = evict_direct_addr;
-          entry_data_model[tail_model] = evict_direct_data;
-          claim_order.push_back(int'(tail_model));
-          tail_model = tail_model + 1'b1;
-          direct_pushes++;
         end
       end
-      miss_space_model = rst_n && miss_queue.size() < 2;
-      fill_ready_model = rst_n && sch_open && fill_queue.size() < 2;
+
+      // Expected outputs after this edge
+      sch_port_open = rst_n;
+      miss_space_model = core_reset_n && miss_queue.size() < 2;
+      fill_ready_model = rst_n && core_reset_n && sch_open && fill_queue.size() < 2;
       miss_stalled = rst_n && sch_miss_valid && !sch_miss_ready;
       miss_stalled_payload = {sch_miss_tag, sch_miss_addr};
-      free_model = rst_n && entry_valid_model != 4'b1111;
-      empty_model = !rst_n || entry_valid_model == 4'b0000;
+      free_model = core_reset_n && table_valid != 4'b1111;
+      empty_model = !core_reset_n || table_valid == 4'b0000;
       evict_stalled = rst_n && sch_evict_valid && !sch_evict_ready;
       evict_stalled_payload = {sch_evict_addr, sch_evict_data};
 
@@ -707,15 +826,20 @@ module ports_tb;
 
       // Reservations and direct pushes never share a cycle
       draw = $urandom_range(99);
+      direct_next = draw >= sch_reserve_percent && draw < sch_reserve_percent + sch_direct_percent;
       reserve_want <= draw < sch_reserve_percent;
-      direct_want <= draw >= sch_reserve_percent && draw < sch_reserve_percent + sch_direct_percent;
+      direct_want <= direct_next;
       evict_reserve_addr <= 35'({$urandom, $urandom});
       evict_direct_addr <= 35'({$urandom, $urandom});
       evict_direct_data <= random_sector();
 
-      // Send evict data in any order
-      if (rst_n && data_pending.size() > 0 && chance(sch_data_percent)) begin
+      // Send evict data in any order, but never beside a direct push
+      // The table loads the south bus from one register, and the band sends
+      // direct pushes only when no evict read is in flight.
+      if (rst_n && data_pending.size() > 0 && !direct_next && chance(sch_data_percent)) begin
         pick = $urandom_range(data_pending.size() - 1);
+        if (pick != 0)
+          out_of_order++;
         evict_data_valid <= 1'b1;
         evict_data_index <= 2'(data_pending[pick]);
         evict_data <= random_sector();
@@ -725,7 +849,10 @@ module ports_tb;
         evict_data_index <= 2'($urandom);
       end
       sch_evict_ready <= chance(sch_evict_ready_percent);
-      checking = 1'b1;
+
+      // Start checking once the units have seen their reset
+      if (!core_reset_n)
+        checking = 1'b1;
     end
   end
 
@@ -760,26 +887,40 @@ module ports_tb;
 
     sch_phase("balanced", 50, 50, 100, 30, 10, 40, 60, 2000);
 
+    // Let the evict data in before direct pushes, as the band does on a mode change
+    sch_phase("data drain", 0, 0, 100, 0, 0, 100, 100, 40);
+
+    // Each entry stays claimed for five edges, from its claim to the retire
+    // one cycle after the registered handshake, so four entries carry four
+    // evictions in five cycles.
     evictions_at_start = evictions;
-    sch_phase("direct streaming", 100, 100, 100, 0, 100, 100, 100, 1000);
-    if (evictions - evictions_at_start < 990)
+    sch_phase("direct streaming", 100, 100, 100, 0, 100, 0, 100, 1000);
+    if (evictions - evictions_at_start < 795)
       fail($sformatf("sch: only %0d direct evictions in 1000 cycles", evictions - evictions_at_start));
 
     sch_phase("late data", 30, 30, 100, 60, 0, 10, 80, 2000);
     sch_phase("mixed claims", 30, 30, 100, 45, 45, 50, 70, 2000);
     sch_phase("stalled port", 60, 60, 100, 40, 20, 60, 5, 1000);
     sch_phase("open toggling", 60, 60, 50, 30, 10, 40, 60, 1000);
+
+    // Drain every claim through the port
+    sch_phase("drain", 0, 0, 100, 0, 0, 100, 100, 40);
+    if (evict_empty !== 1'b1 || evict_entry_valid !== 4'b0000 || claim_order.size() != 0)
+      fail($sformatf("sch: eviction buffer not drained, %0d claims left", claim_order.size()));
+
     sch_phase("before reset", 70, 70, 100, 40, 20, 30, 30, 300);
     pulse_reset(2);
     sch_phase("after reset", 70, 70, 100, 40, 20, 30, 30, 300);
     pulse_reset(1);
-    sch_phase("drain", 0, 0, 100, 0, 0, 100, 100, 30);
+    sch_phase("after short reset", 70, 70, 100, 40, 20, 30, 30, 300);
+    sch_phase("final drain", 0, 0, 100, 0, 0, 100, 100, 40);
     if (evict_empty !== 1'b1 || claim_order.size() != 0)
-      fail("sch: eviction buffer not drained");
-    $display("sch: %0d reservations, %0d direct pushes, %0d data beside a direct push",
-             reservations, direct_pushes, overlaps);
-    if (overlaps == 0)
-      fail("sch: no evict data arrived beside a direct push");
+      fail("sch: eviction buffer not drained after reset");
+
+    $display("sch: %0d reservations, %0d direct pushes, %0d evict data out of order, %0d handshakes with the hazard copy checked",
+             reservations, direct_pushes, out_of_order, hazard_checks);
+    if (hazard_checks == 0 || out_of_order == 0)
+      fail("sch: no handshake reached the hazard copy check or no evict data came out of order");
 
     @(negedge clk);
     running = NONE;
