@@ -48,3 +48,14 @@ Weaknesses found by the models, the benches or by reasoning:
 * The message model leaves out L2 response back-pressure and register writes
   during a flush or mode change, and the pipeline model caps each run at four
   requests. Neither checks starvation.
+* The eviction buffer holds each entry for five edges, so a stream of
+  disabled-mode write-backs leaves at most four evictions in five cycles (797
+  per 1,000 cycles measured by the port units' bench). The documents give no
+  eviction rate.
+* The band's eviction table cannot take evict read data and a direct push in
+  the same cycle. The RTL relies on direct pushes happening only in disabled
+  mode with no evict read in flight, and no check holds ``alloc`` and
+  ``fill_merge`` to that rule.
+* The port units mask only their visible readies and valids with their own
+  reset copy, so their internal pops rely on the core reset and the port
+  copy being exactly one flop from ``rst_n``.
