@@ -79,4 +79,6 @@ must be installed at `$FLOW_HOME/platforms/asap7`.
 - doc/interface.rst: every port and register, and the outcome where requests meet
 - doc/design_review.rst: the review findings and the tests that cover them
 - doc/protocol_model.rst: the protocol models and what they found
+- doc/bus_plan.rst: every top-level bus, its registers, route, slack and latency
+- doc/budgets.rst: the one set of bank budgets and what has checked it
 - runs/: the table of runs and a record of each run that decided something
