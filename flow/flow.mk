@@ -10,7 +10,7 @@ BANK_SIGNOFF ?= signoff/clb_bank.toml
 TOP_SIGNOFF ?= signoff/clb_top.toml
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_LIMITS=signoff/clb_bank.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-early top-early-synth top-picture flow-ci
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-cts top-early top-early-synth top-picture flow-ci
 
 # Bank synthesis
 $(BANK_BUILD)/synth/clb_bank.v: $(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl
@@ -122,9 +122,14 @@ $(TOP_BUILD)/2_place.odb $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v &: $(TOP_
 $(TOP_BUILD)/3_groute.odb: $(TOP_BUILD)/2_place.odb constraints/clb_top.sdc flow/clb_top/3_groute.tcl $(TOP_SCRIPTS)
 	$(call layout_stage,flow/clb_top/3_groute.tcl,$(TOP_BUILD)/3_groute.log)
 
+# Top clock trees, with the tag SRAMs on the register tree, then repair at both corners
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_groute.odb $(BANK_VIEWS)/clb_bank_fast.lib constraints/clb_top.sdc flow/clb_top/4_cts.tcl $(TOP_SCRIPTS)
+	$(call layout_stage,flow/clb_top/4_cts.tcl,$(TOP_BUILD)/4_cts.log)
+
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-place: $(TOP_BUILD)/2_place.odb
 top-groute: $(TOP_BUILD)/3_groute.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
 
 # Early sign-off on the placed top
 top-early: $(TOP_BUILD)/placed.def bank-views

@@ -65,16 +65,30 @@ foreach bank_index $sram_pairs x $pair_x {
 }
 check_macros
 
-# Keep logic out of the channel between the bank columns. The blockage is soft,
-# so repair can still put repeaters there.
-foreach row {channel_a channel_b} {
-    lassign [lmap value [dict get $regions $row] {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setSoft
-}
-
 # Insert taps and end caps, cutting rows back around the banks and SRAMs
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Empty the channel between the bank columns of rows, taps and cells. With
+# rows and a soft blockage there, repair legalized about 1,900 repeaters a
+# row into the channel, and the router had to reach their pins sideways over
+# the banks, which leave the top no horizontal layer.
+set channel_rows 0
+foreach name {channel_a channel_b} {
+    lassign [lmap value [dict get $regions $name] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+        odb::dbRow_destroy $row
+        incr channel_rows
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+        odb::dbInst_destroy $inst
+    }
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+puts "floorplan: $channel_rows rows taken out of the channels"
 
 # Connect the supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

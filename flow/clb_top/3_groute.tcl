@@ -11,9 +11,21 @@ read_constraints $sdc
 source $platform/setRC.tcl
 source flow/clb_top/outline.tcl
 
-# Route on M2 to M7, keeping the overflow for the report
+# Route on M2 to M7, keeping any overflow for the report
 set_routing_layers -signal $signal_layers
-global_route -congestion_report_file $out_dir/3_groute_congestion.rpt -allow_congestion -verbose
+set congestion_report $out_dir/3_groute_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# Count the gcell edges that the router left over capacity. It writes the
+# congestion report only when there are some, so the old one was removed.
+set router_overflow 0
+if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    set router_overflow [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts "groute: $router_overflow gcell edges over capacity"
 
 # Report the use of the routing tracks by region and layer. The regions over
 # the bank rows count M7 alone, which is all that the banks leave to the top.
@@ -61,7 +73,11 @@ foreach name {north_strip row_a band_west corridor band_east row_b south_strip} 
 close $report
 puts [format "groute: overflow %.0f" $overflow]
 
-# Report timing on the global routes at the slow corner
+# Report timing on the global routes at the slow corner. Setup repair waits
+# for the tree stage, because repair here times the clock gates' enables
+# against the tree to come. Each trial of it ended worse than it started:
+# repair_design with setup repair took the worst slack from -23.7 to -82.5 ps,
+# setup repair alone to -48.6 ps, and on failing paths alone to -56.5 ps.
 estimate_parasitics -global_routing
 set report $out_dir/3_groute_timing.rpt
 report_worst_slack -max -digits 1 > $report
@@ -84,7 +100,7 @@ report_worst_slack -min -digits 1
 # Save the routes, then stop on any overflow
 write_db $out_dir/3_groute.odb
 write_guides $out_dir/3_groute.guide
-if {$overflow > 0} {
-    error [format "groute: %.0f tracks over capacity" $overflow]
+if {$overflow > 0 || $router_overflow > 0} {
+    error [format "groute: %.0f tracks over capacity, %d gcell edges in the congestion report" $overflow $router_overflow]
 }
 puts "groute: done"

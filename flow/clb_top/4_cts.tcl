@@ -1,0 +1,175 @@
+# Top clock tree
+
+source flow/clb_top/config.tcl
+source flow/common/read_corners.tcl
+source flow/common/checks.tcl
+source flow/common/macro_clocks.tcl
+source flow/common/stage_timing.tcl
+
+# Read the bank's timing views, one for each corner
+read_liberty -corner slow $bank_lib
+read_liberty -corner fast [string map {_slow.lib _fast.lib} $bank_lib]
+
+# Read the global-routed placement and constraints
+read_db $out_dir/3_groute.odb
+read_constraints $sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set block [ord::get_db_block]
+
+# Price the clock wires on M5, where the tree is routed
+set_wire_rc -clock -layer M5
+
+# Take the tag SRAMs off the clock while the tree is built, so that the tree
+# builder does not put them on the banks' macro tree, which is balanced to the
+# banks' insertion delay
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# Build both trees with a bounded skew. The banks' clock pins are sinks with
+# the insertion delay of their timing views.
+clock_tree_synthesis -max_skew 25 -sink_clustering_size 24
+
+# Find the mean late clock arrival at the registers of one clock
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} {
+        error "cts: no register of $clock"
+    }
+    return [expr {$total / $count}]
+}
+
+# Give each SRAM a leaf buffer of its own beside its pin, fed from the same
+# net as a leaf buffer of the ungated tree. Of the twelve such leaves nearest
+# the pin, the one whose clock arrives closest to the registers' mean is
+# taken. The nearest leaf alone clocked SRAMs up to 200 ps early, where it fed
+# clock gates, or 13 ps after the last register.
+estimate_parasitics -placement
+set core_arrival [mean_register_arrival clk]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*_clk [$net getName]]} continue
+    set source $net
+    while {[set driver [$source getFirstOutput]] ne "NULL"} {
+        if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
+        set source [driver_input_net $source]
+    }
+    if {$driver eq "NULL" && [llength [$source getBTerms]]} {
+        lappend leaves $inst
+    }
+}
+puts "cts: [llength $leaves] leaf buffers on the ungated tree of clk"
+set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set sram_buffers 0
+foreach pin $sram_pins {
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set ranked {}
+    foreach inst $leaves {
+        lassign [$inst getLocation] x y
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+    set nearest ""
+    set nearest_gap 0
+    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 11] {
+        lassign $candidate distance inst
+        set gap [expr {abs([get_property [get_pins [$inst getName]/Y] arrival_max_rise] - $core_arrival)}]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+            set nearest $inst
+            set nearest_gap $gap
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no leaf of the ungated tree for [[$pin getInst] getName]"
+    }
+
+    # Drive the SRAM from a BUFx12f beside it. Its clock pin loads 25 fF, and
+    # a BUFx4 there clocked it 90 ps after its input, up to 35 ps later than
+    # the last register.
+    incr sram_buffers
+    set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_leaf_$sram_buffers"]
+    set sram_net [odb::dbNet_create $block "sram_clock_$sram_buffers"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on %s, fed with %s from %.1f um away" [[$pin getInst] getName] [$sram_net getName] [$nearest getName] [expr {double($nearest_distance) / [$block getDefUnits]}]]
+}
+global_connect
+detailed_placement
+
+# Delay axil_clk at its root until its registers are clocked with those of clk,
+# one buffer at a time, because the two clocks are timed together at the
+# register crossing and the tree builder balances each tree alone
+estimate_parasitics -placement
+set core_arrival [mean_register_arrival clk]
+set delay_buffers 0
+while {[set register_arrival [mean_register_arrival axil_clk]] < $core_arrival - 10} {
+    if {$delay_buffers == 40} {
+        error [format "cts: axil_clk still %.1f ps early after 40 buffers" [expr {$core_arrival - $register_arrival}]]
+    }
+    insert_buffer -net [get_nets axil_clk] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name axil_clk_delay -net_name axil_clk_delayed
+    incr delay_buffers
+    estimate_parasitics -placement
+}
+puts [format "cts: axil_clk delayed by %d buffers, registers at %.1f ps against %.1f for clk" $delay_buffers $register_arrival $core_arrival]
+detailed_placement
+
+# Stop unless the SRAMs are clocked with the registers
+estimate_parasitics -placement
+check_macro_clocks $macro_masters 10
+
+# Time the ports from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc
+check_constraints
+
+# Report the tree before repair
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_stage_timing cts_built $out_dir/4_cts_built.rpt
+
+# Repair setup, then hold with margin at both corners
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+# Report the late arrival at the bank clock pins against the registers' mean.
+# The bank's own latency (the view's clock tree path) comes on top of the pin's.
+estimate_parasitics -placement
+puts [format "cts: registers' mean late clock arrival %.1f ps" [mean_register_arrival clk]]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    puts [format "cts: %s clock pin at %.1f ps" $bank [get_property [get_pins $bank/clk] arrival_max_rise]]
+}
+
+# Report the repaired tree at both corners
+report_clock_skew -digits 1
+report_stage_timing cts $out_dir/4_cts_timing.rpt
+report_design_area
+
+# Save the tree
+write_db $out_dir/4_cts.odb
+puts "cts: done"
