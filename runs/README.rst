@@ -109,12 +109,35 @@ cells. A dash means that the stage did not produce the figure.
      - 13,873
      - 2,626
      - `b1-bank-signoff.rst`_
+   * - G4
+     - clb_top
+     - global route
+     - -23.7
+     - -71.4
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+     - `g4-top-groute-clean.rst`_
+   * - C1
+     - clb_top
+     - clock tree
+     - -222.2
+     - -2,085
+     - -40.6 (fast)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `g4-top-groute-clean.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
 .. _p2-top-placement.rst: p2-top-placement.rst
 .. _p3-top-repipelined.rst: p3-top-repipelined.rst
 .. _b1-bank-signoff.rst: b1-bank-signoff.rst
+.. _g4-top-groute-clean.rst: g4-top-groute-clean.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.

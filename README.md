@@ -31,7 +31,8 @@ Each figure names the run that made it. Runs are described in
 | bank static IR drop | 0.5% | 0.26% | run B1 |
 | bank DRC, LVS, routing | clean | clean | run B1 |
 | top clock, slow corner, placed | 909 ps, WNS at least -45 ps | WNS +0.3 ps, TNS 0 | P3 |
-| top clock after global route | 909 ps | WNS -94.1 ps, 192 tracks over capacity | G3 (open) |
+| top clock after global route | 909 ps | WNS -23.7 ps, no overflow | G4 |
+| top clock after the clock tree | 909 ps | setup -222.2 ps (slow), hold -40.6 ps (fast) | C1 (open) |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
 | top size | 17,000 cells (estimate) | 38,565 cells, 17,329 registers after synthesis | P3 |
 | bank utilization | 52% | 54.1% placed | P1 |
@@ -48,7 +49,8 @@ coverage, the constraints of both modes, the bank partition, which is signed
 off (`signoff run signoff/clb_bank.toml` gave SIGNOFF PASS, run B1), and both
 levels placed at full size within 5% of the period.
 
-Open: the top's clock tree, routing, GDS and whole sign-off run, flat timing
+Open: the top's clock tree (built, but its clock gates are clocked too early
+for their enables), routing, GDS and whole sign-off run, flat timing
 across the hierarchy, the bus plan and the budgets document, and the project's
 own scan-shift and four-state checks. The top level, and so the design, is not
 signed off.
