@@ -8,7 +8,7 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci units unit-bank unit-ports vectors-check function-bank function-top model clean
+.PHONY: ci units unit-bank unit-ports vectors-check function-bank function-top check-vt check-vt-selftest model clean
 
 # Unit benches of the bank and the port units
 unit-bank:
@@ -30,13 +30,24 @@ function-bank:
 function-top:
 	signoff run signoff/clb_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/clb_top.function
 
+# SLVT share of the routed bank and the placed top
+check-vt:
+	python3 scripts/check_vt_share.py build/clb_bank/final/clb_bank.def
+	python3 scripts/check_vt_share.py build/clb_top/placed.def
+
+# The same check on a layout that breaks the limit, which it must refuse
+check-vt-selftest:
+	@if python3 scripts/check_vt_share.py tests/cases/vt_share_over.def; then \
+		echo "selftest: a layout of 75% SLVT passed"; exit 1; fi
+	@echo "selftest: the SLVT share over the limit was refused"
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
 # Test command of the README
-ci: vectors-check units function-bank function-top flow-ci
-	@echo "ci: 6 passed, 0 failed"
+ci: vectors-check check-vt-selftest units function-bank function-top flow-ci
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf build/*
