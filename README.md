@@ -36,7 +36,7 @@ Each figure names the run that made it. Runs are described in
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
 | top size | 17,000 cells (estimate) | 38,565 cells, 17,329 registers after synthesis | P3 |
 | bank utilization | 52% | 54.1% placed | P1 |
-| SLVT share | at most 35% | 0% of 18,636 routed bank cells and of 65,379 placed top cells | `make check-vt` on B1 and P3 |
+| SLVT share | at most 35% | 0% of 18,636 routed bank cells and of 65,379 placed top cells | `make check-vt` on B1 and the placement of G4 |
 | top static IR drop | 1.5% | not run | |
 
 Figures that rest on the fakeram views, which are typical only, are estimates.
