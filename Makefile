@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/four_state/four_state.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -46,8 +47,8 @@ model:
 	$(MAKE) -C model
 
 # Test command of the README
-ci: vectors-check check-vt-selftest units function-bank function-top flow-ci
-	@echo "ci: 7 passed, 0 failed"
+ci: vectors-check check-vt-selftest units four-state four-state-selftest function-bank function-top flow-ci
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf build/*
