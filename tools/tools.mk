@@ -8,6 +8,9 @@ EQUIVALENCE := eqcheck
 # Compile and run a testbench in one call, with -f, --top, -G and plusargs
 SIMULATE := $(SIMULATOR) sim
 
+# Netlist simulation with the kit's cell models, without specify paths and timing checks
+SIMULATE_NETLIST := $(SIMULATE) -nospecify --threads 4
+
 # Slow-corner views, as synthesis reads them
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))
