@@ -6,10 +6,11 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tests/four_state/four_state.mk
+include scripts/scan_shift/scan_shift.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci units unit-bank unit-ports vectors-check function-bank function-top check-vt check-vt-selftest model clean
+.PHONY: ci units unit-bank unit-ports bench-selftest vectors-check function-bank function-top check-vt check-vt-selftest model clean
 
 # Unit benches of the bank and the port units
 unit-bank:
@@ -19,6 +20,23 @@ unit-ports:
 	SIM="$(SIMULATE)" tests/ports/run.sh
 
 units: unit-bank unit-ports
+
+# The ordering run on RTL whose requests may spend the command credit kept for
+# alloc, which it must fail
+BENCH_BAD := build/bench_selftest
+
+bench-selftest:
+	rm -rf $(BENCH_BAD)
+	mkdir -p $(BENCH_BAD)
+	cp -r rtl $(BENCH_BAD)/rtl
+	sed -f tests/cases/alloc_credit_spent.sed rtl/tag_pipe.v > $(BENCH_BAD)/rtl/tag_pipe.v
+	@if cmp -s rtl/tag_pipe.v $(BENCH_BAD)/rtl/tag_pipe.v; then \
+		echo "selftest: the edit left tag_pipe.v unchanged"; exit 1; fi
+	@if RTL_DIR=$(BENCH_BAD)/rtl BENCH_OUT=$(BENCH_BAD) tb/run.sh verilator ordering; then \
+		echo "selftest: RTL that spends the alloc credit passed the ordering run"; exit 1; fi
+	@grep -q "^ERROR .*response" $(BENCH_BAD)/verilator-test=ordering.log || { \
+		echo "selftest: the ordering run failed without a response error"; exit 1; }
+	@echo "selftest: the spent alloc credit was refused"
 
 # Generated vectors agree with the reference model
 vectors-check:
@@ -47,8 +65,8 @@ model:
 	$(MAKE) -C model
 
 # Test command of the README
-ci: vectors-check check-vt-selftest units four-state four-state-selftest function-bank function-top flow-ci
-	@echo "ci: 9 passed, 0 failed"
+ci: vectors-check check-vt-selftest units four-state four-state-selftest bench-selftest function-bank function-top flow-ci
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf build/*

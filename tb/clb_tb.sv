@@ -3078,6 +3078,65 @@ module clb_tb;
       check_model_counters("S8");
     endtask
 
+    task case_s9();
+      sector_t filled;
+      sector_t hits [4];
+      start_case("S9: hits to one bank released together by a fill placed in that bank");
+
+      // Put the write hit at each place of the burst, behind a read miss and a write miss
+      for (int variant = 0; variant < 8; variant++) begin
+        int frame;
+        int place;
+        bit write_miss;
+        frame = 220 + 5 * variant;
+        place = variant % 4;
+        write_miss = variant >= 4;
+        filled = sector_at(2, frame, 24'h21100 + 16 * variant);
+        for (int i = 0; i < 4; i++) begin
+          hits[i] = sector_at(2, frame + 1 + i, 24'h21101 + 16 * variant + i);
+          issue_read(hits[i]);
+        end
+        wait_quiet();
+
+        // Hold the fill of a sector in the same bank
+        fill_hold = 1'b1;
+        if (write_miss)
+          issue_write(filled, random_sector(test_rand(), 30), 32'h00FF_F00F);
+        else
+          issue_read(filled);
+        wait_misses(miss_log.size() + 1);
+        step(10);
+
+        // Queue a read of the missing sector, then four hits to its bank
+        // The read waits for the fill's tag row write and the hits queue behind it, so all
+        // five reach the tag stage back to back, right behind the fill's bank write. That
+        // write keeps the bank busy for eight cycles, long enough to fill its command queue.
+        issue_read(filled);
+        for (int i = 0; i < 4; i++)
+          if (i == place)
+            issue_write(hits[i], random_sector(test_rand(), 30), 32'h0FF0_F00F);
+          else
+            issue_read(hits[i]);
+        step(40);
+
+        // Release the fill and expect every response in order
+        fill_hold = 1'b0;
+        wait_responses(2000);
+        wait_quiet();
+        check_victims($sformatf("S9 variant %0d", variant), 0, 1'b1);
+        clear_logs();
+      end
+
+      // Read every sector back
+      for (int variant = 0; variant < 8; variant++) begin
+        issue_read(sector_at(2, 220 + 5 * variant, 24'h21100 + 16 * variant));
+        for (int i = 0; i < 4; i++)
+          issue_read(sector_at(2, 220 + 5 * variant + 1 + i, 24'h21101 + 16 * variant + i));
+      end
+      wait_quiet();
+      check_model_counters("S9");
+    endtask
+
     task run_ordering();
       bring_up(1'b1);
       model_enabled = 1'b1;
@@ -3094,6 +3153,7 @@ module clb_tb;
       case_s6();
       case_s7();
       case_s8();
+      case_s9();
       case_r5();
       final_compare("ordering before resets");
       case_r6();

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Top-level testbench runs
-# Usage: tb/run.sh verilator|sim [TEST ...], with the simulator command and its options in SIM
-# and the output folder in BENCH_OUT (build/bench/runs by default)
+# Usage: tb/run.sh verilator|sim [TEST ...], with the simulator command and its options in SIM,
+# the output folder in BENCH_OUT (build/bench/runs by default) and the RTL folder in RTL_DIR (rtl)
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -11,11 +11,12 @@ shift || true
 selected=("$@")
 period_ns=0.909
 out=${BENCH_OUT:-build/bench/runs}
+rtl_dir=${RTL_DIR:-rtl}
 mkdir -p "$out"
 
 # Collect the design, macro model and bench files
 list=$out/files.f
-python3 - designs/clb_top.json > "$list" <<'EOF'
+python3 - designs/clb_top.json <<'EOF' | sed "s#^rtl/#$rtl_dir/#" > "$list"
 import json, sys
 design = json.load(open(sys.argv[1]))
 for path in design["files"]:
