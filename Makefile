@@ -7,10 +7,11 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/four_state/four_state.mk
 include scripts/scan_shift/scan_shift.mk
+include scripts/flat_timing/flat_timing.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci units unit-bank unit-ports bench-selftest vectors-check function-bank function-top check-vt check-vt-selftest model clean
+.PHONY: ci units unit-bank unit-ports bench-selftest vectors-check function-bank function-top check-vt check-vt-selftest signoff signoff-bank signoff-top model clean
 
 # Unit benches of the bank and the port units
 unit-bank:
@@ -49,16 +50,39 @@ function-bank:
 function-top:
 	signoff run signoff/clb_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/clb_top.function
 
-# SLVT share of the routed bank and the placed top
+# SLVT share of the routed bank and top
 check-vt:
 	python3 scripts/check_vt_share.py build/clb_bank/final/clb_bank.def
-	python3 scripts/check_vt_share.py build/clb_top/placed.def
+	python3 scripts/check_vt_share.py build/clb_top/final/clb_top.def
 
 # The same check on a layout that breaks the limit, which it must refuse
 check-vt-selftest:
 	@if python3 scripts/check_vt_share.py tests/cases/vt_share_over.def; then \
 		echo "selftest: a layout of 75% SLVT passed"; exit 1; fi
 	@echo "selftest: the SLVT share over the limit was refused"
+
+# Whole sign-off of each level, the bank first because the top reads its views
+# and its report
+signoff-bank: bank-final bank-views
+	signoff run $(BANK_SIGNOFF) --out $(SIGNOFF_OUT)/clb_bank
+
+signoff-top: top-final
+	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_OUT)/clb_top
+
+# Every level from a clean checkout to GDS, the sign-off command on each and
+# the project's own checks of the layouts. Every step runs, and the target
+# fails if any step failed.
+SIGNOFF_STEPS := signoff-bank signoff-top check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
+	scan-shift-bank scan-shift-top scan-shift-selftest flat-timing flat-timing-selftest four-state four-state-selftest
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
 # Protocol models, outside CI
 model:

@@ -1,0 +1,604 @@
+# Flat timing of the top with its four banks
+
+# Skew limits, in ps. The bank's port budgets (300 ps in, 400 ps out) each hold
+# 30 ps of skew between the top's register and the bank's registers, and the
+# setup uncertainty of 30 ps is kept for jitter, so skew may not draw on it.
+# A top register at a bank pin must therefore be clocked within 30 ps of the
+# bank's registers at those pins.
+set boundary_skew_limit 30
+
+# The top's port budgets count from the mean clock arrival, as the bank's do,
+# and leave the same 30 ps for skew. The registers of one port group share
+# that allowance, so their late clock arrivals may spread by 30 ps at most.
+set port_skew_limit 30
+
+# Bank port budgets of constraints/clb_bank.sdc and clb_bank_shift.sdc, in ps:
+# pin pattern, direction, largest delay outside the bank. The smallest is 0 in
+# both modes.
+set bank_budgets(func) {
+    {cmd_* rst_n} input 300
+    {ret_* cmd_credit} output 400
+    {scan_in*} input 650
+    {scan_out*} output 650
+}
+set bank_budgets(shift) {
+    {cmd_* rst_n scan_in*} input 3000
+    {ret_* cmd_credit scan_out*} output 3000
+}
+
+# Clock uncertainty of the bank's constraints, which an output budget does not include
+set setup_uncertainty 30
+set hold_uncertainty 8
+
+# Report progress and failures
+set failures {}
+proc note {text} {
+    puts "flat: $text"
+}
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL $text"
+}
+
+# Read the run settings
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set mode [setting FLAT_MODE ""]
+set corner [setting FLAT_CORNER ""]
+if {$mode ni {func shift} || $corner ni {slow fast}} {
+    puts "FAIL settings: FLAT_MODE must be func or shift and FLAT_CORNER slow or fast, not '$mode' and '$corner'"
+    exit 1
+}
+set development [expr {[setting FLAT_DEVELOPMENT 0] eq "1"}]
+set top_netlist [setting FLAT_TOP_NETLIST build/clb_top/final/clb_top.v]
+set top_spef [setting FLAT_TOP_SPEF build/clb_top/final/clb_top.spef]
+set bank_netlist [setting FLAT_BANK_NETLIST build/clb_bank/final/clb_bank.v]
+set bank_spef [setting FLAT_BANK_SPEF build/clb_bank/final/clb_bank.spef]
+set sdc [setting FLAT_SDC [dict get {func constraints/clb_top.sdc shift constraints/clb_top_shift.sdc} $mode]]
+set out_dir [setting FLAT_OUT_DIR build/flat]
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+set started [clock seconds]
+note "mode $mode, corner $corner, top $top_netlist, sdc $sdc"
+
+# Stop at a missing input. Only a development run may leave out the top's
+# parasitics, and it is never signed.
+set top_parasitics [expr {$top_spef ne "none"}]
+if {!$top_parasitics && !$development} {
+    fail "inputs: the top's parasitics are required (FLAT_TOP_SPEF=none is for development runs)"
+}
+set inputs [list $top_netlist $bank_netlist $bank_spef $sdc]
+if {$top_parasitics} {
+    lappend inputs $top_spef
+}
+foreach path $inputs {
+    if {![file readable $path]} {
+        fail "inputs: $path is missing"
+    }
+}
+if {[llength $failures]} {
+    exit 1
+}
+file mkdir $out_dir
+set report_path $out_dir/${mode}_${corner}.rpt
+set summary_path $out_dir/${mode}_${corner}.summary
+file delete -force $summary_path
+set report [open $report_path w]
+puts $report "Flat timing of clb_top, mode $mode, corner $corner"
+puts $report "top netlist $top_netlist, parasitics $top_spef"
+puts $report "bank netlist $bank_netlist, parasitics $bank_spef, for [join $banks {, }]"
+puts $report "constraints $sdc"
+
+# Capture a report
+proc capture {args} {
+    utl::redirectStringBegin
+    set status [catch {uplevel 1 $args} message]
+    set text [utl::redirectStringEnd]
+    if {$status} {
+        error $message
+    }
+    return $text
+}
+
+# Read the kit at one corner, cells before the SRAMs
+set_thread_count 4
+set macro_masters {fakeram_256x64 fakeram_256x128}
+set kit_corner [dict get {slow SS fast FF} $corner]
+source flow/common/read_kit.tcl
+
+# Link the top with the bank netlist under all four instances. The link keeps
+# one module for each instance and names the copies after them.
+read_verilog $bank_netlist
+read_verilog $top_netlist
+link_design -hier clb_top
+foreach bank $banks {
+    if {[llength [get_cells -quiet $bank]] != 1 || ![regexp "^clb_bank(_$bank)?\$" [get_property [get_cells $bank] ref_name]]} {
+        fail "link: $bank is not an instance of the clb_bank netlist"
+    }
+}
+if {[llength $failures]} {
+    exit 1
+}
+set instances [expr {[llength [get_cells *]] - [llength $banks]}]
+foreach bank $banks {
+    incr instances [llength [get_cells $bank/*]]
+}
+note "linked $instances instances"
+
+# Read parasitics, the bank's file once under each instance
+proc read_parasitics {} {
+    if {$::top_parasitics} {
+        read_spef $::top_spef
+    }
+    foreach bank $::banks {
+        read_spef -path $bank $::bank_spef
+    }
+}
+if {[catch read_parasitics message]} {
+    fail "parasitics: $message"
+    exit 1
+}
+
+# Read the mode's constraints with the clocks propagated, as after the tree.
+# The SDC's set_load comes after the parasitics, so the top's file is read
+# again to time the output ports with it.
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+    fail "constraints: $message"
+    exit 1
+}
+if {$top_parasitics} {
+    read_spef $top_spef
+}
+note "parasitics and constraints read after [expr {[clock seconds] - $started}] s"
+
+# Count drivers without parasitics by instance. A driver whose net has no
+# load, such as an unused full-adder output, has nothing to annotate.
+set text [capture report_parasitic_annotation -report_unannotated]
+set section ""
+set found {}
+foreach line [split $text \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> drivers section]} {
+        dict set found $section $drivers
+        continue
+    }
+    if {$section ne "" && [regexp {^ +(\S+)$} $line -> name]} {
+        if {[llength [get_pins -quiet $name]]} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
+            fail "parasitics: unparsed driver '$name'"
+            continue
+        }
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+            dict incr found dangling
+            continue
+        }
+        set owner top
+        regexp {^(u_bank[0-3])/} $name -> owner
+        dict lappend missing $owner "$section $name"
+        continue
+    }
+    fail "parasitics: unparsed line '$line'"
+}
+if {![dict exists $found unannotated] || ![dict exists $found "partially unannotated"]} {
+    fail "parasitics: no annotation count in report_parasitic_annotation"
+}
+puts $report "\nParasitic annotation: [dict get $found unannotated] drivers without parasitics, [dict get $found {partially unannotated}] in part, [expr {[dict exists $found dangling] ? [dict get $found dangling] : 0}] of them without load"
+foreach owner [concat top $banks] {
+    set names [expr {[info exists missing] && [dict exists $missing $owner] ? [dict get $missing $owner] : {}}]
+    puts $report [format "  %-8s %6d drivers with missing parasitics" $owner [llength $names]]
+    if {![llength $names]} continue
+    if {$owner eq "top" && $development} {
+        note "parasitics: [llength $names] top drivers without parasitics, accepted in a development run"
+        continue
+    }
+    fail "parasitics: [llength $names] drivers of $owner without parasitics, first [lindex $names 0]"
+}
+note "parasitics: [dict get $found unannotated] drivers unannotated, [dict get $found {partially unannotated}] in part"
+
+# Stop at endpoints that no constraint times. The timer repeats its warning
+# on nets without parasitics here, which the count above has judged.
+set text [capture check_setup -verbose -unconstrained_endpoints]
+set text [string trim [join [lsearch -all -inline -not -regexp [split $text \n] {^\[WARNING STA-3366\]}] \n]]
+if {$text ne ""} {
+    foreach line [lrange [split $text \n] 0 19] {
+        puts "  $line"
+    }
+    fail "constraints: unconstrained endpoints ([llength [split $text \n]] lines from check_setup)"
+}
+puts $report "\ncheck_setup -unconstrained_endpoints: [expr {$text eq "" ? "clean" : $text}]"
+
+# Group the paths inside one bank and across a bank's pins. The top's own
+# paths stay in the clock groups.
+set boundary_pins {}
+foreach bank $banks {
+    group_path -name bank -from [get_cells $bank/*] -to [get_cells $bank/*]
+    set boundary_pins [concat $boundary_pins [get_pins -of_objects [get_cells $bank] -filter "name != clk"]]
+}
+group_path -name crossing -through $boundary_pins
+
+# Classify a path by its ends
+proc kind_of {path_end} {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    set from top
+    set to top
+    regexp {^(u_bank[0-3])/} $start -> from
+    regexp {^(u_bank[0-3])/} $end -> to
+    if {$from eq "top" && $to eq "top"} {
+        return top
+    }
+    if {$from eq $to} {
+        return bank
+    }
+    return crossing
+}
+
+# Find the paths of a query
+proc paths_of {side query} {
+    set delay [dict get {setup max hold min} $side]
+    find_timing_paths {*}$query -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0
+}
+proc worst_of {side query} {
+    set delay [dict get {setup max hold min} $side]
+    set worst ""
+    foreach path_end [find_timing_paths {*}$query -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+# Record a group's slack
+set summary {}
+proc record {group side worst violating {tns ""}} {
+    if {$worst eq ""} {
+        fail "$group $side: no timed path"
+        return
+    }
+    lappend ::summary [format "%s %s %s %s %.1f %d" $::mode $::corner $group $side $worst $violating]
+    set line [format "%-16s %-5s worst %8.1f ps  violating %6d" $group $side $worst $violating]
+    if {$tns ne ""} {
+        append line [format "  tns %10.1f ps" $tns]
+    }
+    note $line
+    puts $::report "  $line"
+    if {$worst < 0} {
+        fail "$group $side: worst slack [format %.1f $worst] ps at $violating endpoints"
+    }
+}
+
+# Report slack by kind of path
+puts $report "\nSlack by kind of path"
+foreach side {setup hold} {
+    foreach kind {bank crossing top} {
+        set kind_worst($kind) ""
+        set kind_violating($kind) 0
+        set kind_tns($kind) 0.0
+        set kind_paths($kind) {}
+    }
+    foreach path_end [find_timing_paths -path_delay [dict get {setup max hold min} $side] -group_path_count 3 -endpoint_path_count 1] {
+        set kind [kind_of $path_end]
+        set slack [get_property $path_end slack]
+        lappend kind_paths($kind) [list $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+        if {$kind_worst($kind) eq "" || $slack < $kind_worst($kind)} {
+            set kind_worst($kind) $slack
+        }
+    }
+    foreach path_end [paths_of $side {}] {
+        set slack [get_property $path_end slack]
+        if {$slack >= 0} continue
+        set kind [kind_of $path_end]
+        incr kind_violating($kind)
+        set kind_tns($kind) [expr {$kind_tns($kind) + $slack}]
+    }
+    foreach kind {bank crossing top} {
+        record $kind $side $kind_worst($kind) $kind_violating($kind) $kind_tns($kind)
+        set worst_paths($side,$kind) [lrange [lsort -real -index 0 $kind_paths($kind)] 0 2]
+    }
+}
+
+# Report slack inside each bank instance
+puts $report "\nSlack inside each bank instance"
+foreach bank $banks {
+    foreach side {setup hold} {
+        set query [list -path_group bank -to [get_cells $bank/*]]
+        set violating_ends [llength [lmap path_end [paths_of $side $query] {expr {[get_property $path_end slack] < 0 ? 1 : [continue]}}]]
+        record ${bank}_inside $side [worst_of $side $query] $violating_ends
+    }
+}
+
+# Split a bus into its inputs and outputs
+proc bus_queries {ports_or_pins} {
+    foreach object $ports_or_pins {
+        if {[get_property $object direction] eq "input"} {
+            lappend sources $object
+        } else {
+            lappend sinks $object
+        }
+    }
+    return [list [expr {[info exists sources] ? $sources : {}}] [expr {[info exists sinks] ? $sinks : {}}]]
+}
+set buses [list \
+    l2_request [get_ports -quiet l2_req_*] \
+    l2_response [get_ports -quiet l2_rsp_*] \
+    sch_miss [get_ports -quiet sch_miss_*] \
+    sch_fill [get_ports -quiet sch_fill_*] \
+    sch_evict [get_ports -quiet sch_evict_*] \
+    passing [get_ports -quiet pass_*] \
+    axil [get_ports -quiet s_axil_*]]
+foreach bank $banks {
+    lappend buses ${bank}_command [get_pins -quiet -filter "direction == input" $bank/cmd_*]
+    lappend buses ${bank}_return [concat [get_pins -quiet $bank/ret_*] [get_pins -quiet $bank/cmd_credit]]
+}
+# Report slack by bus, from its inputs and to its outputs
+puts $report "\nSlack by bus, paths from its inputs and to its outputs"
+foreach {bus objects} $buses {
+    if {![llength $objects]} {
+        fail "$bus: no port or pin matches"
+        continue
+    }
+    lassign [bus_queries $objects] sources sinks
+    set is_pin [expr {[string match u_bank* $bus]}]
+    set queries {}
+    if {[llength $sources]} {
+        lappend queries [list [expr {$is_pin ? "-through" : "-from"}] $sources]
+    }
+    if {[llength $sinks]} {
+        lappend queries [list [expr {$is_pin ? "-through" : "-to"}] $sinks]
+    }
+    foreach side {setup hold} {
+        set worst ""
+        set violating_ends {}
+        foreach query $queries {
+            set slack [worst_of $side $query]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+            foreach path_end [paths_of $side $query] {
+                if {[get_property $path_end slack] < 0} {
+                    dict set violating_ends [get_full_name [get_property $path_end endpoint]] 1
+                }
+            }
+        }
+        record $bus $side $worst [dict size $violating_ends]
+    }
+}
+
+# Find the clock pin of a register
+proc clock_pin_of {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    return [lindex [get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock == 1"] 0]
+}
+
+# Count clock pins, with their least, greatest and mean late arrival
+proc arrivals {pins} {
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    if {![llength $times]} {
+        return {0 0 0 0}
+    }
+    set times [lsort -real $times]
+    list [llength $times] [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Compare clock arrivals at the port registers of each group
+puts $report "\nClock arrival at the port registers (late, ps), limit on the spread $port_skew_limit ps"
+puts $report [format "  %-8s %-7s %6s %8s %8s %8s" group side count min max spread]
+foreach {group pattern} {l2 l2_* sch sch_* pass pass_* axil s_axil_*} {
+    set pins {}
+    foreach {side direction} {input input output output} {
+        set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+        if {![llength $ports]} {
+            fail "port registers: no $direction port matches $pattern"
+            continue
+        }
+        set side_pins {}
+        if {$side eq "input"} {
+            foreach path_end [find_timing_paths -from $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+                set pin [get_property $path_end endpoint_clock_pin]
+                if {$pin ne "" && [get_property $pin is_register_clock]} {
+                    dict set side_pins [get_full_name $pin] $pin
+                }
+            }
+        } else {
+            foreach path_end [find_timing_paths -to $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 4] {
+                set pin [clock_pin_of [get_property $path_end startpoint]]
+                if {$pin ne ""} {
+                    dict set side_pins [get_full_name $pin] $pin
+                }
+            }
+        }
+        lassign [arrivals [dict values $side_pins]] count low high
+        puts $report [format "  %-8s %-7s %6d %8.1f %8.1f %8.1f" $group $side $count $low $high [expr {$high - $low}]]
+        set pins [dict merge $pins $side_pins]
+    }
+    lassign [arrivals [dict values $pins]] count low high
+    set spread [expr {$high - $low}]
+    puts $report [format "  %-8s %-7s %6d %8.1f %8.1f %8.1f" $group both $count $low $high $spread]
+    note [format "port registers %-4s %5d, late arrival %.1f to %.1f ps, spread %.1f ps" $group $count $low $high $spread]
+    if {!$count} {
+        fail "port registers: no register on the paths of $pattern"
+    } elseif {$spread > $port_skew_limit} {
+        fail [format "port registers %s: spread %.1f ps over the limit of %d ps" $group $spread $port_skew_limit]
+    }
+}
+
+# Find where a path enters and leaves a bank
+proc first_point_in {path_end prefix} {
+    foreach point [get_property $path_end points] {
+        if {[string match $prefix/* [get_full_name [get_property $point pin]]]} {
+            return $point
+        }
+    }
+    return ""
+}
+proc last_point_in {path_end prefix} {
+    set found ""
+    foreach point [get_property $path_end points] {
+        if {[string match $prefix/* [get_full_name [get_property $point pin]]]} {
+            set found $point
+        }
+    }
+    return $found
+}
+# Measure clock arrival and budget use at each bank's pins. The delay
+# outside a bank counts from the mean arrival at its registers, up to the
+# first cell inside it for an input and from the last cell inside it for an
+# output, so it includes the bank's own wire to that cell. As in the timer,
+# an input counts from the late arrival for setup and the early one for hold,
+# and an output the other way round.
+set period [get_property [get_clocks clk] period]
+puts $report "\nClock arrival across the bank pins (late, ps), limit $boundary_skew_limit ps"
+puts $report [format "  %-8s %-7s %6s %8s %8s %6s %8s %8s %9s %9s" bank side top min max bank min max "top-bank" "worst"]
+set budget_lines {}
+foreach bank $banks {
+    # Average the bank's register arrivals, without its SRAMs, as the budgets do
+    set registers {}
+    foreach pin [get_pins -of_objects [get_cells $bank/*] -filter "is_register_clock == 1"] {
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        lappend registers $pin
+    }
+    set late_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property $pin arrival_max_rise}]] / [llength $registers]}]
+    set early_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property $pin arrival_min_rise}]] / [llength $registers]}]
+
+    foreach {patterns direction budget} $bank_budgets($mode) {
+        set pins {}
+        foreach pattern $patterns {
+            set pins [concat $pins [get_pins -quiet -filter "direction == $direction" $bank/$pattern]]
+        }
+        if {![llength $pins]} {
+            fail "$bank budgets: no $direction pin matches $patterns"
+            continue
+        }
+        set top_pins {}
+        set bank_pins {}
+        set used_late ""
+        set used_early ""
+        foreach side {setup hold} {
+            set delay [dict get {setup max hold min} $side]
+            foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1000000 -endpoint_path_count 4] {
+                set launch [clock_pin_of [get_property $path_end startpoint]]
+                set capture [get_property $path_end endpoint_clock_pin]
+                if {$direction eq "input"} {
+                    set outside $launch
+                    set inside $capture
+                    set point [first_point_in $path_end $bank]
+                    if {$point eq ""} continue
+                    set arrival [get_property $point arrival]
+                    if {$side eq "setup"} {
+                        set used [expr {$arrival - $late_mean}]
+                    } else {
+                        set used [expr {$arrival - $early_mean}]
+                    }
+                } else {
+                    set outside $capture
+                    set inside $launch
+                    set point [last_point_in $path_end $bank]
+                    if {$point eq ""} continue
+                    set required [get_property $point required]
+                    if {$side eq "setup"} {
+                        set used [expr {$period + $early_mean - $setup_uncertainty - $required}]
+                    } else {
+                        set used [expr {$late_mean + $hold_uncertainty - $required}]
+                    }
+                }
+                if {$side eq "setup" && ($used_late eq "" || $used > $used_late)} {
+                    set used_late $used
+                }
+                if {$side eq "hold" && ($used_early eq "" || $used < $used_early)} {
+                    set used_early $used
+                }
+                if {$outside ne "" && [get_property $outside is_register_clock] && ![string match $bank/* [get_full_name $outside]]} {
+                    dict set top_pins [get_full_name $outside] $outside
+                }
+                if {$inside ne "" && [get_property $inside is_register_clock]} {
+                    dict set bank_pins [get_full_name $inside] $inside
+                }
+            }
+        }
+        if {![dict size $top_pins] || ![dict size $bank_pins]} {
+            fail "$bank $direction pins [join $patterns]: no register found on either side"
+            continue
+        }
+
+        # Compare each top register with the mean of the bank's registers at these pins
+        lassign [arrivals [dict values $top_pins]] top_count top_low top_high
+        lassign [arrivals [dict values $bank_pins]] bank_count bank_low bank_high bank_mean
+        set difference_low [expr {$top_low - $bank_mean}]
+        set difference_high [expr {$top_high - $bank_mean}]
+        set worst [expr {max(abs($difference_low), abs($difference_high))}]
+        set side_name [expr {$direction eq "input" ? "into" : "out of"}]
+        puts $report [format "  %-8s %-7s %6d %8.1f %8.1f %6d %8.1f %8.1f %+9.1f %9.1f  (%s)" $bank [expr {$direction eq "input" ? "in" : "out"}] $top_count $top_low $top_high $bank_count $bank_low $bank_high [expr {($top_low + $top_high) / 2 - $bank_mean}] $worst [join $patterns]]
+        note [format "%s %s: top registers %.1f to %.1f ps, bank registers %.1f to %.1f ps (mean %.1f), worst difference %.1f ps" $bank [join $patterns] $top_low $top_high $bank_low $bank_high $bank_mean $worst]
+        if {$worst > $boundary_skew_limit} {
+            fail [format "%s clock arrival %s %s: top registers up to %.1f ps from the bank's, over the limit of %d ps" $bank $side_name [join $patterns] $worst $boundary_skew_limit]
+        }
+
+        # Check the budget used outside the bank
+        lappend budget_lines [format "  %-8s %-6s %-28s %8.1f %8d %8.1f %8d" $bank $direction [join $patterns] $used_late $budget $used_early 0]
+        if {$used_late ne "" && $used_late > $budget} {
+            fail [format "%s budget: %s %s uses %.1f ps of %d" $bank $direction [join $patterns] $used_late $budget]
+        }
+        if {$used_early ne "" && $used_early < 0} {
+            fail [format "%s budget: %s %s has a shortest outside delay of %.1f ps, under 0" $bank $direction [join $patterns] $used_early]
+        }
+    }
+    puts $report [format "  %-8s mean late arrival at its own %d registers %.1f ps, early %.1f ps" $bank [llength $registers] $late_mean $early_mean]
+}
+
+# Report the budgets used
+puts $report "\nBank port budgets used (ps): late delay outside against the budget, early delay outside against 0"
+puts $report [format "  %-8s %-6s %-28s %8s %8s %8s %8s" bank side pins late budget early least]
+foreach line $budget_lines {
+    puts $report $line
+}
+
+# Report the worst paths of each kind
+puts $report "\nWorst paths"
+foreach side {setup hold} {
+    foreach kind {bank crossing top} {
+        foreach entry $worst_paths($side,$kind) {
+            lassign $entry slack start end
+            set from [expr {[llength [get_ports -quiet $start]] ? [list -from [get_ports $start]] : [list -through [get_pins $start]]}]
+            set to [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
+            puts $report "\n$side, $kind"
+            puts $report [capture report_checks {*}$from -to $to -path_delay [dict get {setup max hold min} $side] -fields {slew cap fanout} -digits 1]
+        }
+    }
+}
+
+# Write the summary and the verdict
+set summary_file [open $summary_path w]
+puts $summary_file [join $summary \n]
+close $summary_file
+set elapsed [expr {[clock seconds] - $started}]
+puts $report "\n[llength $failures] failures, $elapsed s"
+foreach text $failures {
+    puts $report "FAIL $text"
+}
+close $report
+note "wrote $summary_path and $report_path after $elapsed s"
+if {$development} {
+    if {$top_parasitics} {
+        puts "flat: not signed: development inputs ($top_netlist, $top_spef)"
+    } else {
+        puts "flat: not signed: no top parasitics"
+    }
+}
+if {[llength $failures]} {
+    puts "flat: FAIL, [llength $failures] failures in $mode $corner"
+    exit 1
+}
+if {$development} {
+    exit 0
+}
+puts "flat: PASS $mode $corner"
