@@ -470,8 +470,8 @@ figure                         value        derivation
 ============================== ============ ===============================================
 width                          208.24 um    two banks of 96.12 um, a channel of 11.976 um (half an M5 pitch under 12 um, so both columns stay on track) and about 2 um a side
 height                         416.61 um    twice the width, 1,543 rows
-north strip                    11.88 um     the L2 port registers and skid buffers
-south strip                    29.97 um     measured: at 15.12 um it was 75% full, at 20.25 um it overflowed at global route (run P2)
+north strip                    17.82 um     the L2 port registers, skid buffers and their hold cells: at 11.88 um the strip overflowed at global route once the clock tree's hold repair had filled it (run C2)
+south strip                    24.03 um     the scheduler port: at 15.12 um it was 75% full and at 20.25 um it overflowed (run P2, with ``fill_merge`` still in the strip); 24.03 um gives the north strip its 5.94 um and keeps the outline
 central band                   144.72 um    what the bank rows and the strips leave
 corridor                       41.65 um     the middle fifth of the width
 tag SRAM pairs                 2 x 16.72 um around a 7.92 um channel, centred in the band with 30.4 um of rows above and below

@@ -10,7 +10,7 @@ BANK_SIGNOFF ?= signoff/clb_bank.toml
 TOP_SIGNOFF ?= signoff/clb_top.toml
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_LIMITS=signoff/clb_bank.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-cts top-early top-early-synth top-picture flow-ci
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-cts top-route top-final top-early top-early-synth top-picture top-picture-routed flow-ci
 
 # Bank synthesis
 $(BANK_BUILD)/synth/clb_bank.v: $(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl
@@ -126,10 +126,31 @@ $(TOP_BUILD)/3_groute.odb: $(TOP_BUILD)/2_place.odb constraints/clb_top.sdc flow
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_groute.odb $(BANK_VIEWS)/clb_bank_fast.lib constraints/clb_top.sdc flow/clb_top/4_cts.tcl $(TOP_SCRIPTS)
 	$(call layout_stage,flow/clb_top/4_cts.tcl,$(TOP_BUILD)/4_cts.log)
 
+# Top global route after the tree, repair, detailed route and fill
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(BANK_VIEWS)/clb_bank_fast.lib constraints/clb_top.sdc flow/clb_top/5_route.tcl $(TOP_SCRIPTS)
+	$(call layout_stage,flow/clb_top/5_route.tcl,$(TOP_BUILD)/5_route.log)
+
+# Top final layout, netlist and parasitics
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef &: $(TOP_BUILD)/5_route.odb constraints/clb_top.sdc flow/clb_top/6_finish.tcl $(TOP_SCRIPTS)
+	$(call layout_stage,flow/clb_top/6_finish.tcl,$(TOP_BUILD)/6_finish.log)
+
+# Top GDS: the kit's cells as instances, the tag SRAMs as empty cells and the
+# bank's GDS merged into its four instances. The LEFs go by full path.
+TOP_LEFS := $(BANK_LEFS:%fakeram_256x64.lef=%fakeram_256x128.lef) $(abspath $(BANK_VIEWS)/clb_bank.lef)
+
+$(TOP_FINAL)/clb_top.gds: $(TOP_FINAL)/clb_top.def $(BANK_FINAL)/clb_bank.gds $(BANK_VIEWS)/clb_bank.lef flow/common/stream_gds.py
+	@echo "gds: $@"
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd libraries="$(BANK_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_FINAL)/clb_bank.gds) > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
+	@grep -h "^gds: " $(TOP_BUILD)/6_gds.log
+
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-place: $(TOP_BUILD)/2_place.odb
 top-groute: $(TOP_BUILD)/3_groute.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef $(TOP_FINAL)/clb_top.gds
 
 # Early sign-off on the placed top
 top-early: $(TOP_BUILD)/placed.def bank-views
@@ -139,6 +160,11 @@ top-early: $(TOP_BUILD)/placed.def bank-views
 top-picture: $(TOP_BUILD)/placed.def $(BANK_VIEWS)/clb_bank.lef
 	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x128 PICTURE_LEFS=$(BANK_VIEWS)/clb_bank.lef PICTURE_DEF=$< PICTURE_RESOLUTION=0.13 PICTURE_PNG=$(TOP_BUILD)/placed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
 	magick $(TOP_BUILD)/placed.png -resize x800 $(TOP_BUILD)/placed.png
+
+# Routed top picture, scaled to 800 pixels tall
+top-picture-routed: $(TOP_FINAL)/clb_top.def $(BANK_VIEWS)/clb_bank.lef
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x128 PICTURE_LEFS=$(BANK_VIEWS)/clb_bank.lef PICTURE_DEF=$< PICTURE_RESOLUTION=0.13 PICTURE_PNG=$(TOP_BUILD)/routed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
+	magick $(TOP_BUILD)/routed.png -resize x800 $(TOP_BUILD)/routed.png
 
 # Early sign-off on the synthesized top, which CI does not place
 top-early-synth: $(TOP_BUILD)/synth/clb_top.v

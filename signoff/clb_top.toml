@@ -21,6 +21,7 @@ name = "clb_bank"
 lef = "build/clb_bank/views/clb_bank.lef"
 gds = "build/clb_bank/final/clb_bank.gds"
 lib = { slow = "build/clb_bank/views/clb_bank_slow.lib", fast = "build/clb_bank/views/clb_bank_fast.lib", typical = "build/clb_bank/views/clb_bank_typical.lib" }
+report = "build/signoff/clb_bank/report.json"
 
 [[mode]]
 name = "func"

@@ -150,7 +150,13 @@ report_stage_timing cts_built $out_dir/4_cts_built.rpt
 
 # Repair setup, then hold with margin at both corners
 repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+# Pad hold with the kit's delay cells as well as buffers. About 14,500 buffers
+# alone filled the L2 strip, where every port bit needs hold padding, and left
+# it without room to route. Setup repair may not use the delay cells.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 12
+set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 check_placement -verbose
 check_macros

@@ -10,8 +10,12 @@ set bank_master clb_bank
 set bank_lef build/clb_bank/views/clb_bank.lef
 set bank_lib build/clb_bank/views/clb_bank_slow.lib
 
-# Runs
+# Runs. Detailed routing takes twice the threads of the other stages.
 set_thread_count 4
+set route_threads 8
+
+# Routing
+set route_overflow_limit 50
 
 # Floorplan, north to south: L2 strip, bank row A, central band, bank row B,
 # scheduler strip. Heights are whole rows of 0.27 um.
@@ -19,8 +23,8 @@ set die_width 208.24
 set die_height 416.61
 set core_margin_x 0.54
 set core_margin_y 0.27
-set north_strip_height 11.88
-set south_strip_height 29.97
+set north_strip_height 17.82
+set south_strip_height 24.03
 set bank_channel 11.976
 set bank_orients {u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180}
 set macro_halo 1.0

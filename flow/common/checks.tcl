@@ -15,7 +15,22 @@ proc read_constraints {file} {
     if {$failed} {
         error "constraints: $file stopped: $message"
     }
-    set warnings [regexp -all -line {^\[?(WARNING|ERROR|Warning|Error)} $log]
+    global accepted_setup_lines
+    set warnings 0
+    foreach line [split $log \n] {
+        if {![regexp {^\[?(WARNING|ERROR|Warning|Error)} $line]} continue
+        set known 0
+        if {[info exists accepted_setup_lines]} {
+            foreach pattern $accepted_setup_lines {
+                if {[regexp $pattern $line]} {
+                    set known 1
+                }
+            }
+        }
+        if {!$known} {
+            incr warnings
+        }
+    }
     if {$warnings} {
         error "constraints: $file gave $warnings warnings"
     }

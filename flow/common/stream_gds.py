@@ -73,6 +73,48 @@ if lacking:
     print(f"gds: the layout lacks {' '.join(lacking)}")
     sys.exit(1)
 
+# Merge the hardened blocks' GDS into their empty cells. Each block is read
+# under its own name while the placeholder that the DEF made is renamed, and
+# cells that the top already holds (kit cells, vias) are taken from the top,
+# after a check that both draw them alike.
+def shape_counts(owner, cell):
+    return {(info.layer, info.datatype): cell.shapes(owner.layer(info)).size() for info in owner.layer_infos() if cell.shapes(owner.layer(info)).size()}
+
+
+for path in blocks.split() if "blocks" in globals() else []:
+    block = db.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    if not layout.has_cell(block_top.name):
+        print(f"gds: {path} draws {block_top.name}, which the DEF does not place")
+        sys.exit(1)
+    placeholder = layout.cell(layout.cell_by_name(block_top.name))
+    if not placeholder.is_empty():
+        print(f"gds: {block_top.name} is drawn already; list it as a black box")
+        sys.exit(1)
+    unlike = []
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index() or not layout.has_cell(cell.name):
+            continue
+        ours = layout.cell(layout.cell_by_name(cell.name))
+        if ours.bbox() != cell.bbox() or shape_counts(layout, ours) != shape_counts(block, cell):
+            unlike.append(cell.name)
+    if unlike:
+        print(f"gds: {len(unlike)} cells of {path} differ from the top's of the same name: {' '.join(sorted(unlike)[:10])}")
+        sys.exit(1)
+    placeholder.name = block_top.name + "__placeholder"
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    layout.read(path, options)
+    merged = layout.cell_by_name(block_top.name)
+    moved = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index == placeholder.cell_index():
+            instance.cell_index = merged
+            moved += 1
+    layout.delete_cell(placeholder.cell_index())
+    print(f"gds: merged {path} into {moved} instances of {block_top.name}")
+
 # Write the GDS
 layout.write(gds_file)
 print(f"gds: wrote {gds_file} with {top.child_instances()} instances")

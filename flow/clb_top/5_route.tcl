@@ -1,0 +1,88 @@
+# Top routing
+
+source flow/clb_top/config.tcl
+source flow/common/read_corners.tcl
+source flow/common/checks.tcl
+source flow/common/stage_timing.tcl
+
+# Read the bank's timing views, one for each corner
+read_liberty -corner slow $bank_lib
+read_liberty -corner fast [string map {_slow.lib _fast.lib} $bank_lib]
+
+# Read the tree and constraints
+read_db $out_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_thread_count $route_threads
+source flow/clb_top/outline.tcl
+
+# Count the gcell edges over their adjusted capacity. The router writes the
+# congestion report only when there are some.
+proc count_overflow {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set overflow [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $overflow
+}
+
+# Route the tree and the repaired nets afresh on M2 to M7
+set_routing_layers -signal $signal_layers
+set congestion_report $out_dir/5_groute_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+puts "route: [count_overflow $congestion_report] gcell edges over capacity after global routing"
+
+# Report the global routes at both corners
+estimate_parasitics -global_routing
+report_stage_timing groute $out_dir/5_groute_timing.rpt
+
+# Repair hold alone on the global routes. Setup repair here removed about
+# 5,900 buffers, hold cells among them, took the worst slack from -190 to
+# -328 ps and left 10,200 hold cells to insert again. The delay cells may
+# pad hold, setup repair may not use them.
+global_route -start_incremental
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 12
+set_dont_use {HB*xp67_ASAP7_75t_*}
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set overflow [count_overflow $congestion_report]
+puts "route: $overflow gcell edges over capacity after repair"
+check_placement -verbose
+
+# Leave a few crowded gcell edges to detailed routing, which stops on any
+# violation it cannot clear
+if {$overflow > $route_overflow_limit} {
+    error "route: $overflow gcell edges over capacity, more than $route_overflow_limit"
+}
+
+# Report the repaired global routes
+estimate_parasitics -global_routing
+report_stage_timing groute_repaired $out_dir/5_groute_repaired_timing.rpt
+write_db $out_dir/5_groute.odb
+
+# Route in detail to no violation
+detailed_route -output_drc $out_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [regexp -all -line {^\s*violation type} [read [set drc [open $out_dir/5_route_drc.rpt]]]]
+close $drc
+puts "route: $violations violations after detailed routing"
+
+# Fill every gap in the rows with fill of both flavours, keeping the taps, and
+# join the fill to the supplies
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supplies
+
+# Save the routes, then stop on any violation
+write_db $out_dir/5_route.odb
+if {$violations} {
+    error "route: $violations violations left"
+}
+puts "route: done"
