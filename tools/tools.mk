@@ -29,7 +29,7 @@ endef
 define layout_stage
 	@echo "layout: $(1)"
 	$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl $(PLACE_ROUTE) -exit -no_splash $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-	@grep -h "^check: \|^scan: \|^place: \|^floorplan: done\|^use: \|^views: \|^groute: \|^worst slack\|^tns\|^cts\(_built\)\?: \|^groute_repaired: \|^route: \|^finish: " $(2)
+	@grep -h "^check: \|^scan: \|^place: \|^floorplan: done\|^use: \|^views: \|^groute: \|^worst slack\|^tns\|^cts\(_built\)\?: \|^groute_repaired: \|^route: \|^eco: \|^finish: " $(2)
 endef
 
 # Placed netlist against the RTL, with scan held off: $(call prove_placed,TOP,NETLIST,SYNTHESIS_FOLDER,FOLDER,CLOCKS)
