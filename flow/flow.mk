@@ -10,7 +10,7 @@ BANK_SIGNOFF ?= signoff/clb_bank.toml
 TOP_SIGNOFF ?= signoff/clb_top.toml
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_LIMITS=signoff/clb_bank.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-cts top-route top-final top-early top-early-synth top-picture top-picture-routed flow-ci
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-cts top-route top-eco top-final top-early top-early-synth top-picture top-picture-routed flow-ci
 
 # Bank synthesis
 $(BANK_BUILD)/synth/clb_bank.v: $(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl
@@ -130,11 +130,15 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_groute.odb $(BANK_VIEWS)/clb_bank_fast.li
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(BANK_VIEWS)/clb_bank_fast.lib constraints/clb_top.sdc flow/clb_top/5_route.tcl $(TOP_SCRIPTS)
 	$(call layout_stage,flow/clb_top/5_route.tcl,$(TOP_BUILD)/5_route.log)
 
+# Top ECO on the routed layout: slew and capacitance on the extracted wires
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(BANK_VIEWS)/clb_bank_fast.lib constraints/clb_top.sdc flow/clb_top/6_eco.tcl $(TOP_SCRIPTS)
+	$(call layout_stage,flow/clb_top/6_eco.tcl,$(TOP_BUILD)/6_eco.log)
+
 # Top final layout, netlist and parasitics
 TOP_FINAL := $(TOP_BUILD)/final
 
-$(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef &: $(TOP_BUILD)/5_route.odb constraints/clb_top.sdc flow/clb_top/6_finish.tcl $(TOP_SCRIPTS)
-	$(call layout_stage,flow/clb_top/6_finish.tcl,$(TOP_BUILD)/6_finish.log)
+$(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef &: $(TOP_BUILD)/6_eco.odb constraints/clb_top.sdc flow/clb_top/7_finish.tcl $(TOP_SCRIPTS)
+	$(call layout_stage,flow/clb_top/7_finish.tcl,$(TOP_BUILD)/7_finish.log)
 
 # Top GDS: the kit's cells as instances, the tag SRAMs as empty cells and the
 # bank's GDS merged into its four instances. The LEFs go by full path.
@@ -142,14 +146,15 @@ TOP_LEFS := $(BANK_LEFS:%fakeram_256x64.lef=%fakeram_256x128.lef) $(abspath $(BA
 
 $(TOP_FINAL)/clb_top.gds: $(TOP_FINAL)/clb_top.def $(BANK_FINAL)/clb_bank.gds $(BANK_VIEWS)/clb_bank.lef flow/common/stream_gds.py
 	@echo "gds: $@"
-	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd libraries="$(BANK_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_FINAL)/clb_bank.gds) > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
-	@grep -h "^gds: " $(TOP_BUILD)/6_gds.log
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd libraries="$(BANK_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_FINAL)/clb_bank.gds) > $(TOP_BUILD)/7_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/7_gds.log; exit 1; }
+	@grep -h "^gds: " $(TOP_BUILD)/7_gds.log
 
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-place: $(TOP_BUILD)/2_place.odb
 top-groute: $(TOP_BUILD)/3_groute.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/6_eco.odb
 top-final: $(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef $(TOP_FINAL)/clb_top.gds
 
 # Early sign-off on the placed top

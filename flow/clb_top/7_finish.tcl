@@ -10,7 +10,7 @@ read_liberty -corner slow $bank_lib
 read_liberty -corner fast [string map {_slow.lib _fast.lib} $bank_lib]
 
 # Read the routed top and constraints
-read_db $out_dir/5_route.odb
+read_db $out_dir/6_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 check_constraints
@@ -24,8 +24,8 @@ write_def $final_dir/clb_top.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $final_dir/clb_top.v
 
 # Count the router's violations afresh, and stop on any
-detailed_route -check_only -output_drc $out_dir/6_finish_drc.rpt
-set violations [regexp -all -line {^violation type} [read [set drc [open $out_dir/6_finish_drc.rpt]]]]
+detailed_route -check_only -output_drc $out_dir/7_finish_drc.rpt
+set violations [regexp -all -line {^violation type} [read [set drc [open $out_dir/7_finish_drc.rpt]]]]
 close $drc
 puts "finish: $violations router violations"
 if {$violations} {

@@ -5,6 +5,12 @@ set design clb_top
 set netlist build/clb_top/synth/clb_top.v
 set sdc constraints/clb_top.sdc
 set out_dir build/clb_top
+
+# A trial of later stages may run in a folder of its own, holding a copy of
+# the stage that it starts from
+if {[info exists ::env(TOP_OUT)]} {
+    set out_dir $::env(TOP_OUT)
+}
 set macro_masters {fakeram_256x128}
 set bank_master clb_bank
 set bank_lef build/clb_bank/views/clb_bank.lef
