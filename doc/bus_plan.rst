@@ -8,40 +8,41 @@ and the band, or between the band and a bank row, is closed in one cycle by a
 register at each end, with no station in between, because the bank rows leave
 no room for one.
 
-Worst slack from flat timing with extracted parasitics is not available yet:
-the top is placed and globally routed but not routed, and flat timing across
-the hierarchy has not been run. The slack column gives the placed estimate of
-run P3 (slow corner, ideal clock, the bank by its timing view), which is an
-estimate.
+The slack column gives the worst slack of the paths to and from each bus
+from flat timing of the routed top with the routed bank in all four places,
+each with its extracted parasitics (``make flat-timing`` on the layout of
+run R1 after its ECO stage): setup at
+the slow corner and hold at the fast corner, in the functional mode. The
+SRAM views are typical only, so paths through the SRAMs are estimates.
 
 Top buses
 ---------
 
 =========================== ======= ================================ ================================ =======================
-bus                         bits    registers                        route                            placed slack (run P3)
+bus                         bits    registers                        route                            slack (setup / hold), R1
 =========================== ======= ================================ ================================ =======================
-L2 request                  339     skid buffer in the north strip,  north edge outside the middle     ``l2_req_valid`` +100.8 ps
+L2 request                  339     skid buffer in the north strip,  north edge outside the middle     -43.5 / +8.0 ps
                                     tag stage in the band            fifth, M7 across bank row A
-L2 response                 266     response register in the         the same, M7 across row A         ``l2_rsp_valid`` +166.4 ps
+L2 response                 266     response register in the         the same, M7 across row A         -9.1 / +31.0 ps
                                     corridor, skid buffer in the
                                     north strip
-scheduler miss              43      miss register in the band,       south edge, M7 across row B       met
+scheduler miss              43      miss register in the band,       south edge, M7 across row B       +42.9 / +38.0 ps
                                     skid buffer in the south strip
-scheduler fill              299     skid buffer in the south strip,  south edge, M7 across row B       met
+scheduler fill              299     skid buffer in the south strip,  south edge, M7 across row B       +37.3 / +25.9 ps
                                     fill register in the band
-scheduler eviction          293     load bus register in the band,   south edge, M7 across row B       ``sch_evict_valid`` +294.5 ps
+scheduler eviction          293     load bus register in the band,   south edge, M7 across row B       +8.4 / +38.9 ps
                                     entries and port register in
                                     the south strip
-bank command, each bank     316     command control register facing  band to the bank's pin edge       met
+bank command, each bank     316     command control register facing  band to the bank's pin edge       +88.8 / +65.3 ps
                                     the bank, data and mask register  on M5
                                     for each bank row
-bank return, each bank      273     bank return register, response   bank pin edge to the band         met
+bank return, each bank      273     bank return register, response   bank pin edge to the band         +25.5 / +48.4 ps
                                     queue in the band
-passing bus                 544     station one just inside the      middle fifth, M7 over the banks,  worst ``pass_out`` +74.0 ps
+passing bus                 544     station one just inside the      middle fifth, M7 over the banks,  -70.0 / +6.7 ps
                                     band's south edge, station two   M3 and M5 in the channel
                                     just inside its north edge
-AXI4-Lite                   98      slave at the band's west edge    west edge                          met
-scan chains 8 to 39         64      one retiming flop each way at    west edge to each bank's pin      worst ``scan_out`` +0.3 ps
+AXI4-Lite                   98      slave at the band's west edge    west edge                          +496.5 / +14.1 ps
+scan chains 8 to 39         64      one retiming flop each way at    west edge to each bank's pin      shift mode: +9,116 / +36.4 ps
                                     the top                          edge
 =========================== ======= ================================ ================================ =======================
 
@@ -60,6 +61,12 @@ path                           cycles      measured by
 read hit, request to response  12          bench ``+test=latency``
 passing bus                    2           bench ``+test=passing``
 ============================== =========== ================================
+
+Three buses miss setup at the slow corner: the L2 request at 6 endpoints,
+the L2 response at 24 and the passing bus at 17, all on paths from or to
+their ports, whose registers the clock reaches late (up to 773.5 ps on the
+passing bus's output registers). The bank buses' figures are the worst of the
+four copies.
 
 A read hit without contention takes 12 edges with ``DECODE_WORDS`` = 8, one
 edge inside the specification's limit of 13. The passing bus keeps exactly two

@@ -78,7 +78,8 @@ First review
        route overflowed in the south strip, ``fill_merge`` and the write buffers
        moved into the band.
      - global route of ``clb_top``: runs P2 and G2 (band without overflow),
-       and the re-pipelined top without overflow anywhere
+       the re-pipelined top without overflow anywhere (G4), and the routed top
+       with no router violation, the band at 52 to 63% of its tracks (run R1)
    * - R10
      - The top's estimate of 17,000 cells is below its own registers.
      - medium
@@ -90,12 +91,14 @@ First review
      - Two-entry skid buffers at every port register, and a reset copy in
        each port unit for the masking of its handshakes.
      - placed timing of the port handshakes: ``l2_rsp_ready`` +177 ps at
-       global route (run G2); routed timing is open
+       global route (run G2). Routed (run R1): ``l2_rsp_ready`` meets at the
+       response skid buffer's ready register (+36.9 ps) but misses by 12.6 ps
+       at its clock gates' enables, which the tree clocks early; open
    * - R12
      - The top's grid never reaches the tag SRAMs' supply pins.
      - medium
      - M5 and M6 straps over the top's rows and SRAMs, joined to M7 to M9.
-     - grid, macros and ir of the top's sign-off run (open)
+     - grid, macros and ir of the top's sign-off run (run T1)
 
 Second review
 -------------

@@ -420,6 +420,12 @@ both  ``clb_clock_gate`` wrapper of the kit's clock gate, test enable on ``scan_
 Floorplan
 ---------
 
+The RTL is frozen at commit ``71a335b``, the last change to ``rtl/``, and the
+outline with it: a die of 208.24 x 416.61 um (86,755 um2), twice as tall as
+wide, with bank partitions of 96.12 x 115.02 um at 52% starting utilization.
+A later change to the RTL needs a reason from a report, a review or a
+failing test.
+
 The die is a rectangle twice as tall as wide. From north to south it holds a
 strip for the L2 port registers, bank row A (``u_bank0`` west at R0,
 ``u_bank1`` east as MY), the central band, bank row B (``u_bank2`` west as MX,

@@ -67,3 +67,9 @@ Excerpt of run 3:
 break. The fakeram macros have no layout in the kit, so they are black boxes
 in the GDS. Hold repair added 2,174 buffers after the clock tree and 524
 after global route.
+
+Run B2 repeated the whole run after the top's bench, which the bank's
+bench shares, gained case S9. The bank's RTL and layout were unchanged, and
+the run gave ``SIGNOFF PASS clb_bank: 28 passed`` with the same figures
+(setup +27.1 ps, hold +9.1 ps, IR 0.26%). The top's sign-off reads this
+run's report for its levels check.

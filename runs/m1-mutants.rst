@@ -23,13 +23,17 @@ a fill behind a full eviction buffer, one-cycle resets behind read hits
 ``cmd_credit``. Second draw: dense traffic into row B's banks, a write hit
 swept against a held fill, and write misses swept against a cleared enable.
 
+A later case caught the first survivor below. Case S9 of the ordering run
+holds a fill while a second read of its sector and four hits to the same bank
+wait behind it, so that five commands reach the bank while the fill's write
+keeps it busy. On RTL whose requests may spend the credit kept for ``alloc``
+(``cmd_three`` stuck true), bank 2's credit count went 3, 2, 1, 1, 0 and then
+wrapped to 7, the queue reached five entries, one read was lost and another
+answered twice. The run fails with ``response with id 244, which no
+outstanding read has``, and ``make bench-selftest`` shows it in CI.
+
 Still surviving:
 
-* ``tag_pipe``: the check that keeps one command credit per bank for
-  ``alloc`` stuck true (``cmd_three``). A request can then spend the kept
-  credit, and the count wraps and recovers when the credits return. A wrong
-  result needs a fifth command in a four-deep bank queue behind an ``alloc``
-  write, which no case has built yet. This is a listed miss.
 * ``tag_pipe``: ``~s4_alloc`` stuck true in the stage-4 hazard compare. It
   only makes the check stricter, so a request may wait longer behind an
   ``alloc`` operation. The documents bound no such wait, so no port-level test
@@ -39,7 +43,9 @@ Weaknesses found by the models, the benches or by reasoning:
 
 * The generation of the miss tag has no reset. A four-state simulation starts
   it unknown and no miss completes, so the simulator runs the bench from a
-  random two-state start of the design.
+  random two-state start of the design. The four-state check
+  (``make four-state``) gives that one register a random value and leaves
+  every other register unknown.
 * A fill of the same sector held by the scheduler across four resets of
   ``rst_n`` would be taken. The interface forbids it, and the message model
   shows the case when the rule is dropped.
