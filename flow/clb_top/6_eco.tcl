@@ -34,6 +34,61 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+
+# Buffer the pins that sign-off still read over the slew limit after that
+# repair (run T2). The timer here reads 109 ps at rebuffer1635/A, which hangs
+# 128 um from its driver on a scan enable branch, where sign-off reads
+# 351 ps. A load far from its driver gets a buffer half way along; any other
+# net gets a strong buffer behind its driver for all its loads.
+set slew_pins {rebuffer1635/A u_bank1/cmd_data[123] u_bank0/cmd_data[123] _41100_/Y u_tag_pipe.u_stage.ready_q$_SDFF_PP0_/SE}
+set far_load 50.0
+
+# Find each pin's net and where the pin and its driver lie, before any change
+proc pin_centre {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set dbu [$block getDefUnits]
+set nets [dict create]
+foreach name $slew_pins {
+    set pin [get_pins $name]
+    if {$pin eq ""} {
+        error "eco: no pin $name"
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        error "eco: no driver on the net of $name"
+    }
+    lassign [pin_centre $driver] driver_x driver_y
+    dict set nets $net driver [list $driver_x $driver_y]
+    if {[get_property $pin direction] eq "input"} {
+        lassign [pin_centre $pin] pin_x pin_y
+        set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
+        if {$distance > $far_load} {
+            set far {}
+            if {[dict exists $nets $net far]} {
+                set far [dict get $nets $net far]
+            }
+            dict set nets $net far [linsert $far end [list $name $pin_x $pin_y $distance]]
+        }
+    }
+}
+
+# Split far loads half way, and drive every other net through a strong buffer
+dict for {net entry} $nets {
+    lassign [dict get $entry driver] driver_x driver_y
+    if {[dict exists $entry far]} {
+        foreach load [dict get $entry far] {
+            lassign $load name pin_x pin_y distance
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name] -location [list [expr {($pin_x + $driver_x) / 2 / $dbu}] [expr {($pin_y + $driver_y) / 2 / $dbu}]] -buffer_name slew_split -net_name slew_split
+            puts [format "eco: %s, %.1f um from its driver, split half way" $name $distance]
+        }
+    } else {
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location [list [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}]] -buffer_name slew_drive -net_name slew_drive
+        puts "eco: $net driven through a BUFx6f"
+    }
+}
 detailed_placement
 set touched 0
 foreach inst [$block getInsts] {
