@@ -38,10 +38,12 @@ repair_design
 # Buffer the pins that sign-off still read over the slew limit after that
 # repair (run T2). The timer here reads 109 ps at rebuffer1635/A, which hangs
 # 128 um from its driver on a scan enable branch, where sign-off reads
-# 351 ps. A load far from its driver gets a buffer half way along; any other
-# net gets a strong buffer behind its driver for all its loads.
+# 351 ps. A load far from its driver gets buffers at most 40 um apart (one
+# half way left 323 ps, run T3); any other net gets a strong buffer behind its
+# driver for all its loads.
 set slew_pins {rebuffer1635/A u_bank1/cmd_data[123] u_bank0/cmd_data[123] _41100_/Y u_tag_pipe.u_stage.ready_q$_SDFF_PP0_/SE}
 set far_load 50.0
+set segment_length 40.0
 
 # Find each pin's net and where the pin and its driver lie, before any change
 proc pin_centre {pin} {
@@ -81,8 +83,15 @@ dict for {net entry} $nets {
     if {[dict exists $entry far]} {
         foreach load [dict get $entry far] {
             lassign $load name pin_x pin_y distance
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name] -location [list [expr {($pin_x + $driver_x) / 2 / $dbu}] [expr {($pin_y + $driver_y) / 2 / $dbu}]] -buffer_name slew_split -net_name slew_split
-            puts [format "eco: %s, %.1f um from its driver, split half way" $name $distance]
+            set pieces [expr {int(ceil($distance / $segment_length))}]
+            set load_pin [get_pins $name]
+            for {set piece 1} {$piece < $pieces} {incr piece} {
+                set share [expr {double($piece) / $pieces}]
+                set location [list [expr {($pin_x + ($driver_x - $pin_x) * $share) / $dbu}] [expr {($pin_y + ($driver_y - $pin_y) * $share) / $dbu}]]
+                set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load_pin -location $location -buffer_name slew_split -net_name slew_split]
+                set load_pin [get_pins [get_full_name $buffer]/A]
+            }
+            puts [format "eco: %s, %.1f um from its driver, cut into %d pieces" $name $distance $pieces]
         }
     } else {
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location [list [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}]] -buffer_name slew_drive -net_name slew_drive
