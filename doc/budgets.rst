@@ -27,8 +27,8 @@ The signed-off bank (run B2) meets these budgets with its own slack: setup
 
 Flat timing of the routed top with the routed bank in all four places, each
 with its own extracted parasitics (``make flat-timing``, run R1), shows that
-every path across a bank boundary meets: setup +25.5 ps at the slow corner
-and hold +36.4 ps at the fast corner, the same figures in both modes. Inside
+every path across a bank boundary meets: setup +26.2 ps at the slow corner
+and hold +36.6 ps at the fast corner, the same figures in both modes. Inside
 the banks, setup is +35.6 ps and hold +11.2 ps (fast) in every copy, so the
 placement of a copy costs nothing inside it. The clock reaches the top's
 registers at each bank's pins within 17.9 ps of the bank's own registers at
@@ -41,9 +41,9 @@ clock arrival, the delay outside the bank is:
 ========= ================= ================== ==========================
 instance  ``cmd_*`` (slow)  ``ret_*`` (slow)   ``ret_*``, shortest (fast)
 ========= ================= ================== ==========================
-u_bank0   454.6 ps          554.4 ps           -9.1 ps
-u_bank1   387.9 ps          581.4 ps           +3.0 ps
-u_bank2   364.1 ps          576.3 ps           +25.8 ps
+u_bank0   454.5 ps          554.4 ps           -9.1 ps
+u_bank1   389.5 ps          581.4 ps           +3.0 ps
+u_bank2   364.8 ps          575.8 ps           +25.8 ps
 u_bank3   407.0 ps          559.0 ps           +13.8 ps
 budget    300 ps            400 ps             0 ps
 ========= ================= ================== ==========================

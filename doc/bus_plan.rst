@@ -10,8 +10,8 @@ no room for one.
 
 The slack column gives the worst slack of the paths to and from each bus
 from flat timing of the routed top with the routed bank in all four places,
-each with its extracted parasitics (``make flat-timing`` on the layout of
-run R1 after its ECO stage): setup at
+each with its extracted parasitics (``make flat-timing`` on the final layout
+of run R1, after its ECO stage): setup at
 the slow corner and hold at the fast corner, in the functional mode. The
 SRAM views are typical only, so paths through the SRAMs are estimates.
 
@@ -21,28 +21,28 @@ Top buses
 =========================== ======= ================================ ================================ =======================
 bus                         bits    registers                        route                            slack (setup / hold), R1
 =========================== ======= ================================ ================================ =======================
-L2 request                  339     skid buffer in the north strip,  north edge outside the middle     -43.5 / +8.0 ps
+L2 request                  339     skid buffer in the north strip,  north edge outside the middle     -45.0 / +6.8 ps
                                     tag stage in the band            fifth, M7 across bank row A
-L2 response                 266     response register in the         the same, M7 across row A         -9.1 / +31.0 ps
+L2 response                 266     response register in the         the same, M7 across row A         -10.0 / +29.7 ps
                                     corridor, skid buffer in the
                                     north strip
-scheduler miss              43      miss register in the band,       south edge, M7 across row B       +42.9 / +38.0 ps
+scheduler miss              43      miss register in the band,       south edge, M7 across row B       +41.9 / +36.8 ps
                                     skid buffer in the south strip
-scheduler fill              299     skid buffer in the south strip,  south edge, M7 across row B       +37.3 / +25.9 ps
+scheduler fill              299     skid buffer in the south strip,  south edge, M7 across row B       +36.4 / +24.7 ps
                                     fill register in the band
-scheduler eviction          293     load bus register in the band,   south edge, M7 across row B       +8.4 / +38.9 ps
+scheduler eviction          293     load bus register in the band,   south edge, M7 across row B       +7.4 / +37.6 ps
                                     entries and port register in
                                     the south strip
-bank command, each bank     316     command control register facing  band to the bank's pin edge       +88.8 / +65.3 ps
+bank command, each bank     316     command control register facing  band to the bank's pin edge       +88.7 / +65.3 ps
                                     the bank, data and mask register  on M5
                                     for each bank row
-bank return, each bank      273     bank return register, response   bank pin edge to the band         +25.5 / +48.4 ps
+bank return, each bank      273     bank return register, response   bank pin edge to the band         +26.2 / +48.3 ps
                                     queue in the band
-passing bus                 544     station one just inside the      middle fifth, M7 over the banks,  -70.0 / +6.7 ps
+passing bus                 544     station one just inside the      middle fifth, M7 over the banks,  -70.4 / +5.4 ps
                                     band's south edge, station two   M3 and M5 in the channel
                                     just inside its north edge
 AXI4-Lite                   98      slave at the band's west edge    west edge                          +496.5 / +14.1 ps
-scan chains 8 to 39         64      one retiming flop each way at    west edge to each bank's pin      shift mode: +9,116 / +36.4 ps
+scan chains 8 to 39         64      one retiming flop each way at    west edge to each bank's pin      shift mode: +9,116 / +36.6 ps
                                     the top                          edge
 =========================== ======= ================================ ================================ =======================
 
@@ -62,8 +62,8 @@ read hit, request to response  12          bench ``+test=latency``
 passing bus                    2           bench ``+test=passing``
 ============================== =========== ================================
 
-Three buses miss setup at the slow corner: the L2 request at 6 endpoints,
-the L2 response at 24 and the passing bus at 17, all on paths from or to
+Three buses miss setup at the slow corner: the L2 request at 8 endpoints,
+the L2 response at 31 and the passing bus at 18, all on paths from or to
 their ports, whose registers the clock reaches late (up to 773.5 ps on the
 passing bus's output registers). The bank buses' figures are the worst of the
 four copies.

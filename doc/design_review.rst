@@ -98,7 +98,9 @@ First review
      - The top's grid never reaches the tag SRAMs' supply pins.
      - medium
      - M5 and M6 straps over the top's rows and SRAMs, joined to M7 to M9.
-     - grid, macros and ir of the top's sign-off run (run T1)
+     - grid, macros and ir of the top's sign-off runs T1 to T3: grid and
+       macros pass; the static drop of 2.6% is over the top's share of 1.5%
+       and open
 
 Second review
 -------------

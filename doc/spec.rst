@@ -532,6 +532,17 @@ AXI4-Lite section of the interface document). Wide registers with a load enable
 use ``clb_clock_gate``. In scan shift (mode ``shift``) both clocks run at
 100 MHz with ``scan_en`` high, which also opens every clock gate.
 
+The tag SRAMs are taken off the tree while it is built and each is then
+driven by a BUFx12f of its own, fed from the leaf whose arrival is nearest the
+registers' mean, so that the SRAMs are clocked inside the registers' window.
+``axil_clk`` is delayed at its root by BUFx4 cells until its registers are
+clocked with those of ``clk``. On the routed top (run R1) the registers of
+``clk`` are clocked about 780 ps after the clock port at the slow corner, and
+the bank pins about 475 ps, so the bank's 282 ps of internal delay lines its
+registers up with the top's. The clock gates are clocked about 300 ps before
+their registers, which is the cause of the top's setup misses (see the run
+record). Hold is padded with buffers and the kit's delay cells.
+
 Scan
 ----
 

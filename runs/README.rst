@@ -131,6 +131,94 @@ cells. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - `g4-top-groute-clean.rst`_
+   * - X1
+     - clb_top
+     - placement (trial, reverted)
+     - -363.8
+     - \-
+     - \-
+     - 1,186 (global route)
+     - \-
+     - 39,092
+     - \-
+     - `r1-top-route.rst`_
+   * - C2
+     - clb_top
+     - clock tree
+     - -222.0
+     - -2,084
+     - +11.3 (fast)
+     - 576 (route stage)
+     - \-
+     - \-
+     - \-
+     - `r1-top-route.rst`_
+   * - F1
+     - clb_top
+     - clock tree
+     - -279.2
+     - -2,335
+     - -87.1 (slow)
+     - 0
+     - \-
+     - 38,800
+     - \-
+     - `r1-top-route.rst`_
+   * - R1
+     - clb_top
+     - routing, ECO, GDS
+     - -135.8
+     - -4,124
+     - +6.5 (fast)
+     - 0
+     - 0
+     - 89,170 placed
+     - 12,548
+     - `r1-top-route.rst`_
+   * - B2
+     - clb_bank
+     - sign-off (PASS)
+     - +27.1
+     - 0
+     - +9.1 (fast)
+     - \-
+     - 0
+     - 13,873
+     - 2,626
+     - `b1-bank-signoff.rst`_
+   * - T1
+     - clb_top
+     - sign-off (FAIL)
+     - -155.3
+     - -2,240
+     - met
+     - \-
+     - 0
+     - 89,170 placed
+     - 12,548
+     - `t1-top-signoff.rst`_
+   * - T2
+     - clb_top
+     - sign-off (FAIL)
+     - -155.3
+     - -2,206
+     - +6.6 (fast)
+     - \-
+     - 0
+     - 89,170 placed
+     - 12,548
+     - `t1-top-signoff.rst`_
+   * - T3
+     - clb_top
+     - sign-off (FAIL: electrical; open: ir, slack)
+     - -155.3
+     - -2,244
+     - +6.6 (fast)
+     - \-
+     - 0
+     - 89,178 placed
+     - 12,549
+     - `t1-top-signoff.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
@@ -138,6 +226,8 @@ cells. A dash means that the stage did not produce the figure.
 .. _p3-top-repipelined.rst: p3-top-repipelined.rst
 .. _b1-bank-signoff.rst: b1-bank-signoff.rst
 .. _g4-top-groute-clean.rst: g4-top-groute-clean.rst
+.. _r1-top-route.rst: r1-top-route.rst
+.. _t1-top-signoff.rst: t1-top-signoff.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.

@@ -92,31 +92,42 @@ ECO
 
 Sign-off (run T1) found slew over the limit at five pins, which the
 estimates had not shown. The ECO stage extracts the routed wires, repairs
-slew and capacitance (7 cells resized, 5 buffers inserted), routes afresh the
-nets of the 15 cells that changed or moved, and fills again, with no router
-violation. Timing stayed as before it (setup -135.8 ps, TNS -4,124 ps).
+slew and capacitance (7 cells resized, 5 buffers inserted), and then buffers
+the pins that sign-off listed, because the router's own timer reads 109 ps at
+``rebuffer1635/A``, 136 um from its driver on a scan enable branch, where
+sign-off reads 351 ps. Far loads are cut into pieces of at most 40 um (one
+buffer half way left 323 ps, run T3), and the command data net of banks 0 and
+1 is driven through a BUFx6f. The nets of the 63 cells that changed or moved
+are routed afresh, with no router violation. Setup stayed at -135.8 ps.
 
 Flat timing
 -----------
 
-``make flat-timing`` timed the routed top after its ECO with the routed bank
-in all four places, each with its own parasitics:
+``make flat-timing`` timed the final layout with the routed bank in all four
+places, each with its own parasitics:
 
 ========================= =============== =============== ===============
 group                     setup, slow     hold, slow      hold, fast
 ========================= =============== =============== ===============
 inside the banks          +35.6 ps        +33.9 ps        +11.2 ps
-across bank boundaries    +25.5 ps        +90.9 ps        +36.4 ps
-top only                  -135.8 ps       -2.0 ps         -2.3 ps
+across bank boundaries    +26.2 ps        +90.9 ps        +36.6 ps
+top only                  -135.8 ps       -3.0 ps         -3.6 ps
 ========================= =============== =============== ===============
 
 The top-only hold miss is one endpoint, which the top's own timing against
 the bank views does not show, because flat timing takes the mean clock
 arrival of all registers, the banks' included, as the ports' reference. The
-spread of clock arrival over the port registers is 31.3 ps for the scheduler
-ports and 36.1 ps for the passing bus, over the check's limit of 30 ps. The
+spread of clock arrival over the port registers is 31.2 ps for the scheduler
+ports and 36.2 ps for the passing bus, over the check's limit of 30 ps. The
 bank budgets do not hold: see the budgets document. ``make scan-shift-top``
-shifted through all 40 chains (28,517 flops) of the final netlist.
+shifted through all 40 chains (28,517 flops) of the final netlist, and the
+SLVT share is 0% of its 89,183 cells.
+
+``make signoff`` from a clean checkout of commit 002d1c6 rebuilt both levels
+in 45 minutes and gave a top DEF and netlist identical, byte for byte, to
+those of this run at the same commit. The bank's sign-off passed there too.
+Its top sign-off stopped at once on a row of signoff/pending that named no
+check, which commit 54d0766 mended.
 
 Not run in this pass: equivalence of the routed top by the project's own
 recipe (the sign-off run proves it), and a scan reorder that would remove

@@ -36,8 +36,13 @@ The failures and what followed:
   straps of each net, the full height of the die. The worst points are the
   banks' supply nodes at their centres (17.6 to 18.2 mV, where each bank's
   51 mW from its own run is drawn) and the L2 strip's port drivers at the
-  north edge (up to 15.1 mV). Open: the top's grid above M6 needs a study of
-  where the drop builds up.
+  north edge (up to 15.1 mV). The top draws 305.6 mW on 0.087 mm2
+  (3.5 W/mm2). The kit's M7 has about 0.4 ohm a square (12.5 ohm/um at its
+  32 nm width in the platform's RC table), so an M7 strap of 0.544 um has
+  about 0.74 ohm/um, and each bank's 73 mA reaches its M6 pins over nine
+  such straps and up to 10.8 um of each. Wider and denser straps on M7 to M9
+  are the likely cure, traded against M7's signal tracks over the banks.
+  Open.
 * ``record``: the top had no row in runs/signoff.csv yet. Run T2 records it.
 
 Checks that passed include lvs, drc, routing, equiv, rtl, gatesim, bench,
@@ -45,3 +50,32 @@ coverage, mutants, grid, macros, power, corners, clocks, sdc, exceptions,
 constrained, levels and goals. DRC ran on 177 of the die's 882 windows, as
 the command draws them, and its 164,020 markers lie in the 15 rules that
 stock blocks also break.
+
+Run T2, with ``--record``, checked the layout after the ECO stage's first
+version with the ports and clocks listed::
+
+    SIGNOFF FAIL clb_top (not signed off): 26 passed; failed: ir, slack,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``structure`` and ``crossings`` passed. ``slack`` kept its setup miss
+(-155.3 ps, 98 endpoints, 2.206 ns in all) and the output miss (-30.9 ps at
+``pass_out[521]``); hold held at +6.6 ps (fast). ``electrical`` still failed
+on the same five pins: the ECO's repair used the router's own timer, which
+reads 109 ps at ``rebuffer1635/A`` on the same parasitics where sign-off
+reads 351 ps, because that pin hangs 128 um from its driver on a scan enable
+branch. The ECO stage now buffers the pins that sign-off listed: it splits
+the two far loads half way and drives the command data net of banks 0 and 1
+through a BUFx6f. ``ir`` was unchanged (2.60% and 2.43%).
+
+Run T3, with ``--record``, checked the layout after that change::
+
+    SIGNOFF FAIL clb_top (not signed off): 26 passed; failed: electrical;
+    open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The pending rows now cover setup (-155.3 ps, 106 endpoints, 2.244 ns in
+all), the output miss (-28.0 ps) and the drop. One pin was still over the
+slew limit: ``fail slew/func/SS: 1 pins over; worst slew_split76122/A
+0.3229 ns (at most 0.32)``, the new buffer half way along the 136 um branch.
+The ECO stage now cuts far loads into pieces of at most 40 um, and
+``signoff run --only slack,electrical`` on the new layout passed all 13
+electrical items with setup unchanged (-155.4 ps, 102 endpoints).

@@ -9,11 +9,17 @@ sectors. Read hits spread over the banks are answered at one sector per cycle.
 A 544-bit read-return bus of the neighbouring channel passes through the block
 in exactly two cycles.
 
-![Placed top level](doc/top_placed.png)
+![Routed top level](doc/top_routed.png)
 
-The picture shows the placed top level (run P3): bank rows A and B, the
-central band with the eight tag SRAMs beside their banks, and the two port
-strips.
+The picture shows the routed top level (run R1): the L2 strip at the north
+edge, bank row A, the central band with the eight tag SRAMs beside their
+banks, bank row B and the scheduler strip. Over the banks the top routes on
+M7 alone.
+
+The RTL is frozen at commit `71a335b`, with the outline: a die of 208.24 x
+416.61 um (86,755 um2), twice as tall as wide, holding four bank partitions
+of 96.12 x 115.02 um at 52% starting utilization. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -22,58 +28,73 @@ Each figure names the run that made it. Runs are described in
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, hits spread over banks | 1,000 sectors per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off of `clb_bank` (run B1) |
-| hit latency, request to response port register | at most 13 cycles | 12 | bench `+test=latency`, run B1 |
-| passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run B1 |
+| hit throughput, hits spread over banks | 1,000 sectors per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off of `clb_top` (run T3) |
+| hit latency, request to response port register | at most 13 cycles | 12 | bench `+test=latency`, run T3 |
+| passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T3 |
 | coverage of lines and branches | 90% | 99.6% and 98.4% of the top | `make function-top` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top), survivors listed in runs/; 30 of 30, 20 of 20 (bank) | `make function-top`, `make function-bank` |
-| bank clock, slow corner, signed-off parasitics | 909 ps | setup +27.1 ps, hold +9.1 ps (fast) | run B1 |
-| bank static IR drop | 0.5% | 0.26% | run B1 |
-| bank DRC, LVS, routing | clean | clean | run B1 |
-| top clock, slow corner, placed | 909 ps, WNS at least -45 ps | WNS +0.3 ps, TNS 0 | P3 |
-| top clock after global route | 909 ps | WNS -23.7 ps, no overflow | G4 |
-| top clock after the clock tree | 909 ps | setup -222.2 ps (slow), hold -40.6 ps (fast) | C1 (open) |
+| bank clock, slow corner, signed-off parasitics | 909 ps | setup +27.1 ps, hold +9.1 ps (fast) | run B2 |
+| bank static IR drop | 0.5% | 0.26% | run B2 |
+| bank DRC, LVS, routing | clean | clean | run B2 |
+| top clock, slow corner, extracted parasitics | 909 ps | setup -155.3 ps at 106 endpoints, pass_out -28.0 ps (open) | run T3 |
+| top hold, both corners | 0 | +10.4 ps (slow), +6.6 ps (fast) | run R1, T3 |
+| top static IR drop | 1.5% | 2.60% VDD, 2.43% VSS (open) | run T3 |
+| top DRC, LVS, routing | clean | clean | run T3 |
+| flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +26.2 ps, top -135.8 ps (slow setup) | `make flat-timing`, run R1 |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
-| top size | 17,000 cells (estimate) | 38,565 cells, 17,329 registers after synthesis | P3 |
-| bank utilization | 52% | 54.1% placed | P1 |
-| SLVT share | at most 35% | 0% of 18,636 routed bank cells and of 65,379 placed top cells | `make check-vt` on B1 and the placement of G4 |
-| top static IR drop | 1.5% | not run | |
+| top size | 17,000 cells (estimate) | 38,788 cells after synthesis, 17,409 of them registers; 89,170 placed with tree, hold and repair cells | T3, R1 |
+| bank utilization | 52% | 54.1% placed | P1, `make check-floorplan` |
+| SLVT share | at most 35% | 0% of the routed bank's 18,636 and the routed top's 89,183 cells | `make check-vt`, run R1 |
+| scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through | `make scan-shift-top`, run R1 |
+| outline | twice as tall as wide | 208.24 x 416.61 um | F1 |
 
 Figures that rest on the fakeram views, which are typical only, are estimates.
 
 ## Status
 
 Closed: the specification, the interface, the design review table, the
-protocol models, the full RTL of both levels, the testbench with mutants and
-coverage, the constraints of both modes, the bank partition, which is signed
-off (`signoff run signoff/clb_bank.toml` gave SIGNOFF PASS, run B1), and both
-levels placed at full size within 5% of the period.
+protocol models, the full RTL of both levels (frozen), the testbench with
+mutants and coverage, the constraints of both modes, and the bank partition,
+which is signed off (`signoff run signoff/clb_bank.toml` gave SIGNOFF PASS,
+run B2). The top is routed, with its GDS, and has had whole sign-off runs
+(T1 to T3). Of the last, 26 checks passed; setup and IR drop are open, and
+the one slew miss that it found was mended by the ECO stage and passed a
+partial run of the slack and electrical checks on the final layout.
+`make signoff` rebuilt both levels from a clean checkout in 45 minutes and
+reproduced the top's layout exactly (run R1).
 
-Open: the top's clock tree (built, but its clock gates are clocked too early
-for their enables), routing, GDS and whole sign-off run, flat timing
-across the hierarchy, the bus plan and the budgets document, and the project's
-own scan-shift and four-state checks. The top level, and so the design, is not
-signed off.
+Open, and listed in signoff/pending: the top misses setup at the slow corner
+by 155 ps, on clock gates' enables and on the passing bus's outputs, because
+its clock tree is 600 to 780 ps deep and reaches the gates about 300 ps
+before their registers; the top's static IR drop is 2.6% against its share
+of 1.5%. The bank budgets do not hold as one set (doc/budgets.rst). The top
+level, and so the design, is not signed off.
 
 ## Using the repository
 
 The test command is `make ci`. It checks the generated vectors, runs the unit
-benches of the bank and the port units, runs lock, design rules, bench,
+benches of the bank and the port units, the four-state check of the top, the
+self-tests of the bench and the SLVT check, runs lock, design rules, bench,
 coverage and mutants of both levels with the sign-off command, takes the bank
 through synthesis, floorplan and placement, proves the placed netlist equal to
 the RTL, runs the early sign-off checks of both levels, and holds the placed
 bank to its floorplan and scan targets.
 
-Other targets: `make bank-final` takes the bank to its final DEF, netlist and
-GDS and `make bank-views` writes its abstract and timing views; `make top-place`
-and `make top-groute` place and globally route the top; `make model` runs the
-protocol models, outside CI.
+`make signoff` builds every level from a clean checkout to GDS, runs the
+sign-off command on the bank and then the top, and runs the project's own
+checks: the floorplan and SLVT checks, the scan shift simulation through
+every chain, flat timing across both levels in both modes at the slow and
+fast corners, and the four-state check, each with its self-test. Other
+targets: `make bank-final`, `make bank-views`, `make top-final` (the top to
+its GDS), `make flat-timing` and `make model` (the protocol models, outside
+CI).
 
 Required tools: the sign-off command `signoff`, and the synthesis, place and
 route, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout, rumur
-(for the models) and Python 3. The ASAP7 platform of the OpenROAD flow scripts
-must be installed at `$FLOW_HOME/platforms/asap7`.
+[tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout,
+ImageMagick (pictures), rumur (for the models) and Python 3. The ASAP7
+platform of the OpenROAD flow scripts must be installed at
+`$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
