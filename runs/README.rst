@@ -219,6 +219,17 @@ cells. A dash means that the stage did not produce the figure.
      - 89,178 placed
      - 12,549
      - `t1-top-signoff.rst`_
+   * - T4
+     - clb_top
+     - sign-off (OPEN: ir, slack)
+     - -155.4
+     - -2,178
+     - +6.6 (fast)
+     - \-
+     - 0
+     - 89,183 placed
+     - 12,549
+     - `t1-top-signoff.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst

@@ -1,5 +1,5 @@
-T1 and T2: the top's first whole sign-off runs
-==============================================
+T1 to T4: the top's first whole sign-off runs
+============================================
 
 Run T1 was ``signoff run signoff/clb_top.toml`` on the routed top of run R1
 before its ECO stage, with the bank's views and the bank's own passing run
@@ -79,3 +79,13 @@ slew limit: ``fail slew/func/SS: 1 pins over; worst slew_split76122/A
 The ECO stage now cuts far loads into pieces of at most 40 um, and
 ``signoff run --only slack,electrical`` on the new layout passed all 13
 electrical items with setup unchanged (-155.4 ps, 102 endpoints).
+
+Run T4, with ``--record``, checked the final layout::
+
+    SIGNOFF OPEN clb_top (not signed off): 27 passed; open: ir, slack; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but the two open ones passed, electrical included. Setup misses
+by 155.4 ps at 102 endpoints (2.178 ns in all), ``pass_out[521]`` by
+29.0 ps, and the drop is 2.60% on VDD and 2.43% on VSS. runs/signoff.csv
+holds this run's figures.

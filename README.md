@@ -28,21 +28,21 @@ Each figure names the run that made it. Runs are described in
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, hits spread over banks | 1,000 sectors per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off of `clb_top` (run T3) |
-| hit latency, request to response port register | at most 13 cycles | 12 | bench `+test=latency`, run T3 |
-| passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T3 |
+| hit throughput, hits spread over banks | 1,000 sectors per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off of `clb_top` (run T4) |
+| hit latency, request to response port register | at most 13 cycles | 12 | bench `+test=latency`, run T4 |
+| passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T4 |
 | coverage of lines and branches | 90% | 99.6% and 98.4% of the top | `make function-top` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top), survivors listed in runs/; 30 of 30, 20 of 20 (bank) | `make function-top`, `make function-bank` |
 | bank clock, slow corner, signed-off parasitics | 909 ps | setup +27.1 ps, hold +9.1 ps (fast) | run B2 |
 | bank static IR drop | 0.5% | 0.26% | run B2 |
 | bank DRC, LVS, routing | clean | clean | run B2 |
-| top clock, slow corner, extracted parasitics | 909 ps | setup -155.3 ps at 106 endpoints, pass_out -28.0 ps (open) | run T3 |
-| top hold, both corners | 0 | +10.4 ps (slow), +6.6 ps (fast) | run R1, T3 |
-| top static IR drop | 1.5% | 2.60% VDD, 2.43% VSS (open) | run T3 |
-| top DRC, LVS, routing | clean | clean | run T3 |
+| top clock, slow corner, extracted parasitics | 909 ps | setup -155.4 ps at 102 endpoints, pass_out -29.0 ps (open) | run T4 |
+| top hold, both corners | 0 | +10.4 ps (slow), +6.6 ps (fast) | run R1, T4 |
+| top static IR drop | 1.5% | 2.60% VDD, 2.43% VSS (open) | run T4 |
+| top DRC, LVS, routing | clean | clean | run T4 |
 | flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +26.2 ps, top -135.8 ps (slow setup) | `make flat-timing`, run R1 |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
-| top size | 17,000 cells (estimate) | 38,788 cells after synthesis, 17,409 of them registers; 89,170 placed with tree, hold and repair cells | T3, R1 |
+| top size | 17,000 cells (estimate) | 38,788 cells after synthesis, 17,409 of them registers; 89,170 placed with tree, hold and repair cells | T4, R1 |
 | bank utilization | 52% | 54.1% placed | P1, `make check-floorplan` |
 | SLVT share | at most 35% | 0% of the routed bank's 18,636 and the routed top's 89,183 cells | `make check-vt`, run R1 |
 | scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through | `make scan-shift-top`, run R1 |
@@ -57,11 +57,9 @@ protocol models, the full RTL of both levels (frozen), the testbench with
 mutants and coverage, the constraints of both modes, and the bank partition,
 which is signed off (`signoff run signoff/clb_bank.toml` gave SIGNOFF PASS,
 run B2). The top is routed, with its GDS, and has had whole sign-off runs
-(T1 to T3). Of the last, 26 checks passed; setup and IR drop are open, and
-the one slew miss that it found was mended by the ECO stage and passed a
-partial run of the slack and electrical checks on the final layout.
-`make signoff` rebuilt both levels from a clean checkout in 45 minutes and
-reproduced the top's layout exactly (run R1).
+(T1 to T4). The last, on the final layout, gave `SIGNOFF OPEN clb_top: 27
+passed; open: ir, slack`. `make signoff` rebuilt both levels from a clean
+checkout in 45 minutes and reproduced the top's layout exactly (run R1).
 
 Open, and listed in signoff/pending: the top misses setup at the slow corner
 by 155 ps, on clock gates' enables and on the passing bus's outputs, because
