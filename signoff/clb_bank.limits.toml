@@ -30,3 +30,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# bank outline fixed at RTL freeze from 52% starting utilization: 96.12 x 115.02 um
+[[goal]]
+figure = "die_area_um2"
+min = 11044
+max = 11067

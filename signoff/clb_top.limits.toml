@@ -115,3 +115,9 @@ max = 13
 figure = "bench_pass_latency_cycles"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 208.24 x 416.61 um, twice as tall as wide
+[[goal]]
+figure = "die_area_um2"
+min = 86670
+max = 86840
