@@ -5,6 +5,9 @@ source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/macro_clocks.tcl
 source flow/common/stage_timing.tcl
+source flow/common/gate_clones.tcl
+source flow/common/tree_report.tcl
+source flow/common/scan_order.tcl
 
 # Read the bank's timing views, one for each corner
 read_liberty -corner slow $bank_lib
@@ -16,9 +19,20 @@ read_constraints $sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set block [ord::get_db_block]
+source flow/clb_top/outline.tcl
 
 # Price the clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer M5
+
+# Copy each clock gate for every cluster of its registers, so that no gate is
+# clocked more than one cell ahead of its registers. A gate of a few hundred
+# registers got a tree of five levels below it and was clocked 230 to 300 ps
+# ahead of them, which its enable paths lost.
+clone_clock_gates $gate_cluster_size $gate_cluster_span
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # Take the tag SRAMs off the clock while the tree is built, so that the tree
 # builder does not put them on the banks' macro tree, which is balanced to the
@@ -32,8 +46,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
-# Build both trees with a bounded skew. The banks' clock pins are sinks with
-# the insertion delay of their timing views.
+# Take the bank clock pins off the tree as well. The tree builder would tap
+# them early by the banks' own insertion delay, and padded the registers'
+# branches to 780 ps to do so. They get a branch of their own below.
+set bank_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    set pin [$inst findITerm clk]
+    lappend bank_pins $pin
+    $pin disconnect
+}
+puts "cts: [llength $bank_pins] bank clock pins taken off the tree"
+
+# Build the register trees with a bounded skew
 clock_tree_synthesis -max_skew 25 -sink_clustering_size 24
 
 # Find the mean late clock arrival at the registers of one clock
@@ -117,6 +142,139 @@ foreach pin $sram_pins {
 global_connect
 detailed_placement
 
+# Read the bank's insertion delay at a clock pin slew from its slow view
+proc bank_insertion {slew} {
+    global bank_lib
+    set file [open $bank_lib]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "cts: no max_clock_tree_path in $bank_lib"
+    }
+    set start [string first "lu_table_template($template)" $text]
+    if {$start < 0 || ![regexp -start $start {index_1\("([^"]+)"\)} $text -> slews]} {
+        error "cts: no index of $template in $bank_lib"
+    }
+    set slews [split $slews ,]
+    set values [split $values ,]
+    for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
+    set s0 [lindex $slews $index-1]
+    set s1 [lindex $slews $index]
+    set v0 [lindex $values $index-1]
+    set v1 [lindex $values $index]
+    return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+# Find the latest clock arrival at the banks' registers, through their views
+proc bank_register_arrival {} {
+    set latest 0.0
+    global bank_master
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} continue
+        set pin [get_pins [$inst getName]/clk]
+        set arrival [expr {[get_property $pin arrival_max_rise] + [bank_insertion [get_property $pin slew_max]]}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+
+# Put a buffer in front of one input pin, beside its cell
+proc delay_pin {iterm master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Feed the bank clock pins from an H of strong buffers: one beside the clock
+# port, one at the centre of the four pins, one between the two pins of each
+# bank column and one beside each pin. A pin loads 9.3 fF, and with the
+# column's buffer 72 um away its slew reached 142 ps, which the view turns
+# into 37 ps more insertion delay than at 20 ps.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set dbu [$block getDefUnits]
+set pin_points {}
+foreach pin $bank_pins {
+    set box [$pin getBBox]
+    lappend pin_points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set centre_x [expr {[tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 1}]] / [llength $pin_points]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 2}]] / [llength $pin_points]}]
+
+# Create one buffer of the branch and its output net
+proc branch_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $net
+}
+set trunk [branch_buffer bank_clock_root BUFx16f_ASAP7_75t_R $clock_net [expr {$port_x + 2 * $dbu}] $port_y]
+set root [$block findInst bank_clock_root]
+set spine [branch_buffer bank_clock_centre BUFx16f_ASAP7_75t_R $trunk $centre_x $centre_y]
+foreach side {west east} {
+    set members {}
+    foreach point $pin_points {
+        if {([lindex $point 1] < $centre_x) == ($side eq "west")} {
+            lappend members $point
+        }
+    }
+    set side_x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
+    set column [branch_buffer bank_clock_$side BUFx16f_ASAP7_75t_R $spine $side_x $centre_y]
+    foreach point $members {
+        lassign $point pin pin_x pin_y
+        set bank [[$pin getInst] getName]
+        set step [expr {$pin_y < $centre_y ? 2 * $dbu : -2 * $dbu}]
+        set net [branch_buffer bank_clock_$bank BUFx12f_ASAP7_75t_R $column $pin_x [expr {$pin_y + $step}]]
+        $pin connect $net
+    }
+}
+detailed_placement
+
+# Delay whichever side is early, the banks' registers or the top's, one buffer
+# at a time, until the two are within 10 ps
+set cts_roots {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+        lappend cts_roots $iterm
+    }
+}
+if {[llength $cts_roots] != 1} {
+    error "cts: the clock port feeds [llength $cts_roots] cells besides the bank branch"
+}
+set cts_root [lindex $cts_roots 0]
+set delays 0
+while 1 {
+    estimate_parasitics -placement
+    set core_arrival [mean_register_arrival clk]
+    set bank_arrival [bank_register_arrival]
+    if {abs($core_arrival - $bank_arrival) <= 10} break
+    if {$delays == 20} {
+        error [format "cts: banks' registers at %.1f ps against %.1f after 20 buffers" $bank_arrival $core_arrival]
+    }
+    incr delays
+    if {$bank_arrival < $core_arrival} {
+        delay_pin [$root findITerm A] BUFx4_ASAP7_75t_R bank_clock_delay_$delays
+    } else {
+        delay_pin $cts_root BUFx4_ASAP7_75t_R core_clock_delay_$delays
+    }
+}
+detailed_placement
+puts [format "cts: banks' registers at %.1f ps, the top's at %.1f ps, %d delay buffers" $bank_arrival $core_arrival $delays]
+
 # Delay axil_clk at its root until its registers are clocked with those of clk,
 # one buffer at a time, because the two clocks are timed together at the
 # register crossing and the tree builder balances each tree alone
@@ -138,6 +296,10 @@ detailed_placement
 estimate_parasitics -placement
 check_macro_clocks $macro_masters 10
 
+# Chain the scan flops of each clock leaf together
+order_scan_chains $scan_chains
+global_connect
+
 # Time the ports from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -146,6 +308,7 @@ check_constraints
 # Report the tree before repair
 estimate_parasitics -placement
 report_clock_skew -digits 1
+report_clock_tree cts_built
 report_stage_timing cts_built $out_dir/4_cts_built.rpt
 
 # Repair setup, then hold with margin at both corners
@@ -173,6 +336,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 
 # Report the repaired tree at both corners
 report_clock_skew -digits 1
+report_clock_tree cts
 report_stage_timing cts $out_dir/4_cts_timing.rpt
 report_design_area
 

@@ -71,3 +71,8 @@ set place_density 0.60
 set basin_fanout 16
 set scan_chains 8
 set scan_ends_at_ports 1
+
+# Clock tree. A gate's cluster holds the registers of one leaf, which in the
+# band's density (about 0.5 registers a um2) span some 10 um.
+set gate_cluster_size 24
+set gate_cluster_span 30
