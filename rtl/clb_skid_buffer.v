@@ -39,12 +39,7 @@ module clb_skid_buffer #(
   // Entry moves
   assign head_free = ~head_valid | out_take;
   assign head_load = head_free & (spare_valid | in_take);
-
-  // Load the spare on every push. It is read only while spare_valid is set,
-  // and no push is taken then. The exact move (~head_free & in_take) waited
-  // for out_ready, and on the tag stage that enable missed setup by 194 ps
-  // after the clock tree.
-  assign spare_load = in_take;
+  assign spare_load = ~head_free & in_take;
 
   assign head_valid_next = head_free ? (spare_valid | in_take) : 1'b1;
   assign spare_valid_next = head_free ? 1'b0 : (spare_valid | in_take);
