@@ -47,3 +47,7 @@ define prove_placed
 endef
 comma := ,
 space := $() $()
+
+# The top bench in the simulator starts from zero, because the miss-tag
+# generation has no reset and is unknown in a four-state start
+SIMULATE_BENCH := $(SIMULATE) --x-initial 0
