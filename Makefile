@@ -39,6 +39,11 @@ bench-selftest:
 		echo "selftest: the ordering run failed without a response error"; exit 1; }
 	@echo "selftest: the spent alloc credit was refused"
 
+# The bus latency and reset edge checks of the bench, each on a broken copy
+# that it must refuse
+bench-checks-selftest:
+	SIM="$(SIMULATE_BENCH)" SELFTEST_OUT=build/bench_checks tb/selftest.sh sim
+
 # Generated vectors agree with the reference model
 vectors-check:
 	python3 scripts/gen_fpc_vectors.py --check
@@ -89,8 +94,8 @@ model:
 	$(MAKE) -C model
 
 # Test command of the README
-ci: vectors-check check-vt-selftest units four-state four-state-selftest bench-selftest function-bank function-top flow-ci
-	@echo "ci: 10 passed, 0 failed"
+ci: vectors-check check-vt-selftest units four-state four-state-selftest bench-selftest bench-checks-selftest function-bank function-top flow-ci
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
 	rm -rf build/*

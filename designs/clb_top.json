@@ -68,6 +68,7 @@
    "+test=random +seed=2",
    "+test=format",
    "+test=resets",
+   "+test=reset_edges",
    "+test=modes",
    "+test=registers",
    "+test=ordering"

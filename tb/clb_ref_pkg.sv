@@ -354,4 +354,40 @@ package clb_ref_pkg;
     return random_sector(state, 10 + state[60:56]);
   endfunction
 
+  // Bus latencies
+  // The bus monitor of tb/run.sh writes these from inside the design. The
+  // sign-off builds leave it out, because their bench must not reach into the
+  // design, so the bench reads bus_monitor_bound before it judges them.
+  localparam int BUS_L2_REQUEST = 0;
+  localparam int BUS_L2_RESPONSE = 1;
+  localparam int BUS_SCH_MISS = 2;
+  localparam int BUS_SCH_FILL = 3;
+  localparam int BUS_SCH_EVICT = 4;
+  localparam int BUSES = 5;
+
+  bit bus_monitor_bound = 1'b0;
+  int bus_samples [BUSES] = '{default: 0};
+  int bus_worst [BUSES] = '{default: -1};
+  int bus_best [BUSES] = '{default: -1};
+  int bus_bank_worst [4] = '{default: -1};
+  string bus_errors [$];
+
+  function automatic string bus_name(int bus);
+    case (bus)
+      BUS_L2_REQUEST: return "l2_request";
+      BUS_L2_RESPONSE: return "l2_response";
+      BUS_SCH_MISS: return "sch_miss";
+      BUS_SCH_FILL: return "sch_fill";
+      default: return "sch_evict";
+    endcase
+  endfunction
+
+  function automatic void bus_sample(int bus, int cycles);
+    bus_samples[bus]++;
+    if (bus_worst[bus] < cycles)
+      bus_worst[bus] = cycles;
+    if (bus_best[bus] < 0 || bus_best[bus] > cycles)
+      bus_best[bus] = cycles;
+  endfunction
+
 endpackage

@@ -226,6 +226,12 @@ module clb_tb;
       int cycle;
     } accept_event_t;
 
+    typedef struct {
+      int offered;
+      int refused;
+      int taken;
+    } access_t;
+
     request_t request_queue [$];
     request_t request_current;
     bit request_presented = 1'b0;
@@ -357,6 +363,11 @@ module clb_tb;
 
     // Quiet detection
     int quiet_cycles = 0;
+
+    // Planned edges of an uncontended read hit, from the request port register at 0 to the bank command register
+    // at 5, and from the bank return register at 9 to the response port register at 12
+    int planned_request_cycles = 5;
+    int planned_response_cycles = 3;
 
     // Model of the directed runs
     set_state_t model_sets [bit [10:0]];
@@ -1117,6 +1128,8 @@ module clb_tb;
 
       check_passing_bus();
       check_core_outputs();
+      while (bus_errors.size() > 0)
+        report_error(bus_errors.pop_front());
 
       // Take handshakes, evictions before misses
       if (rst_n === 1'b1) begin
@@ -1477,9 +1490,53 @@ module clb_tb;
       note($sformatf("%s: DRAM matches the reference in all %0d sectors touched", what, compared));
     endtask
 
+    // Report bus latencies
+    // Each figure is the worst seen in the run, in clk edges:
+    //   l2_request   edge accepting a request on l2_req (port register) to the edge loading its bank command register
+    //   l2_response  edge loading a read's bank return register to the first edge that shows it on l2_rsp
+    //   sch_miss     edge accepting a request on l2_req to the first edge that shows its miss on sch_miss
+    //   sch_fill     edge accepting a fill on sch_fill to the edge loading the bank command register that writes it
+    //   sch_evict    edge claiming an eviction buffer entry (the victim chosen, or a disabled write merged) to the
+    //                first edge that shows the sector on sch_evict
+    // The latency run has no contention, so its read hits must take exactly the planned edges.
+    function int buses_expected();
+      if (test_name == "workload")
+        return (1 << BUSES) - 1 - (1 << BUS_SCH_EVICT);
+      return (1 << BUSES) - 1;
+    endfunction
+
+    task report_bus_latencies();
+      if (!bus_monitor_bound) begin
+        if ($test$plusargs("bus_monitor"))
+          report_error("bus latencies asked for with +bus_monitor, but the bus monitor is not built in");
+        else
+          note("bus latencies not measured: this build has no bus monitor");
+        return;
+      end
+      note($sformatf("l2_request worst by bank: %0d %0d %0d %0d", bus_bank_worst[0], bus_bank_worst[1], bus_bank_worst[2], bus_bank_worst[3]));
+      for (int bus = 0; bus < BUSES; bus++) begin
+        if (bus_samples[bus] == 0) begin
+          if (buses_expected() & (1 << bus))
+            report_error($sformatf("%s latency never measured", bus_name(bus)));
+          continue;
+        end
+        note($sformatf("%s latency: %0d samples, %0d to %0d cycles", bus_name(bus), bus_samples[bus], bus_best[bus], bus_worst[bus]));
+        $display("FIGURE %s_cycles %0d", bus_name(bus), bus_worst[bus]);
+      end
+      if (test_name == "latency") begin
+        if (bus_best[BUS_L2_REQUEST] != planned_request_cycles || bus_worst[BUS_L2_REQUEST] != planned_request_cycles)
+          report_error($sformatf("l2_request took %0d to %0d cycles without contention, planned %0d",
+            bus_best[BUS_L2_REQUEST], bus_worst[BUS_L2_REQUEST], planned_request_cycles));
+        if (bus_best[BUS_L2_RESPONSE] != planned_response_cycles || bus_worst[BUS_L2_RESPONSE] != planned_response_cycles)
+          report_error($sformatf("l2_response took %0d to %0d cycles without contention, planned %0d",
+            bus_best[BUS_L2_RESPONSE], bus_worst[BUS_L2_RESPONSE], planned_response_cycles));
+      end
+    endtask
+
     task finish_run();
       wait_responses();
       step(4);
+      report_bus_latencies();
       if (error_count > 0)
         finish_fail();
       $display("BENCH PASS");
@@ -1567,6 +1624,7 @@ module clb_tb;
     task run_latency();
       sector_t sector;
       int worst;
+      int log_start;
       bit [7:0] id;
 
       bring_up(1'b1);
@@ -1601,6 +1659,16 @@ module clb_tb;
       wait_responses();
       note($sformatf("latency: read hit after a merge took %0d cycles", latency_of[id]));
       wait_quiet();
+
+      // Evict the merged sector
+      // A raw sector needs the whole frame, so its placement evicts every slot whatever the round-robin pointer.
+      log_start = evict_log.size();
+      sector = sector_at(2, 77, 24'h2A010);
+      preload_sector(sector, random_sector(test_rand(), 100));
+      issue_read(sector);
+      wait_responses();
+      wait_quiet();
+      check_victims("latency eviction", log_start, 1'b1);
       check_model_counters("latency");
       $display("FIGURE hit_latency_cycles %0d", worst);
     endtask
@@ -2012,6 +2080,7 @@ module clb_tb;
     task run_resets();
       sector_t stale [$];
       bit [31:0] value;
+      int errors_before;
       int serial;
       int responses_before;
       int accepted_before;
@@ -2026,6 +2095,7 @@ module clb_tb;
 
       // Pulse rst_n under traffic
       note("resets: rst_n alone during traffic");
+      errors_before = error_count;
       background_read_percent = 60;
       background_on = 1'b1;
       step(700);
@@ -2055,9 +2125,11 @@ module clb_tb;
         report_error("resets: no miss outstanding at the reset, the case tests nothing");
       deliver_stale_fills("resets after one pulse", stale);
       check_counter_totals("resets after one pulse");
+      end_reset_case("rst_n alone in mid-traffic, a request and a register read offered during it", errors_before);
 
       // Pulse rst_n four times
       note("resets: four rst_n pulses 20 cycles apart with misses outstanding");
+      errors_before = error_count;
       set_enable(1'b1, 3000, taken);
       set_scheduler(4, 8, 1'b0, 100, 0);
       fill_hold = 1'b1;
@@ -2079,9 +2151,11 @@ module clb_tb;
       collect_stale_sectors(stale);
       deliver_stale_fills("resets after four pulses", stale);
       check_counter_totals("resets after four pulses");
+      end_reset_case("four rst_n pulses with misses outstanding", errors_before);
 
       // Pulse axil_rst_n under traffic
       note("resets: axil_rst_n alone during traffic");
+      errors_before = error_count;
       set_enable(1'b1, 3000, taken);
       set_scheduler(2, 40, 1'b1, 80, 10);
       background_on = 1'b1;
@@ -2133,12 +2207,14 @@ module clb_tb;
       flush_buffer();
       wait_quiet();
       final_compare("resets");
+      end_reset_case("axil_rst_n alone in mid-traffic, a write and a read response dropped", errors_before);
 
       // Pulse rst_n for one cycle behind read hits
       // Sweep the pulse across the pipeline of four read hits, one a bank, so that some pulse meets a result in
       // every bank's return register. A result that outlives a one-cycle reset would be queued as a response
       // that no read asked for.
       note("resets: one-cycle rst_n pulses behind read hits in every bank");
+      errors_before = error_count;
       set_quiet_ports();
       begin
         sector_t hits [4];
@@ -2180,6 +2256,194 @@ module clb_tb;
         wait_quiet();
         check_counter_totals("resets after one-cycle pulses");
       end
+      end_reset_case("one-cycle rst_n pulses behind read hits", errors_before);
+    endtask
+
+    // Report one reset case
+    task end_reset_case(string name, int errors_before);
+      if (error_count == errors_before)
+        note($sformatf("reset case %s: passed", name));
+      else
+        note($sformatf("reset case %s: FAILED with %0d errors", name, error_count - errors_before));
+    endtask
+
+    // Follow an offered transfer at each falling edge
+    // The coming rising edge is cycle + 1. A transfer counts only at an edge that samples its port's reset high,
+    // and a port closed by rst_n must not take one until the tag walk has ended.
+    function void follow_access(inout access_t access, input string port, input logic valid, input logic ready, input bit edge_open,
+                                input bit walk_closes);
+      if (access.taken >= 0 || valid !== 1'b1 || !edge_open)
+        return;
+      if (access.offered < 0)
+        access.offered = cycle + 1;
+      if (ready !== 1'b1) begin
+        access.refused++;
+        return;
+      end
+      access.taken = cycle + 1;
+      if (rst_n !== 1'b1)
+        report_error($sformatf("%s took a transfer while rst_n was low", port));
+      else if (walk_closes && since_release + 1 <= 255)
+        report_error($sformatf("%s took a transfer %0d edges after rst_n rose, during the tag walk", port, since_release + 1));
+    endfunction
+
+    function bit fill_taken_at(int edge_cycle);
+      foreach (fill_log[i])
+        if (fill_log[i].cycle == edge_cycle)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Run reset edges
+
+    task run_reset_edges();
+      access_t request;
+      access_t fill;
+      access_t axil;
+      int errors_before;
+      int release_edge;
+      int serial;
+      int start;
+      int taken;
+      int responses_before;
+      int accepted_before;
+      bit [31:0] value;
+      bit [7:0] id;
+
+      bring_up(1'b1);
+
+      // Run traffic, then hold the fills of a few new misses
+      errors_before = error_count;
+      note("reset edges: rst_n alone in mid-traffic, a fill offered during it, a request and a register read right after it");
+      set_scheduler(20, 60, 1'b1, 80, 0);
+      response_ready_percent = 80;
+      build_pool(4, 4, 8, 24'h85000);
+      background_read_percent = 60;
+      background_on = 1'b1;
+      step(200);
+      background_on = 1'b0;
+      wait_accepted();
+      fill_hold = 1'b1;
+      for (int bank = 0; bank < 4; bank++)
+        push_read(sector_at(bank, 300 + bank, 24'h86000 + bank), id);
+      wait_accepted();
+      step(70);
+      start = cycle;
+      while (fill_presented) begin
+        step();
+        check_timeout(start, 500, "end of the offered fill");
+      end
+
+      // Offer a fill from before the reset while rst_n is low
+      stale_keep = 1'b1;
+      stale_hold = 1'b1;
+      drive_rst_n = 1'b0;
+      step(2);
+      if (stale_fill_count() == 0)
+        report_error("reset edges: no miss outstanding at rst_n, so no fill can be offered during it");
+      stale_hold = 1'b0;
+      fill_hold = 1'b0;
+      request = '{-1, 0, -1};
+      fill = '{-1, 0, -1};
+      axil = '{-1, 0, -1};
+      for (int low = 0; low < 4; low++) begin
+        follow_access(fill, "sch_fill", sch_fill_valid, sch_fill_ready, 1'b1, 1'b1);
+        step();
+      end
+
+      // Release rst_n with a read and a register read offered at the first edge that samples it high
+      drive_rst_n = 1'b1;
+      push_read(background_pool[1], id);
+      axil_issue(1'b0, REG_CTRL, 32'h0, 4'h0, 0, 0, serial);
+      release_edge = cycle + 2;
+      start = cycle;
+      while (request.taken < 0 || fill.taken < 0 || axil.taken < 0) begin
+        step();
+        follow_access(request, "l2_req", l2_req_valid, l2_req_ready, rst_n === 1'b1, 1'b1);
+        follow_access(fill, "sch_fill", sch_fill_valid, sch_fill_ready, rst_n === 1'b1, 1'b1);
+        follow_access(axil, "the AXI4-Lite read channel", s_axil_arvalid, s_axil_arready, axil_clk === 1'b0 && axil_rst_n === 1'b1, 1'b1);
+        check_timeout(start, 400, "acceptance of the first accesses after rst_n");
+      end
+      step();
+      note($sformatf("reset edges: after rst_n, l2_req offered at edge +%0d and taken at +%0d, sch_fill offered %0d edges before the release and taken at +%0d, AXI4-Lite read offered at +%0d and taken at +%0d",
+        request.offered - release_edge, request.taken - release_edge, release_edge - fill.offered, fill.taken - release_edge,
+        axil.offered - release_edge, axil.taken - release_edge));
+
+      // Check the offers and the edges that took them
+      if (fill.offered >= release_edge || fill.refused < 256)
+        report_error($sformatf("reset edges: the fill was offered at edge %0d and refused %0d times, not through rst_n and the walk", fill.offered, fill.refused));
+      if (request.offered != release_edge || axil.offered > release_edge + 2)
+        report_error("reset edges: the first accesses were not offered in the first cycle after rst_n");
+      if (request.taken != first_accept_cycle || request.taken != ports_open_cycle)
+        report_error($sformatf("reset edges: first request taken at edge %0d, the bench saw it at %0d and l2_req_ready rise at %0d",
+          request.taken, first_accept_cycle, ports_open_cycle));
+      if (!fill_taken_at(fill.taken))
+        report_error("reset edges: the fill offered during rst_n was not taken when sch_fill_ready rose");
+      if (axil.taken > ports_open_cycle + 4 || axil_address_cycle[serial] != axil.taken)
+        report_error($sformatf("reset edges: first register read taken at edge %0d, the ports opened at %0d", axil.taken, ports_open_cycle));
+      axil_wait(serial, value);
+      if (value[1:0] !== 2'b00)
+        report_error($sformatf("reset edges: CTRL reads %h as the first access after rst_n", value));
+      wait_responses();
+      stale_keep = 1'b0;
+      wait_quiet();
+      check_counter_totals("reset edges after rst_n");
+      end_reset_case("rst_n alone in mid-traffic, a fill offered during it, a request and a register read right after it", errors_before);
+
+      // Offer a write whose ready is high at the edge that samples axil_rst_n low
+      errors_before = error_count;
+      note("reset edges: axil_rst_n alone in mid-traffic, a write at its first edge, a read right after it");
+      set_enable(1'b1, 3000, taken);
+      set_scheduler(2, 40, 1'b1, 80, 10);
+      background_on = 1'b1;
+      step(100);
+      axil_issue(1'b1, REG_CTRL, 32'h3, 4'hF, 0, 0, serial);
+      start = cycle;
+      while (s_axil_awready !== 1'b1) begin
+        step();
+        check_timeout(start, 40, "write ready before axil_rst_n");
+      end
+
+      // Lower the reset so that the write's handshake edge samples it low
+      // The ready shows before a clk edge that the slave does not sample, so the reset lands one clk edge ahead.
+      if (axil_clk !== 1'b1)
+        report_error("reset edges: the write ready showed just before an axil_clk edge");
+      drive_axil_rst_n = 1'b0;
+      responses_before = responses_total;
+      accepted_before = accept_log.size();
+      step();
+      if (s_axil_awready !== 1'b1 || s_axil_awvalid !== 1'b1 || axil_rst_n !== 1'b0)
+        report_error("reset edges: the write was not offered with its ready high at the edge that samples axil_rst_n low");
+      step(40);
+      if (responses_total == responses_before && accept_log.size() == accepted_before)
+        report_error("reset edges: L2 traffic stopped while axil_rst_n was low");
+
+      // Release it with a read offered in the first axil_clk cycle after it
+      axil_issue(1'b0, REG_CTRL, 32'h0, 4'h0, 0, 0, serial);
+      drive_axil_rst_n = 1'b1;
+      release_edge = cycle + 1 + ((axil_clk === 1'b0) ? 2 : 1);
+      axil = '{-1, 0, -1};
+      start = cycle;
+      while (axil.taken < 0) begin
+        step();
+        follow_access(axil, "the AXI4-Lite read channel", s_axil_arvalid, s_axil_arready, axil_clk === 1'b0 && axil_rst_n === 1'b1, 1'b0);
+        check_timeout(start, 40, "acceptance of the first register read after axil_rst_n");
+      end
+      step();
+      note($sformatf("reset edges: after axil_rst_n, the register read was offered at edge +%0d and taken at +%0d", axil.offered - release_edge, axil.taken - release_edge));
+      if (axil.offered > release_edge + 2)
+        report_error("reset edges: the register read was not offered in the first axil_clk cycle after axil_rst_n");
+      if (axil.taken - axil.offered > 4 || axil_address_cycle[serial] != axil.taken)
+        report_error($sformatf("reset edges: the first register read after axil_rst_n waited %0d edges", axil.taken - axil.offered));
+      axil_wait(serial, value, 40);
+      if (value[1:0] !== 2'b01)
+        report_error($sformatf("reset edges: CTRL reads %h after axil_rst_n, so the write at its edge was taken or ENABLE lost", value));
+      background_on = 1'b0;
+      wait_responses();
+      wait_quiet();
+      expect_register(REG_STATUS, 32'h1, 32'h3, "after axil_rst_n dropped a write");
+      check_counter_totals("reset edges after axil_rst_n");
+      end_reset_case("axil_rst_n alone in mid-traffic, a write at its first edge, a read right after it", errors_before);
     endtask
 
     // Run modes
@@ -3169,6 +3433,8 @@ module clb_tb;
       if (!$value$plusargs("seed=%d", run_seed))
         run_seed = 1;
       trace = $test$plusargs("trace");
+      void'($value$plusargs("planned_request_cycles=%d", planned_request_cycles));
+      void'($value$plusargs("planned_response_cycles=%d", planned_response_cycles));
       case (test_name)
         "workload": max_cycles = 30000;
         "latency": max_cycles = 8000;
@@ -3176,6 +3442,7 @@ module clb_tb;
         "random": max_cycles = 100000;
         "format": max_cycles = 60000;
         "resets": max_cycles = 80000;
+        "reset_edges": max_cycles = 8000;
         "modes": max_cycles = 320000;
         "registers": max_cycles = 60000;
         "ordering": max_cycles = 150000;
@@ -3198,6 +3465,7 @@ module clb_tb;
         "random": run_random(run_seed == 1 ? 1 : 2);
         "format": run_format();
         "resets": run_resets();
+        "reset_edges": run_reset_edges();
         "modes": run_modes();
         "registers": run_registers();
         "ordering": run_ordering();

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # Top-level testbench runs
 # Usage: tb/run.sh verilator|sim [TEST ...], with the simulator command and its options in SIM,
-# the output folder in BENCH_OUT (build/bench/runs by default) and the RTL folder in RTL_DIR (rtl)
+# the output folder in BENCH_OUT (build/bench/runs by default), the RTL folder in RTL_DIR (rtl),
+# the bench file list in BENCH_FILES (tb/files.f) and more plusargs for every run in BENCH_ARGS
+# tb/files.f adds the bus monitor, which the design's own bench list leaves out, and +bus_monitor
+# makes a run fail without it.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -12,6 +15,8 @@ selected=("$@")
 period_ns=0.909
 out=${BENCH_OUT:-build/bench/runs}
 rtl_dir=${RTL_DIR:-rtl}
+bench_files=${BENCH_FILES:-tb/files.f}
+extra=${BENCH_ARGS:-}
 mkdir -p "$out"
 
 # Collect the design, macro model and bench files
@@ -23,7 +28,7 @@ for path in design["files"]:
     print(path)
 EOF
 ls tb/models/*.v >> "$list"
-cat tb/files.f >> "$list"
+cat "$bench_files" >> "$list"
 
 # Read the run list
 mapfile -t runs < <(python3 -c '
@@ -64,10 +69,10 @@ for entry in "${runs[@]}"; do
   set +e
   if [ "$mode" = verilator ]; then
     # shellcheck disable=SC2086
-    timeout 600 "$out/verilator/clb_tb" $entry +period_ns=$period_ns > "$log" 2>&1
+    timeout 600 "$out/verilator/clb_tb" $entry +bus_monitor $extra +period_ns=$period_ns > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    timeout 3600 $SIM -f "$list" --top clb_tb $entry +period_ns=$period_ns > "$log" 2>&1
+    timeout 3600 $SIM -f "$list" --top clb_tb $entry +bus_monitor $extra +period_ns=$period_ns > "$log" 2>&1
   fi
   status=$?
   set -e
