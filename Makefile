@@ -5,13 +5,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/four_state/four_state.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/flat_timing/flat_timing.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci units unit-bank unit-ports bench-selftest vectors-check function-bank function-top check-vt check-vt-selftest signoff signoff-bank signoff-top model clean
+.PHONY: ci units unit-bank unit-ports bench-selftest bench-checks-selftest vectors-check function-bank function-top check-vt check-vt-selftest signoff signoff-bank signoff-top model clean
 
 # Unit benches of the bank and the port units
 unit-bank:

@@ -87,6 +87,15 @@ targets: `make bank-final`, `make bank-views`, `make top-final` (the top to
 its GDS), `make flat-timing` and `make model` (the protocol models, outside
 CI).
 
+`make handoff` collects the GDS, abstract LEF, Liberty at the slow, fast and
+typical corners, netlist, SPEF, SDC of both modes and final database of each
+level under build/handoff/, and lists them in build/handoff/MANIFEST.tsv with
+their sizes and the commit. It builds whatever is missing first. The
+extraction rules hold one model, so each level has one SPEF for all three
+corners. If your checkout is newer than the layouts, `make handoff-reuse`
+takes them as they stand instead of laying both levels out again. `make
+handoff-selftest` shows that the manifest refuses a missing or empty file.
+
 Required tools: the sign-off command `signoff`, and the synthesis, place and
 route, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout,
