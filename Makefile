@@ -9,6 +9,7 @@ include flow/handoff.mk
 include tests/four_state/four_state.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/flat_timing/flat_timing.mk
+include scripts/ir_split/ir_split.mk
 
 SIGNOFF_OUT := build/signoff
 
