@@ -104,9 +104,14 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_spacing -pitch $strap_m5_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_spacing -pitch $strap_m6_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_spacing -pitch $strap_m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $strap_upper_width -spacing $strap_upper_spacing -pitch $strap_upper_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $strap_upper_width -spacing $strap_upper_spacing -pitch $strap_upper_pitch -offset 4.0
+
+# Put a VSS and VDD pair of M7 straps astride the centre line of each bank
+# column (50.08 and 158.17 um), within 0.05 um. Sign-off attaches a bank's
+# whole current at the middle of each of its M6 pins, so the M6 between that
+# point and the nearest M7 strap, about 4 um away, took a third of the drop.
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_spacing -pitch $strap_m7_pitch -offset $strap_m7_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_upper_width -spacing $strap_upper_spacing -pitch $strap_m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $strap_upper_width -spacing $strap_upper_spacing -pitch $strap_m9_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

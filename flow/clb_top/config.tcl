@@ -61,8 +61,10 @@ set strap_m6_width 0.288
 set strap_m6_pitch 8.64
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
+set strap_m7_offset 6.064
 set strap_upper_width 1.6
-set strap_upper_pitch 21.6
+set strap_m8_pitch 10.8
+set strap_m9_pitch 21.6
 set strap_spacing 0.096
 set strap_upper_spacing 1.0
 
