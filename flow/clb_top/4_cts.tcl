@@ -75,73 +75,6 @@ proc mean_register_arrival {clock} {
     return [expr {$total / $count}]
 }
 
-# Give each SRAM a leaf buffer of its own beside its pin, fed from the same
-# net as a leaf buffer of the ungated tree. Of the twelve such leaves nearest
-# the pin, the one whose clock arrives closest to the registers' mean is
-# taken. The nearest leaf alone clocked SRAMs up to 200 ps early, where it fed
-# clock gates, or 13 ps after the last register.
-estimate_parasitics -placement
-set core_arrival [mean_register_arrival clk]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*_clk [$net getName]]} continue
-    set source $net
-    while {[set driver [$source getFirstOutput]] ne "NULL"} {
-        if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
-        set source [driver_input_net $source]
-    }
-    if {$driver eq "NULL" && [llength [$source getBTerms]]} {
-        lappend leaves $inst
-    }
-}
-puts "cts: [llength $leaves] leaf buffers on the ungated tree of clk"
-set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set sram_buffers 0
-foreach pin $sram_pins {
-    set pin_box [$pin getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set ranked {}
-    foreach inst $leaves {
-        lassign [$inst getLocation] x y
-        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
-    }
-    set nearest ""
-    set nearest_gap 0
-    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 11] {
-        lassign $candidate distance inst
-        set gap [expr {abs([get_property [get_pins [$inst getName]/Y] arrival_max_rise] - $core_arrival)}]
-        if {$nearest eq "" || $gap < $nearest_gap} {
-            set nearest $inst
-            set nearest_gap $gap
-            set nearest_distance $distance
-        }
-    }
-    if {$nearest eq ""} {
-        error "cts: no leaf of the ungated tree for [[$pin getInst] getName]"
-    }
-
-    # Drive the SRAM from a BUFx12f beside it. Its clock pin loads 25 fF, and
-    # a BUFx4 there clocked it 90 ps after its input, up to 35 ps later than
-    # the last register.
-    incr sram_buffers
-    set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_leaf_$sram_buffers"]
-    set sram_net [odb::dbNet_create $block "sram_clock_$sram_buffers"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $sram_net
-    $pin connect $sram_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on %s, fed with %s from %.1f um away" [[$pin getInst] getName] [$sram_net getName] [$nearest getName] [expr {double($nearest_distance) / [$block getDefUnits]}]]
-}
-global_connect
-detailed_placement
-
 # Read the bank's insertion delay at a clock pin slew from its slow view
 proc bank_insertion {slew} {
     global bank_lib
@@ -244,8 +177,11 @@ foreach side {west east} {
 }
 detailed_placement
 
-# Delay whichever side is early, the banks' registers or the top's, one buffer
-# at a time, until the two are within 10 ps
+# Feed the register tree from the centre buffer as well, so that the clock
+# port, the first buffer and the trunk to the centre are common to the banks'
+# registers and the top's. With the two trees apart from the port, the
+# register tree took 5 to 7 delay buffers, and all 600 ps of both were open
+# to on-chip variation at every crossing.
 set cts_roots {}
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
@@ -256,24 +192,132 @@ if {[llength $cts_roots] != 1} {
     error "cts: the clock port feeds [llength $cts_roots] cells besides the bank branch"
 }
 set cts_root [lindex $cts_roots 0]
+$cts_root disconnect
+$cts_root connect $spine
+
+# Delay whichever side is early, the banks' registers or the top's, one buffer
+# at a time, while it is early by more than half a buffer (about 16 ps).
+# Delaying both sides in turn with a tighter window went round in circles.
+set side_inputs [list [[$block findInst bank_clock_west] findITerm A] [[$block findInst bank_clock_east] findITerm A]]
+estimate_parasitics -placement
+set banks_early [expr {[bank_register_arrival] < [mean_register_arrival clk]}]
 set delays 0
 while 1 {
     estimate_parasitics -placement
     set core_arrival [mean_register_arrival clk]
     set bank_arrival [bank_register_arrival]
-    if {abs($core_arrival - $bank_arrival) <= 10} break
+    set gap [expr {$banks_early ? $core_arrival - $bank_arrival : $bank_arrival - $core_arrival}]
+    puts [format "cts: banks' registers at %.1f ps, the top's at %.1f ps" $bank_arrival $core_arrival]
+    if {$gap <= 16} break
     if {$delays == 20} {
         error [format "cts: banks' registers at %.1f ps against %.1f after 20 buffers" $bank_arrival $core_arrival]
     }
     incr delays
-    if {$bank_arrival < $core_arrival} {
-        delay_pin [$root findITerm A] BUFx4_ASAP7_75t_R bank_clock_delay_$delays
+    if {$banks_early} {
+        foreach pin $side_inputs side {west east} {
+            delay_pin $pin BUFx4_ASAP7_75t_R bank_clock_delay_${side}_$delays
+        }
     } else {
         delay_pin $cts_root BUFx4_ASAP7_75t_R core_clock_delay_$delays
     }
 }
 detailed_placement
 puts [format "cts: banks' registers at %.1f ps, the top's at %.1f ps, %d delay buffers" $bank_arrival $core_arrival $delays]
+
+# Give each SRAM a leaf buffer of its own beside its pin, fed from the same
+# net as a leaf buffer of the ungated tree. Of the twelve such leaves nearest
+# the pin, the one whose clock arrives closest to the registers' mean is
+# taken. The nearest leaf alone clocked SRAMs up to 200 ps early, where it fed
+# clock gates, or 13 ps after the last register.
+estimate_parasitics -placement
+set core_arrival [mean_register_arrival clk]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*_clk [$net getName]]} continue
+    set source $net
+    while {[set driver [$source getFirstOutput]] ne "NULL"} {
+        if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
+        set source [driver_input_net $source]
+    }
+    if {$driver eq "NULL" && [llength [$source getBTerms]]} {
+        lappend leaves $inst
+    }
+}
+puts "cts: [llength $leaves] leaf buffers on the ungated tree of clk"
+set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set sram_buffers 0
+foreach pin $sram_pins {
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set ranked {}
+    foreach inst $leaves {
+        lassign [$inst getLocation] x y
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+    set nearest ""
+    set nearest_gap 0
+    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 11] {
+        lassign $candidate distance inst
+        set gap [expr {abs([get_property [get_pins [$inst getName]/Y] arrival_max_rise] - $core_arrival)}]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+            set nearest $inst
+            set nearest_gap $gap
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no leaf of the ungated tree for [[$pin getInst] getName]"
+    }
+    set candidates([incr sram_buffers]) [lrange [lsort -integer -index 0 $ranked] 0 11]
+    incr sram_buffers -1
+
+    # Drive the SRAM from a BUFx12f beside it. Its clock pin loads 25 fF, and
+    # a BUFx4 there clocked it 90 ps after its input, up to 35 ps later than
+    # the last register.
+    incr sram_buffers
+    set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_leaf_$sram_buffers"]
+    set sram_net [odb::dbNet_create $block "sram_clock_$sram_buffers"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set fed($sram_buffers) $nearest
+    puts [format "cts: %s on %s, fed with %s from %.1f um away" [[$pin getInst] getName] [$sram_net getName] [$nearest getName] [expr {double($nearest_distance) / [$block getDefUnits]}]]
+}
+
+# Pick each SRAM's leaf again, now that the buffer's own delay to the SRAM
+# is known, so that the SRAM rather than the leaf lands on the mean. The
+# buffer clocks its SRAM 15 to 30 ps after the leaf's own output.
+estimate_parasitics -placement
+for {set index 1} {$index <= $sram_buffers} {incr index} {
+    set buffer [$block findInst "sram_clock_leaf_$index"]
+    set sram_pin [lindex [get_pins -of_objects [get_nets "sram_clock_$index"] -filter "direction == input"] 0]
+    set offset [expr {[get_property $sram_pin arrival_max_rise] - [get_property [get_pins [$fed($index) getName]/Y] arrival_max_rise]}]
+    set best ""
+    foreach candidate $candidates($index) {
+        set inst [lindex $candidate 1]
+        set gap [expr {abs([get_property [get_pins [$inst getName]/Y] arrival_max_rise] + $offset - $core_arrival)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $inst
+            set best_gap $gap
+        }
+    }
+    if {$best ne $fed($index)} {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[$best findITerm A] getNet]
+        puts [format "cts: sram_clock_leaf_%d fed with %s instead, %.1f ps from the mean" $index [$best getName] $best_gap]
+    }
+}
+global_connect
+detailed_placement
 
 # Delay axil_clk at its root until its registers are clocked with those of clk,
 # one buffer at a time, because the two clocks are timed together at the
@@ -338,6 +382,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 report_clock_skew -digits 1
 report_clock_tree cts
 report_stage_timing cts $out_dir/4_cts_timing.rpt
+report_hold_cells cts
 report_design_area
 
 # Save the tree

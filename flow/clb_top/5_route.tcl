@@ -42,11 +42,13 @@ puts "route: [count_overflow $congestion_report] gcell edges over capacity after
 estimate_parasitics -global_routing
 report_stage_timing groute $out_dir/5_groute_timing.rpt
 
-# Repair hold alone on the global routes. Setup repair here removed about
-# 5,900 buffers, hold cells among them, took the worst slack from -190 to
-# -328 ps and left 10,200 hold cells to insert again. The delay cells may
-# pad hold, setup repair may not use them.
+# Repair setup, then hold, on the global routes. With the tree of run R1 the
+# setup repair here removed about 5,900 buffers, hold cells among them, and
+# took the worst slack from -190 to -328 ps; with gates beside their registers
+# and chains ordered by leaf, hold repair after the tree inserts about 3,200
+# cells. The delay cells may pad hold, setup repair may not use them.
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_pin_swap
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 12
 set_dont_use {HB*xp67_ASAP7_75t_*}
@@ -65,10 +67,11 @@ if {$overflow > $route_overflow_limit} {
 # Report the repaired global routes
 estimate_parasitics -global_routing
 report_stage_timing groute_repaired $out_dir/5_groute_repaired_timing.rpt
+report_hold_cells groute_repaired
 write_db $out_dir/5_groute.odb
 
 # Route in detail to no violation
-detailed_route -output_drc $out_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 8 -droute_end_iter 64 -verbose 1
 set violations [regexp -all -line {^\s*violation type} [read [set drc [open $out_dir/5_route_drc.rpt]]]]
 close $drc
 puts "route: $violations violations after detailed routing"

@@ -16,15 +16,11 @@ proc split_sinks {sinks max_count max_span} {
     return [concat [split_sinks [lrange $sorted 0 $middle-1] $max_count $max_span] [split_sinks [lrange $sorted $middle end] $max_count $max_span]]
 }
 
-# Pick the gate size for a cluster
-proc gate_master {count} {
-    set name [expr {$count <= 8 ? "ICGx1_ASAP7_75t_R" : $count <= 16 ? "ICGx2_ASAP7_75t_R" : "ICGx3_ASAP7_75t_R"}]
-    return [[ord::get_db] findMaster $name]
-}
-
 # Give every clock gate one copy per cluster of its registers, each placed at
 # its cluster's centre and driving that cluster alone. The copies share the
-# gate's clock, enable and test enable. Sizes are in um.
+# gate's clock, enable and test enable, and its cell. Each copy drives the
+# leaf buffer that the tree builder puts below it, so the smallest gate serves.
+# Sizes are in um.
 proc clone_clock_gates {max_count max_span} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -59,11 +55,8 @@ proc clone_clock_gates {max_count max_span} {
         foreach cluster $clusters {
             set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
             set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
-            set master [gate_master [llength $cluster]]
-
             # Keep the gate itself for the first cluster
             if {$number == 0} {
-                $inst swapMaster $master
                 $inst setLocation $x $y
                 $inst setPlacementStatus PLACED
                 incr number
@@ -71,7 +64,7 @@ proc clone_clock_gates {max_count max_span} {
             }
 
             # Copy the gate for each further cluster
-            set copy [odb::dbInst_create $block $master "[$inst getName]_copy$number"]
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$number"]
             foreach pin {CLK ENA SE} {
                 [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }

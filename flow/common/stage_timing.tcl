@@ -34,3 +34,63 @@ proc report_stage_timing {stage report} {
     report_clock_latency -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# Count the hold cells by what they pad: scan inputs, SRAM inputs, bank pins,
+# output ports, paths from input ports, and the other functional pins
+proc report_hold_cells {stage} {
+    set block [ord::get_db_block]
+    set counts [dict create scan 0 sram 0 bank 0 output_port 0 input_port 0 functional 0]
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set class functional
+
+        # Walk back through hold cells to the driver
+        set net [[$inst findITerm A] getNet]
+        for {set depth 0} {$depth < 100} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$driver eq "NULL" && [llength [$net getBTerms]]} {
+            set class input_port
+        }
+
+        # Walk forward through hold cells to the first other load
+        set nets [list [[$inst findITerm Y] getNet]]
+        set found ""
+        while {[llength $nets] && $found eq ""} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {[llength [$net getBTerms]]} {
+                set found output_port
+                break
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match hold* [$load getName]]} {
+                    lappend nets [[$load findITerm Y] getNet]
+                    continue
+                }
+                set master [$load getMaster]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set found scan
+                } elseif {[$master isBlock]} {
+                    set found [expr {[string match fakeram* [$master getName]] ? "sram" : "bank"}]
+                } else {
+                    set found functional
+                }
+                break
+            }
+        }
+        if {$class eq "functional" && $found ne ""} {
+            set class $found
+        }
+        dict incr counts $class
+    }
+    set total 0
+    dict for {class count} $counts {
+        incr total $count
+    }
+    puts "$stage: $total hold cells: [join [lmap {class count} $counts {format "%s %d" $class $count}] {, }]"
+}
