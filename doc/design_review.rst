@@ -146,3 +146,93 @@ Second review
      - medium
      - ``l2_req_ready`` is low from the register write until the drain ends.
      - ``ordering/S5``, message model
+
+Clock tree and power grid
+-------------------------
+
+The clock tree and the top's power grid were redesigned after the first
+routed top (run R1) missed setup and static IR drop. One reader who had only
+the requirements and the specification reviewed the redesign. Runs R2 to R6
+are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The port budgets do not fit a tree of about 560 ps: with the capture
+       clock derated by 5% over its whole depth, an L2 output keeps less than
+       379 ps for the tree, clock to output and wire.
+     - high
+     - The top's port budgets count from the mean register arrival, as the
+       bank's do (stated under Budgets), so the depth itself is not spent.
+       The derate on the unshared depth is, about 5% of it on each side, so
+       the aim stays a shallower tree. Minimum input and output delays are 0.
+     - sign-off ``slack`` (port groups), flat timing port groups
+   * - K2
+     - The bank branch and the register tree part at the clock port, so all
+       of both is open to on-chip variation at every crossing, about 56 ps.
+     - high
+     - The register tree is fed from the bank branch's centre buffer, so the
+       port, the first buffer and the trunk to the centre are shared, and the
+       delay buffers that the register tree needed are gone.
+     - flat timing, crossings (run R6)
+   * - K3
+     - The bank's share of 0.5% is not supported by a figure.
+     - high
+     - The bank's own sign-off gives 0.26% (run B2), stated under Power.
+     - bank sign-off ``ir`` (run B2)
+   * - K4
+     - It is not stated whether a bank's 51.14 mW includes the data SRAMs'
+       full-load estimate.
+     - medium
+     - It does: the bank's sign-off adds 3 mW to each of its eight SRAMs
+       (macro power 48.8 mW). Stated under Power.
+     - bank sign-off ``power`` (run B2)
+   * - K5
+     - The corner of the 10 ps balance is not given, and scan crossings into
+       and out of the banks have no minimum delay.
+     - medium
+     - The balance is made at the slow corner. Flat timing times every
+       crossing in both modes at both corners, the retiming flops of the bank
+       chains included.
+     - flat timing, shift mode at the fast corner
+   * - K6
+     - Gate copies move the loss to the enable, which must now reach copies
+       spread over the band.
+     - medium
+     - Partly so. The worst remaining setup endpoints are gate enables of
+       the tag stage's skid buffer, whose copies span the north half of the
+       die. Its enable waits for the tag compares; loading the spare on every
+       push was tried and taken back (run R3).
+     - run R2, R6 setup reports
+   * - K7
+     - A tag SRAM hung on a leaf can be clocked late.
+     - medium
+     - The tree stage stops unless every SRAM is clocked within the
+       registers' window widened by 10 ps.
+     - ``check_macro_clocks`` in the tree stage
+   * - K8
+     - The ``axil_clk`` crossing has no stated tolerance.
+     - medium
+     - ``axil_clk`` is delayed until its registers are within 10 ps of the
+       mean of ``clk``'s, and sign-off times the crossings as synchronous
+       paths with OCV.
+     - sign-off ``slack`` and ``crossings``
+   * - K9
+     - M5 straps at 2.16 um double the M5 tracks that the grid takes, where
+       strips overflowed before.
+     - medium
+     - Tried: the placement moved and its global route fell to -115 ps (run
+       R4). The grid keeps M5 at 4.32 um.
+     - run R4, R5
+   * - K10
+     - The north strip's current density is given without its unit.
+     - low
+     - Stated as 2.8 mA per 1,000 um2.
+     - \-

@@ -519,29 +519,195 @@ supply pins are M4 straps, joined by the M5 straps), and M7, M8 and M9 over the
 whole die. The M7 straps join M8 to the banks' M6 supply pins and to the top's
 M6 straps.
 
+The top draws 305.6 mW at 0.7 V (run T4), so each rail carries 437 mA. The
+grid is sized for 1.2% (8.4 mV), which leaves margin under the top's share. Sign-off feeds each rail from its M9 supply pins, the full height of the
+die, and attaches the whole current of a bank at the middle of each of its M6
+supply pins. The grid is sized against that model.
+
+Currents
+~~~~~~~~
+
+The power of each instance is the one that sign-off reads (run T4): the
+cells' from the power check of the top, each bank's 51.14 mW from the bank's
+own sign-off (run B2, which adds 3 mW to each of its eight data SRAMs for
+full load, 48.8 mW of macro power in all), and 5 mW added to every tag SRAM.
+The bank's own drop is 0.26% (run B2), inside its share of 0.5%.
+
+=============================== ======== ========
+load                            power    current
+=============================== ======== ========
+each bank                       51.14 mW 73.1 mA
+each tag SRAM                   8.1 mW   11.6 mA
+cells of the central band       25.6 mW  36.5 mA
+cells of the north strip        7.2 mW   10.3 mA
+cells of the south strip        3.4 mW   4.8 mA
+=============================== ======== ========
+
+The north strip carries about 2.8 mA per 1,000 um2 of rows, because the L2
+port drivers sit along its edge.
+
+Resistances
+~~~~~~~~~~~
+
+These are the kit values that sign-off sets, per square on a metal and per cut
+on a via. The bank's M6 pins are 0.288 um wide, at a pitch of 4.32 um.
+
+======= ========= ======== ========= ==================================================
+layer   ohm/sq    width    ohm/um    via to the layer above, per crossing
+======= ========= ======== ========= ==================================================
+M1, M2  1.268,    0.018 um 70.4,     V1 17.2 ohm a cut, one cut every 36 nm of rail
+        0.832              46.2
+M5      0.463     0.12 um  3.86      V5 11.8 ohm a cut, 8 cuts: 1.48 ohm
+M6      0.38      0.288 um 1.32      V6 8.2 ohm a cut, 4 x 7 cuts: 0.29 ohm
+M7      0.401     0.544 um 0.737     V7 8.2 ohm a cut, 21 x 7 cuts: 0.056 ohm
+M8      0.401     1.6 um   0.251     V8 6.3 ohm a cut, 14 x 14 cuts: 0.032 ohm
+M9      0.401     1.6 um   0.251     supply pins
+======= ========= ======== ========= ==================================================
+
+The technology LEF allows M7 only in the widths 0.032, 0.16, 0.288, 0.416 and
+0.544 um, so M7 cannot be made wider than it is. M8 may be up to 2.0 um wide,
+and straps of 1.0 um or more need 1.0 um of spacing. Straps of 1.805 um or
+more need two cuts at every via, so 1.6 um stays under that rule.
+
+Drop by layer
+~~~~~~~~~~~~~
+
+``make ir-split`` splits the drop of the worst bank node and the worst cell
+node of each rail along the path that their current takes, from the files of
+the sign-off run. Each path sums to within 7% of the drop that sign-off
+reports for its node (the path sum below the node's figure).
+
+======== ============== ============== ============== ==============
+level    VDD bank, T4   VSS bank, T4   VDD cell, T4   VSS cell, T4
+======== ============== ============== ============== ==============
+M1 to M2 --             --             4.9 mV         10.2 mV
+V2 to V5 --             --             0.8 mV         0.3 mV
+M5, M6   5.6 mV         6.8 mV         0.9 mV         1.1 mV
+V6       0.2 mV         0.2 mV         0.1 mV         0.2 mV
+M7       7.2 mV         7.3 mV         3.6 mV         1.9 mV
+V7       0.1 mV         0.1 mV         0.1 mV         <0.1 mV
+M8       4.0 mV         1.8 mV         3.6 mV         0.3 mV
+V8       0.1 mV         0.1 mV         <0.1 mV        0.1 mV
+path sum 17.2 mV        16.3 mV        14.1 mV        14.1 mV
+node     18.2 mV, 2.60% 17.0 mV, 2.43% 15.1 mV, 2.16% 14.8 mV, 2.11%
+======== ============== ============== ============== ==============
+
+The worst bank node is ``u_bank1`` on both rails. The worst cells are the
+port drivers at the north edge above the corridor on VDD (``output34635``)
+and the repeaters in the band's top row beside bank 1 on VSS
+(``load_slew43090``).
+
+Three things set the drop of a bank. The M7 strap nearest the bank's centre
+line was 3.8 um (VDD) and 4.4 um (VSS) from it, so the M6 pins carried most of 73 mA over that
+distance. That strap then collected the current of all 27 pins and took it
+over 21.6 um between M8 straps. Vias take under 3% of the drop, so more cuts
+between M7 and the banks' M6 pins would not help.
+
+Grid
+~~~~
+
+==================== ============== ============== ==================================================
+item                 T4             new            effect
+==================== ============== ============== ==================================================
+M7 straps            0.544 @ 10.8,  0.544 @ 10.8,  a VSS and VDD pair astride each bank column's
+                     offset 2.0     offset 6.064   centre line, with no more M7 tracks taken
+M8 straps            1.6 @ 21.6     1.6 @ 10.8     half the M7 run over the banks, and a VDD strap
+                                                   in the north strip
+M9 straps            1.6 @ 21.6     1.6 @ 21.6     unchanged
+M5 straps            0.12 @ 4.32    0.12 @ 2.16    half the rail run to the nearest via stack
+==================== ============== ============== ==================================================
+
+A model of one bank column (its 27 M6 pins, the M7, M8 and M9 straps above
+it, and the bank's current at its pin centres) gives 19.1 mV on the T4 grid
+against 18.2 mV in run T4. Scaled to run T4, it gives these figures for the
+bank node.
+
+================================================= ============ ========
+grid                                              bank node    share
+================================================= ============ ========
+T4                                                18.2 mV      2.60%
+M7 at 5.4 um                                      11.3 mV      1.61%
+M7 at 5.4 um, M8 at 10.8 um                       7.8 mV       1.12%
+M7 at 10.8 um astride the centre, M8 at 10.8 um   5.9 mV       0.84%
+M7 at 5.4 um astride the centre, M8 at 10.8 um    5.2 mV       0.74%
+================================================= ============ ========
+
+The chosen grid keeps the M7 pitch. Over each bank the straps take about 190
+of the 1,502 M7 tracks, and the routed top uses 242 to 380 M7 tracks over a
+bank (a count of the vertical M7 wires in the routed DEF), so a denser M7
+would have fitted, but it is not needed.
+
+For the cell nodes the calculation is rougher. The VDD node in the north
+strip should lose most of its M7 share (3.6 mV) to the new M8 strap in the
+strip and about half of its M8 share to the denser M8, and the VSS node in
+the band most of its 10.2 mV on the rails to the denser M5. Both are
+estimated at 6 to 8 mV (0.9 to 1.1%) and must be confirmed by analysis.
+
+Status
+~~~~~~
+
+The figures of run T4 are measured. The new grid is calculated and has not
+yet been built, routed or analyzed. As an experiment, the power-grid analysis
+of the layout tool on the unchanged T4 grid gave 2.28% on VDD and 2.23% on
+VSS. It spreads a bank's current along its pins, where sign-off lumps it, so
+its bank nodes read 6.6 to 6.9 mV against 17.0 to 18.2 mV. It is therefore
+no check of the bank figures above.
+
 Clocking
 --------
 
-``clk`` enters on the west edge beside the central band and its root buffer
-sits in the corridor. The top's tree drives the four bank clock pins, the tag
-SRAMs, the band and both strips, and is balanced against the bank's own
-insertion delay. ``axil_clk`` comes from the same source at half the rate, with
-rising edges aligned, and drives only the AXI4-Lite slave. The two clocks are
+``clk`` enters on the west edge beside the central band. The top's tree drives
+the four bank clock pins, the tag SRAMs, the band and both strips, and is
+balanced against the bank's own insertion delay. ``axil_clk`` comes from the
+same source at half the rate, with rising edges aligned, and drives only the
+AXI4-Lite slave. The two clocks are
 timed together, so the register crossing needs no synchronizer (see the
 AXI4-Lite section of the interface document). Wide registers with a load enable
 use ``clb_clock_gate``. In scan shift (mode ``shift``) both clocks run at
 100 MHz with ``scan_en`` high, which also opens every clock gate.
 
-The tag SRAMs are taken off the tree while it is built and each is then
-driven by a BUFx12f of its own, fed from the leaf whose arrival is nearest the
-registers' mean, so that the SRAMs are clocked inside the registers' window.
-``axil_clk`` is delayed at its root by BUFx4 cells until its registers are
-clocked with those of ``clk``. On the routed top (run R1) the registers of
-``clk`` are clocked about 780 ps after the clock port at the slow corner, and
-the bank pins about 475 ps, so the bank's 282 ps of internal delay lines its
-registers up with the top's. The clock gates are clocked about 300 ps before
-their registers, which is the cause of the top's setup misses (see the run
-record). Hold is padded with buffers and the kit's delay cells.
+The tree is built in four parts, in this order:
+
+1. Every clock gate is copied once for each cluster of its registers, of at
+   most 24 registers within a half perimeter of 30 um, and each copy is placed
+   at its cluster's centre. The copies share the gate's clock, enable and test
+   enable, and are ICGx1 like the gate, because each drives only the leaf
+   buffer that the tree builder puts below it. A gate of a few hundred
+   registers spread over the band otherwise gets a tree of five levels below
+   it and is clocked 230 to 300 ps before its registers, which its enable path
+   loses (run C1). With the copies every gate drives one leaf, so it leads its
+   registers by one cell and one leaf buffer.
+2. The tree builder builds the register tree of ``clk`` from the port, with
+   the tag SRAMs and the four bank clock pins taken off it, with at most 24
+   sinks a leaf and a skew limit of 25 ps. Its wires are priced on M5.
+3. The bank clock pins get a branch of their own: a BUFx16f beside the port,
+   one at the centre of the four pins, one between the two pins of each bank
+   column and a BUFx12f beside each pin. The register tree is then fed from
+   the centre buffer too, so that the port, the first buffer and the trunk to
+   the centre (about 170 ps at the slow corner) are common to the banks'
+   registers and the top's, and on-chip variation does not apply to them at
+   a crossing. Whichever side is early gets BUFx4 delay cells at its root
+   until the banks' registers (the pin's arrival plus the view's insertion
+   delay at the pin's slew, about 284 ps) and the top's registers are within
+   10 ps at the slow corner. The tree builder taps the bank pins by the
+   view's delay itself, but it padded every register branch to about 780 ps
+   to do so.
+4. Each tag SRAM is driven by a BUFx12f of its own, fed from the leaf of the
+   ungated tree that brings the SRAM's own clock nearest the registers' mean
+   (the choice is made twice, the second time with the buffer's delay to its
+   SRAM known), and ``axil_clk`` is delayed at its root by BUFx4 cells until
+   its registers are clocked with those of ``clk``.
+
+The scan chains are then reordered so that the flops of one clock leaf follow
+each other, and hold is padded with buffers and the kit's delay cells. The
+stage reports the insertion delay by region at both corners, each gate's lead
+on its registers and the tree's cells. The figures of the last layout are in
+the run table.
+
+The aim is an insertion delay of about 350 ps and gates within 60 ps of their
+registers. The insertion delay is bound by the bank branch: its far pins lie
+about 270 um of wire from the port, which gives them about 280 ps at the slow
+corner on M5, and the bank adds its own 284 ps.
 
 Scan
 ----
