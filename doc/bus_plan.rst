@@ -55,12 +55,27 @@ the channel between the bank columns.
 Latency
 -------
 
-============================== =========== ================================
-path                           cycles      measured by
-============================== =========== ================================
-read hit, request to response  12          bench ``+test=latency``
-passing bus                    2           bench ``+test=passing``
-============================== =========== ================================
+==================================================== =========== ================================
+path                                                 cycles      measured by
+==================================================== =========== ================================
+read hit, request to response                        12          bench ``+test=latency``
+passing bus                                          2           bench ``+test=passing``
+L2 request port register to bank command register    5           bench ``+test=latency``
+bank return to response port register                3           bench ``+test=latency``
+miss accepted to ``sch_miss``                        8           bench ``+test=latency``
+fill at ``sch_fill`` to the bank write, alone        14          bench ``+test=latency``
+eviction claimed to ``sch_evict``                    11          bench ``+test=latency``
+==================================================== =========== ================================
+
+The bench prints each as a FIGURE line (``l2_request_cycles``,
+``l2_response_cycles``, ``sch_miss_cycles``, ``sch_fill_cycles`` and
+``sch_evict_cycles``) from a bus monitor that its own file list binds into the
+top, so the sign-off command's runs of the bench, which may not reach inside
+the design, do not record them. The first two must equal the read-hit
+pipeline of the specification (edges 0 to 5 and 9 to 12) in every sample of
+the uncontended run, or the run fails. The fill took 36 cycles in the same
+run when it queued behind other fills. The figures are from ``tb/run.sh
+verilator`` at commit ``34e078f``.
 
 Three buses miss setup at the slow corner: the L2 request at 8 endpoints,
 the L2 response at 31 and the passing bus at 18, all on paths from or to

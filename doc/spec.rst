@@ -434,6 +434,27 @@ eviction buffer's data. The two bank columns
 stand at most 12 um apart, and that channel carries wires. Every bank copy
 faces the band with its pin edge, so one set of bank budgets serves all four.
 
+Size
+~~~~
+
+The requirements estimate 26,000 cells for a bank, 17,000 for the top and
+about 121,000 for the whole design as placed. The measured sizes follow. The
+bank is built with ``DECODE_WORDS`` = 8, the planned width of the decoder.
+
+============================== ============== ================== =================================
+level                          estimate       after synthesis    placed and routed
+============================== ============== ================== =================================
+bank                           26,000         13,873 (run S1)    18,636 (run B2)
+top                            17,000         38,800 (run F1)    89,183 (run R1)
+whole design, four banks       about 121,000  94,292             163,727 (runs B2 and R1)
+============================== ============== ================== =================================
+
+Placed and routed counts include clock tree, repair and hold cells, and leave
+out taps and fill. Nothing was padded or cut to meet the estimates. The top
+holds 17,409 registers against the 6,600 of the first plan (finding R10 of
+the design review), and 24,317 of its placed cells (27%) are hold cells on
+the tree of run R1.
+
 Bank master
 ~~~~~~~~~~~
 
@@ -689,9 +710,9 @@ The tree is built in four parts, in this order:
    a crossing. Whichever side is early gets BUFx4 delay cells at its root
    until the banks' registers (the pin's arrival plus the view's insertion
    delay at the pin's slew, about 284 ps) and the top's registers are within
-   10 ps at the slow corner. The tree builder taps the bank pins by the
-   view's delay itself, but it padded every register branch to about 780 ps
-   to do so.
+   half a cell's delay (16 ps) at the slow corner. The tree builder taps the
+   bank pins by the view's delay itself, but it padded every register branch
+   to about 780 ps to do so.
 4. Each tag SRAM is driven by a BUFx12f of its own, fed from the leaf of the
    ungated tree that brings the SRAM's own clock nearest the registers' mean
    (the choice is made twice, the second time with the buffer's delay to its

@@ -230,6 +230,94 @@ cells. A dash means that the stage did not produce the figure.
      - 89,183 placed
      - 12,549
      - `t1-top-signoff.rst`_
+   * - X4
+     - clb_top
+     - tree trials on F1 (register tree 380 to 841 ps)
+     - -194.3 (tree, E)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r2-clock-tree.rst`_
+   * - R2
+     - clb_top
+     - detailed route, stopped at 203 violations
+     - -169.9 (global route)
+     - -19,024
+     - +12.1 (fast)
+     - 0
+     - 203
+     - \-
+     - \-
+     - `r2-clock-tree.rst`_
+   * - R3
+     - clb_top
+     - global route (spare entry on every push)
+     - -274.9 (placed)
+     - -8,635
+     - \-
+     - 166
+     - \-
+     - \-
+     - \-
+     - `r2-clock-tree.rst`_
+   * - R4
+     - clb_top
+     - global route (M5 at 2.16 um)
+     - -115.1
+     - -2,391
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+     - `r2-clock-tree.rst`_
+   * - R5
+     - clb_top
+     - global route (M7 on the bank centres, M8 at 10.8 um)
+     - -32.9
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+     - `r2-clock-tree.rst`_
+   * - R6
+     - clb_top
+     - detailed route, stopped at about 230 violations
+     - -57.9 (global route)
+     - -5,864
+     - +0.8 (fast)
+     - 0
+     - 277
+     - \-
+     - \-
+     - `r2-clock-tree.rst`_
+   * - R7
+     - clb_top
+     - tree (RVT buffers), stopped
+     - -165.5 (tree)
+     - -16,134
+     - +0.8 (fast)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r2-clock-tree.rst`_
+   * - R8
+     - clb_top
+     - detailed route, stopped at 239 violations
+     - -106.2 (global route)
+     - -59,454
+     - -16.3 (fast)
+     - 0
+     - 239
+     - \-
+     - \-
+     - `r2-clock-tree.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
@@ -239,6 +327,7 @@ cells. A dash means that the stage did not produce the figure.
 .. _g4-top-groute-clean.rst: g4-top-groute-clean.rst
 .. _r1-top-route.rst: r1-top-route.rst
 .. _t1-top-signoff.rst: t1-top-signoff.rst
+.. _r2-clock-tree.rst: r2-clock-tree.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.
