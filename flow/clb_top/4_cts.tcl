@@ -21,6 +21,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set block [ord::get_db_block]
 source flow/clb_top/outline.tcl
 
+# Keep a site free on each side of every clock gate
+set_placement_padding -masters $gate_master -left 1 -right 1
+
 # Price the clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
@@ -28,7 +31,7 @@ set_wire_rc -clock -layer M5
 # clocked more than one cell ahead of its registers. A gate of a few hundred
 # registers got a tree of five levels below it and was clocked 230 to 300 ps
 # ahead of them, which its enable paths lost.
-clone_clock_gates $gate_cluster_size $gate_cluster_span
+clone_clock_gates $gate_cluster_size $gate_cluster_span $gate_master
 detailed_placement
 estimate_parasitics -placement
 repair_design
@@ -58,8 +61,10 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $bank_pins] bank clock pins taken off the tree"
 
-# Build the register trees with a bounded skew
-clock_tree_synthesis -max_skew 25 -sink_clustering_size 24
+# Build the register trees with a bounded skew, from the LVT buffers. Left to
+# pick, the tree builder took the RVT family in one run and the LVT in
+# another, and the RVT tree clocked the registers 220 ps later (run R7).
+clock_tree_synthesis -max_skew 25 -sink_clustering_size 24 -buf_list $clock_buffers
 
 # Find the mean late clock arrival at the registers of one clock
 proc mean_register_arrival {clock} {
@@ -155,9 +160,9 @@ proc branch_buffer {name master input x y} {
     $inst setPlacementStatus PLACED
     return $net
 }
-set trunk [branch_buffer bank_clock_root BUFx16f_ASAP7_75t_R $clock_net [expr {$port_x + 2 * $dbu}] $port_y]
+set trunk [branch_buffer bank_clock_root BUFx16f_ASAP7_75t_L $clock_net [expr {$port_x + 2 * $dbu}] $port_y]
 set root [$block findInst bank_clock_root]
-set spine [branch_buffer bank_clock_centre BUFx16f_ASAP7_75t_R $trunk $centre_x $centre_y]
+set spine [branch_buffer bank_clock_centre BUFx16f_ASAP7_75t_L $trunk $centre_x $centre_y]
 foreach side {west east} {
     set members {}
     foreach point $pin_points {
@@ -166,12 +171,12 @@ foreach side {west east} {
         }
     }
     set side_x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
-    set column [branch_buffer bank_clock_$side BUFx16f_ASAP7_75t_R $spine $side_x $centre_y]
+    set column [branch_buffer bank_clock_$side BUFx16f_ASAP7_75t_L $spine $side_x $centre_y]
     foreach point $members {
         lassign $point pin pin_x pin_y
         set bank [[$pin getInst] getName]
         set step [expr {$pin_y < $centre_y ? 2 * $dbu : -2 * $dbu}]
-        set net [branch_buffer bank_clock_$bank BUFx12f_ASAP7_75t_R $column $pin_x [expr {$pin_y + $step}]]
+        set net [branch_buffer bank_clock_$bank BUFx12f_ASAP7_75t_L $column $pin_x [expr {$pin_y + $step}]]
         $pin connect $net
     }
 }
@@ -215,10 +220,10 @@ while 1 {
     incr delays
     if {$banks_early} {
         foreach pin $side_inputs side {west east} {
-            delay_pin $pin BUFx4_ASAP7_75t_R bank_clock_delay_${side}_$delays
+            delay_pin $pin BUFx4_ASAP7_75t_L bank_clock_delay_${side}_$delays
         }
     } else {
-        delay_pin $cts_root BUFx4_ASAP7_75t_R core_clock_delay_$delays
+        delay_pin $cts_root BUFx4_ASAP7_75t_L core_clock_delay_$delays
     }
 }
 detailed_placement

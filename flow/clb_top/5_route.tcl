@@ -11,6 +11,9 @@ read_liberty -corner fast [string map {_slow.lib _fast.lib} $bank_lib]
 
 # Read the tree and constraints
 read_db $out_dir/4_cts.odb
+
+# Keep a site free on each side of every clock gate
+set_placement_padding -masters $gate_master -left 1 -right 1
 set ::clock_tree_built 1
 read_constraints $sdc
 source $platform/setRC.tcl
@@ -18,6 +21,7 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set_thread_count $route_threads
 source flow/clb_top/outline.tcl
+set block [ord::get_db_block]
 
 # Count the gcell edges over their adjusted capacity. The router writes the
 # congestion report only when there are some.
@@ -31,8 +35,14 @@ proc count_overflow {report} {
     return $overflow
 }
 
-# Route the tree and the repaired nets afresh on M2 to M7
+# Route the tree and the repaired nets afresh on M2 to M7. The global router
+# counts the M7 tracks beside the 0.544 um straps as free, but wide-metal
+# spacing takes some of them: in run R9 it sent two long nets up one gcell
+# column beside a strap pair over bank 2, and the detailed router left them
+# shorted along 117 um through every iteration. M7 keeps 10% back; 15% left
+# 67 gcell edges over capacity after repair (run R10).
 set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment M7 0.10
 set congestion_report $out_dir/5_groute_congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report -verbose
@@ -70,10 +80,47 @@ report_stage_timing groute_repaired $out_dir/5_groute_repaired_timing.rpt
 report_hold_cells groute_repaired
 write_db $out_dir/5_groute.odb
 
-# Route in detail to no violation
-detailed_route -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 8 -droute_end_iter 64 -verbose 1
-set violations [regexp -all -line {^\s*violation type} [read [set drc [open $out_dir/5_route_drc.rpt]]]]
-close $drc
+# Route in detail. Where violations stay after 24 iterations, take up the nets
+# in them and route those again, at most twice.
+proc violation_nets {report} {
+    set file [open $report]
+    set nets {}
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend nets $name
+            }
+        }
+    }
+    close $file
+    return [lsort -unique $nets]
+}
+proc count_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+set drc_report $out_dir/5_route_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 8 -droute_end_iter 24 -verbose 1
+set violations [count_violations $drc_report]
+for {set round 1} {$violations && $round <= 2} {incr round} {
+    set nets [violation_nets $drc_report]
+    puts "route: $violations violations, routing [llength $nets] nets again"
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+    set violations [count_violations $drc_report]
+}
 puts "route: $violations violations after detailed routing"
 
 # Fill every gap in the rows with fill of both flavours, keeping the taps, and

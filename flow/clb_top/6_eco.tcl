@@ -18,6 +18,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set_thread_count $route_threads
 set block [ord::get_db_block]
 
+# Keep a site free on each side of every clock gate
+set_placement_padding -masters $gate_master -left 1 -right 1
+
 # Time the extracted wires. Sign-off found slew over the limit at five pins,
 # which the estimates of the route stage had not shown.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -30,10 +33,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Mend slew and capacitance on the extracted wires
+# Mend slew and capacitance on the extracted wires, then hold. Hold repair on
+# the global routes can leave a few ends short where room is tight (RSZ-0064).
 remove_fillers
 global_route -start_incremental
 repair_design
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 4
+set_dont_use {HB*xp67_ASAP7_75t_*}
 
 # Buffer the pins that sign-off still read over the slew limit after that
 # repair (run T2). The timer here reads 109 ps at rebuffer1635/A, which hangs
@@ -53,9 +60,10 @@ proc pin_centre {pin} {
 set dbu [$block getDefUnits]
 set nets [dict create]
 foreach name $slew_pins {
-    set pin [get_pins $name]
+    set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-        error "eco: no pin $name"
+        puts "eco: no pin $name in this layout, left out"
+        continue
     }
     set net [get_full_name [get_nets -of_objects $pin]]
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]

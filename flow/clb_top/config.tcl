@@ -78,3 +78,10 @@ set scan_ends_at_ports 1
 # band's density (about 0.5 registers a um2) span some 10 um.
 set gate_cluster_size 24
 set gate_cluster_span 30
+
+# The gates and their copies take the cell whose enable and test enable pins
+# reach M2. The ICGx1 of the RTL has both on M1, 36 nm apart, and with some
+# 2,100 of them the router left about 200 M2 spacing violations between those
+# pins (runs R6 and R8), most in mirrored rows.
+set gate_master ICGx2p67DC_ASAP7_75t_R
+set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

@@ -18,10 +18,10 @@ proc split_sinks {sinks max_count max_span} {
 
 # Give every clock gate one copy per cluster of its registers, each placed at
 # its cluster's centre and driving that cluster alone. The copies share the
-# gate's clock, enable and test enable, and its cell. Each copy drives the
-# leaf buffer that the tree builder puts below it, so the smallest gate serves.
-# Sizes are in um.
-proc clone_clock_gates {max_count max_span} {
+# gate's clock, enable and test enable, and gate and copies take the given
+# cell. Sizes are in um.
+proc clone_clock_gates {max_count max_span master_name} {
+    set master [[ord::get_db] findMaster $master_name]
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set max_span_dbu [expr {round($max_span * $dbu)}]
@@ -57,6 +57,7 @@ proc clone_clock_gates {max_count max_span} {
             set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
             # Keep the gate itself for the first cluster
             if {$number == 0} {
+                $inst swapMaster $master
                 $inst setLocation $x $y
                 $inst setPlacementStatus PLACED
                 incr number
@@ -64,7 +65,7 @@ proc clone_clock_gates {max_count max_span} {
             }
 
             # Copy the gate for each further cluster
-            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$number"]
+            set copy [odb::dbInst_create $block $master "[$inst getName]_copy$number"]
             foreach pin {CLK ENA SE} {
                 [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }
