@@ -152,7 +152,7 @@ Clock tree and power grid
 
 The clock tree and the top's power grid were redesigned after the first
 routed top (run R1) missed setup and static IR drop. One reader who had only
-the requirements and the specification reviewed the redesign. Runs R2 to R6
+the requirements and the specification reviewed the redesign. Runs R2 to R11
 are recorded in ``runs/``.
 
 .. list-table::
@@ -181,7 +181,7 @@ are recorded in ``runs/``.
      - The register tree is fed from the bank branch's centre buffer, so the
        port, the first buffer and the trunk to the centre are shared, and the
        delay buffers that the register tree needed are gone.
-     - flat timing, crossings (run R6)
+     - flat timing, crossings (run R11)
    * - K3
      - The bank's share of 0.5% is not supported by a figure.
      - high
@@ -210,7 +210,7 @@ are recorded in ``runs/``.
        the tag stage's skid buffer, whose copies span the north half of the
        die. Its enable waits for the tag compares; loading the spare on every
        push was tried and taken back (run R3).
-     - run R2, R6 setup reports
+     - runs R2, R11 setup reports
    * - K7
      - A tag SRAM hung on a leaf can be clocked late.
      - medium
@@ -222,7 +222,7 @@ are recorded in ``runs/``.
      - medium
      - ``axil_clk`` is delayed until its registers are within 10 ps of the
        mean of ``clk``'s, and sign-off times the crossings as synchronous
-       paths with OCV.
+       paths with OCV. Hold met in sign-off at both corners (run T5).
      - sign-off ``slack`` and ``crossings``
    * - K9
      - M5 straps at 2.16 um double the M5 tracks that the grid takes, where

@@ -445,15 +445,15 @@ bank is built with ``DECODE_WORDS`` = 8, the planned width of the decoder.
 level                          estimate       after synthesis    placed and routed
 ============================== ============== ================== =================================
 bank                           26,000         13,873 (run S1)    18,636 (run B2)
-top                            17,000         38,800 (run F1)    89,183 (run R1)
-whole design, four banks       about 121,000  94,292             163,727 (runs B2 and R1)
+top                            17,000         38,800 (run F1)    72,320 (run R11)
+whole design, four banks       about 121,000  94,292             146,864 (runs B2 and R11)
 ============================== ============== ================== =================================
 
 Placed and routed counts include clock tree, repair and hold cells, and leave
 out taps and fill. Nothing was padded or cut to meet the estimates. The top
 holds 17,409 registers against the 6,600 of the first plan (finding R10 of
-the design review), and 24,317 of its placed cells (27%) are hold cells on
-the tree of run R1.
+the design review). On the clock tree of run R1, 24,317 of its 89,183 placed
+cells were hold cells; on that of run R11 about 7,000 of 72,320 are.
 
 Bank master
 ~~~~~~~~~~~

@@ -318,6 +318,28 @@ cells. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - `r2-clock-tree.rst`_
+   * - R11
+     - clb_top
+     - final layout (new tree and grid)
+     - -109.5
+     - -13,611
+     - -5.7 (fast)
+     - 0
+     - 0
+     - 72,320 placed
+     - \-
+     - `r2-clock-tree.rst`_
+   * - T5
+     - clb_top
+     - sign-off, slack, electrical and ir only (FAIL: all three)
+     - -94.6
+     - -9,823
+     - +2.0
+     - \-
+     - \-
+     - 72,320 placed
+     - \-
+     - `t1-top-signoff.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst

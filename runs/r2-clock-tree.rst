@@ -169,3 +169,26 @@ M7 is the only layer, 137 gcell edges were over capacity after global routing
 and 67 after repair, more than the stage's limit of 50, and it stopped. R11
 keeps 10% back, and routes the nets of any violation left after 24
 iterations again with 8 more.
+
+R11 routed to 0 violations after one second routing of 31 nets. The ECO
+stage added or resized 13 cells and the final extraction gave:
+
+======================= ============== ============== ============== ==============
+figure                  tree           global route   extracted      R1, extracted
+======================= ============== ============== ============== ==============
+setup, slow             -173.2 ps      -117.9 ps      -109.5 ps      -135.8 ps
+TNS, slow               -15,361 ps     -15,437 ps     -13,611 ps     -4,123 ps
+hold, slow              +22.8 ps       +27.3 ps       -0.4 ps        +10.4 ps
+hold, fast              +12.0 ps       +10.4 ps       -5.7 ps        +6.5 ps
+hold cells              3,826          7,049          \-             24,317
+router violations       \-             \-             0              0
+======================= ============== ============== ============== ==============
+
+The registers are clocked at 541 ps (mean, slow corner; 525 to 555 ps by
+region) and 299 to 325 ps at the fast corner, the bank clock pins at 248 to
+266 ps, and no gate leads its registers by more than 70.9 ps. The tree holds
+2,738 buffers. The top places 72,320 cells (taps and fill left out), 0% of
+them SLVT. The worst setup paths stay on the tag stage's control, which waits
+for the tag compares. The hold misses after extraction are left to the ECO
+stage's repair, which used the router's own extraction and did not close
+them.

@@ -89,3 +89,32 @@ Every check but the two open ones passed, electrical included. Setup misses
 by 155.4 ps at 102 endpoints (2.178 ns in all), ``pass_out[521]`` by
 29.0 ps, and the drop is 2.60% on VDD and 2.43% on VSS. runs/signoff.csv
 holds this run's figures.
+
+T5: slack, electrical and IR of the new layout
+----------------------------------------------
+
+``signoff run signoff/clb_top.toml --only slack,electrical,ir`` on the final
+layout of run R11 (new clock tree and grid). A first try stopped in the
+gate-level simulation that feeds power, because the bank branch's buffers
+named their output nets after themselves (``bank_clock_centre``), which a
+Verilog reader refuses; the finish stage now renames such nets, and the run
+was repeated on its output.
+
+=============================== ===================== =====================
+figure                          T4 (layout R1)        T5 (layout R11)
+=============================== ===================== =====================
+setup, slow                     -155.4 ps, 102 ends   -94.6 ps, 447 ends
+output setup (``pass_out``)     -29.0 ps              met
+hold                            +6.6 ps               +2.0 ps
+static drop, VDD                2.60%                 1.56%
+static drop, VSS                2.43%                 1.74%
+bank supply nodes, VDD          18.2 mV               4.6 mV
+slew                            met                   630 pins over (SS)
+=============================== ===================== =====================
+
+The setup misses lie on the tag stage's control and its gates' enables,
+which wait for a cycle of tag compares. The slew misses are all on the SE
+pins of gate copies, which hang on their gate's scan enable net without
+buffers, at up to 1.73 ns. The worst supply node is a row of repeaters at
+the mouth of the channel between the bank columns, beside the passing bus's
+north station. DRC, LVS and the other checks were not run on this layout.

@@ -16,6 +16,19 @@ read_constraints $sdc
 check_constraints
 set_thread_count $route_threads
 
+# Rename every net that shares its name with a cell. A Verilog reader refuses
+# a cell and a signal of one name, and the bank branch of the tree stage names
+# each buffer's output net after the buffer (run R11's gate-level simulation
+# stopped on bank_clock_centre).
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+puts "finish: $renamed nets renamed apart from cells"
+
 # Write the final layout and netlist ahead of extraction, which drops the
 # router's patches from the database
 set final_dir $out_dir/final

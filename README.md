@@ -11,7 +11,7 @@ in exactly two cycles.
 
 ![Routed top level](doc/top_routed.png)
 
-The picture shows the routed top level (run R1): the L2 strip at the north
+The picture shows the routed top level (run R11): the L2 strip at the north
 edge, bank row A, the central band with the eight tag SRAMs beside their
 banks, bank row B and the scheduler strip. Over the banks the top routes on
 M7 alone.
@@ -36,36 +36,53 @@ Each figure names the run that made it. Runs are described in
 | bank clock, slow corner, signed-off parasitics | 909 ps | setup +27.1 ps, hold +9.1 ps (fast) | run B2 |
 | bank static IR drop | 0.5% | 0.26% | run B2 |
 | bank DRC, LVS, routing | clean | clean | run B2 |
-| top clock, slow corner, extracted parasitics | 909 ps | setup -155.4 ps at 102 endpoints, pass_out -29.0 ps (open) | run T4 |
-| top hold, both corners | 0 | +10.4 ps (slow), +6.6 ps (fast) | run R1, T4 |
-| top static IR drop | 1.5% | 2.60% VDD, 2.43% VSS (open) | run T4 |
-| top DRC, LVS, routing | clean | clean | run T4 |
-| flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +26.2 ps, top -135.8 ps (slow setup) | `make flat-timing`, run R1 |
+| top clock, slow corner, extracted parasitics | 909 ps | setup -94.6 ps at 447 endpoints (open) | run T5 (R11 layout); -155.4 ps on the R1 layout (run T4) |
+| top hold, both corners | 0 | +2.0 ps in sign-off; flat timing -11.4 ps (fast) at one passing-bus endpoint (open) | run T5, `make flat-timing` |
+| top static IR drop | 1.5% | 1.56% VDD, 1.74% VSS | run T5; 2.60% and 2.43% on the R1 grid (run T4) |
+| top slew, capacitance, fanout | within limits | 630 pins over the slew limit, all on scan-enable pins of gate copies (open) | run T5 |
+| top DRC, LVS, routing | clean | router: 0 violations (run R11); sign-off DRC and LVS clean on the R1 layout, not run on R11 | run R11, T4 |
+| top clock tree | gates within about 60 ps of their registers | registers at 541 ps (slow, mean), gates at most 70.9 ps ahead, none over 100 ps | run R11 |
+| top hold cells | few on scan inputs | 7,049 after global route (2,063 on scan inputs), against 24,317 | runs R11, R1 |
+| flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +5.5 ps, top -109.5 ps (slow setup); top hold -11.4 ps (fast, one endpoint) | `make flat-timing`, run R11 |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
-| top size | 17,000 cells (estimate) | 38,788 cells after synthesis, 17,409 of them registers; 89,170 placed with tree, hold and repair cells | T4, R1 |
+| top size | 17,000 cells (estimate) | 38,800 cells after synthesis, 17,409 of them registers; 72,320 placed with tree, hold and repair cells | F1, R11 |
+| whole design | about 121,000 cells as placed | 146,864 placed (four banks of 18,636 and the top) | B2, R11 |
 | bank utilization | 52% | 54.1% placed | P1, `make check-floorplan` |
-| SLVT share | at most 35% | 0% of the routed bank's 18,636 and the routed top's 89,183 cells | `make check-vt`, run R1 |
-| scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through | `make scan-shift-top`, run R1 |
+| SLVT share | at most 35% | 0% of the routed bank's 18,636 and the routed top's 72,320 cells | `make check-vt`, runs B2, R11 |
+| scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through, the top's ordered by clock leaf | `make scan-shift-top`, run R11 |
 | outline | twice as tall as wide | 208.24 x 416.61 um | F1 |
 
 Figures that rest on the fakeram views, which are typical only, are estimates.
 
 ## Status
 
-Closed: the specification, the interface, the design review table, the
-protocol models, the full RTL of both levels (frozen), the testbench with
-mutants and coverage, the constraints of both modes, and the bank partition,
-which is signed off (`signoff run signoff/clb_bank.toml` gave SIGNOFF PASS,
-run B2). The top is routed, with its GDS, and has had whole sign-off runs
-(T1 to T4). The last, on the final layout, gave `SIGNOFF OPEN clb_top: 27
-passed; open: ir, slack`. `make signoff` rebuilt both levels from a clean
-checkout in 45 minutes and reproduced the top's layout exactly (run R1).
+Closed: the specification, the interface, the design review table (with a
+third review of the clock tree and power grid), the protocol models, the full
+RTL of both levels (frozen), the testbench with mutants and coverage and a
+monitor that measures every bus's latency, the constraints of both modes, and
+the bank partition, which is signed off (`signoff run signoff/clb_bank.toml`
+gave SIGNOFF PASS, run B2).
 
-Open, and listed in signoff/pending: the top misses setup at the slow corner
-by 155 ps, on clock gates' enables and on the passing bus's outputs, because
-its clock tree is 600 to 780 ps deep and reaches the gates about 300 ps
-before their registers; the top's static IR drop is 2.6% against its share
-of 1.5%. The bank budgets do not hold as one set (doc/budgets.rst). The top
+The top was rebuilt with a designed clock tree (gate copies beside their
+registers, a bank branch sharing its trunk with the register tree, scan
+chains ordered by clock leaf) and a power grid sized by calculation (an M7
+strap pair on each bank column's centre line, M8 at 10.8 um). The new layout
+(run R11) routes with no router violation and gives setup -94.6 ps at 447
+endpoints at the slow corner in sign-off, against -155.4 ps for the old tree, a static drop of
+1.56% (VDD) and 1.74% (VSS) against 2.60% and 2.43%, and 72,320 placed
+cells against 89,183. Only `slack`, `electrical` and `ir` of the sign-off
+command were run on it (run T5); a whole sign-off run of the new layout has
+not been made yet.
+
+Open, and listed in signoff/pending: setup at the slow corner, on the tag
+stage's control and gate enables, which wait for the tag compares; slew on
+the scan-enable pins of the gate copies, which hang on their gate's scan
+enable net without buffers; the static drop at the mouth of the channel
+between the bank columns, beside the passing bus's north station; the L2
+request and response port paths and one passing-bus hold endpoint in flat
+timing; and the bank budgets, which are not yet set by pin group. The passing
+bus's bit order differs between its south and north edges
+(doc/integration.rst), so abutting channels do not meet bit for bit. The top
 level, and so the design, is not signed off.
 
 ## Using the repository
