@@ -89,11 +89,12 @@ level, and so the design, is not signed off.
 
 The test command is `make ci`. It checks the generated vectors, runs the unit
 benches of the bank and the port units, the four-state check of the top, the
-self-tests of the bench and the SLVT check, runs lock, design rules, bench,
-coverage and mutants of both levels with the sign-off command, takes the bank
-through synthesis, floorplan and placement, proves the placed netlist equal to
-the RTL, runs the early sign-off checks of both levels, and holds the placed
-bank to its floorplan and scan targets.
+self-tests of the bench (the spent alloc credit, and the bus latency and reset
+edge checks on 17 broken copies) and of the SLVT check, runs lock, design
+rules, bench, coverage and mutants of both levels with the sign-off command,
+takes the bank through synthesis, floorplan and placement, proves the placed
+netlist equal to the RTL, runs the early sign-off checks of both levels, and
+holds the placed bank to its floorplan and scan targets.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 sign-off command on the bank and then the top, and runs the project's own
