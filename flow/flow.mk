@@ -142,11 +142,12 @@ $(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef &: $(T
 
 # Top GDS: the kit's cells as instances, the tag SRAMs as empty cells and the
 # bank's GDS merged into its four instances. The LEFs go by full path.
-TOP_LEFS := $(BANK_LEFS:%fakeram_256x64.lef=%fakeram_256x128.lef) $(abspath $(BANK_VIEWS)/clb_bank.lef)
+TOP_LEFS := $(BANK_LEFS:%fakeram_256x64.lef=%fakeram_256x128.lef) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(BANK_VIEWS)/clb_bank.lef)
+TOP_CELL_GDS := $(BANK_CELL_GDS) $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(TOP_FINAL)/clb_top.gds: $(TOP_FINAL)/clb_top.def $(BANK_FINAL)/clb_bank.gds $(BANK_VIEWS)/clb_bank.lef flow/common/stream_gds.py
 	@echo "gds: $@"
-	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd libraries="$(BANK_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_FINAL)/clb_bank.gds) > $(TOP_BUILD)/7_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/7_gds.log; exit 1; }
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd libraries="$(TOP_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_FINAL)/clb_bank.gds) > $(TOP_BUILD)/7_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/7_gds.log; exit 1; }
 	@grep -h "^gds: " $(TOP_BUILD)/7_gds.log
 
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb

@@ -8,6 +8,7 @@ source flow/common/stage_timing.tcl
 source flow/common/gate_clones.tcl
 source flow/common/tree_report.tcl
 source flow/common/scan_order.tcl
+source flow/common/register_vt.tcl
 
 # Read the bank's timing views, one for each corner
 read_liberty -corner slow $bank_lib
@@ -33,8 +34,12 @@ set_wire_rc -clock -layer M5
 # ahead of them, which its enable paths lost.
 clone_clock_gates $gate_cluster_size $gate_cluster_span $gate_master
 detailed_placement
+
+# Buffer the nets of the copies as well. A gate's copies share its enable and
+# test enable nets, and the test enable of one gate reached 55 copies without
+# a buffer, with a slew of 1.73 ns at sign-off (run T5).
 estimate_parasitics -placement
-repair_design
+repair_design_scan_enable_free scan_en 0
 detailed_placement
 
 # Take the tag SRAMs off the clock while the tree is built, so that the tree
@@ -321,6 +326,7 @@ for {set index 1} {$index <= $sram_buffers} {incr index} {
         puts [format "cts: sram_clock_leaf_%d fed with %s instead, %.1f ps from the mean" $index [$best getName] $best_gap]
     }
 }
+
 global_connect
 detailed_placement
 
@@ -341,6 +347,44 @@ while {[set register_arrival [mean_register_arrival axil_clk]] < $core_arrival -
 puts [format "cts: axil_clk delayed by %d buffers, registers at %.1f ps against %.1f for clk" $delay_buffers $register_arrival $core_arrival]
 detailed_placement
 
+# Delay an SRAM that is still clocked before the first register of either
+# clock, one small buffer at a time in front of its leaf buffer. In run R13's
+# tree the best of the twelve leaves near one SRAM left it 12 ps before the
+# first register.
+proc earliest_register_arrival {} {
+    set earliest ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [$inst getMaster]
+        if {[$cell isBlock] || [string match ICG* [$cell getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
+detailed_placement
+estimate_parasitics -placement
+set earliest [earliest_register_arrival]
+for {set index 1} {$index <= $sram_buffers} {incr index} {
+    set sram_pin [lindex [get_pins -of_objects [get_nets "sram_clock_$index"] -filter "direction == input"] 0]
+    set delays 0
+    while {[get_property $sram_pin arrival_max_rise] < $earliest} {
+        if {$delays == 4} {
+            error [format "cts: sram_clock_leaf_%d still %.1f ps before the first register after 4 buffers" $index [expr {$earliest - [get_property $sram_pin arrival_max_rise]}]]
+        }
+        incr delays
+        delay_pin [[$block findInst "sram_clock_leaf_$index"] findITerm A] BUFx2_ASAP7_75t_L "sram_clock_delay_${index}_$delays"
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    if {$delays} {
+        puts [format "cts: sram_clock_leaf_%d delayed by %d buffers, clocked at %.1f ps against the first register at %.1f ps" $index $delays [get_property $sram_pin arrival_max_rise] $earliest]
+    }
+}
+
 # Stop unless the SRAMs are clocked with the registers
 estimate_parasitics -placement
 check_macro_clocks $macro_masters 10
@@ -359,6 +403,14 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_tree cts_built
 report_stage_timing cts_built $out_dir/4_cts_built.rpt
+
+# Give the registers on late paths the LVT cell, whose clock to output is
+# about 30 ps shorter than the RVT one's at the slow corner. The late paths
+# after the tree start at registers (run T5: the tag stage's hazard compares
+# from the evict table's addresses and the pipeline's sectors).
+estimate_parasitics -placement
+puts "cts: [swap_late_registers 0 R L] registers and gates on late paths swapped from RVT to LVT"
+detailed_placement
 
 # Repair setup, then hold with margin at both corners
 repair_timing -setup -setup_margin 10 -skip_pin_swap

@@ -1,9 +1,11 @@
 # Top ECO on the routed layout
 
 source flow/clb_top/config.tcl
+set kit_flavours {R L SL}
 source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/stage_timing.tcl
+source flow/common/register_vt.tcl
 
 # Read the bank's timing views, one for each corner
 read_liberty -corner slow $bank_lib
@@ -14,7 +16,15 @@ read_db $out_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# The routed database holds the RVT and LVT cells' layouts; the SLVT ones join
+# them for the swaps at the end of the stage, and are kept out of every repair
+# before that
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+set slvt_cells {*_ASAP7_75t_SL}
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* $slvt_cells]
 set_thread_count $route_threads
 set block [ord::get_db_block]
 
@@ -37,8 +47,9 @@ foreach inst [$block getInsts] {
 # the global routes can leave a few ends short where room is tight (RSZ-0064).
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design_scan_enable_free scan_en 0
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 4
 set_dont_use {HB*xp67_ASAP7_75t_*}
 
@@ -135,6 +146,31 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement -verbose
 check_supplies
+
+# Swap the cells of the paths that still miss setup to SLVT: first the logic
+# and buffers, by the timer's own threshold swaps, then the registers and
+# clock gates on those paths. Each flavour has the same layout cell for cell,
+# so the swaps need no new wires. The specification allows SLVT in up to 35%
+# of cells.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1
+unset_dont_use $slvt_cells
+repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 5
+set_dont_use $slvt_cells
+puts "eco: [swap_late_registers 0 {(?:R|L)} SL] registers and gates on late paths swapped to SLVT"
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match {TAPCELL*} $name] || [string match {FILLER*} $name] || [[$inst getMaster] isBlock]} continue
+    incr cells
+    if {[string match $slvt_cells $name]} {
+        incr slvt
+    }
+}
+puts [format "eco: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Save the layout, then stop on any violation
 write_db $out_dir/6_eco.odb

@@ -1,6 +1,7 @@
 # Top finish
 
 source flow/clb_top/config.tcl
+set kit_flavours {R L SL}
 source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/stage_timing.tcl

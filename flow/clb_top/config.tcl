@@ -82,6 +82,10 @@ set gate_cluster_span 30
 # The gates and their copies take the cell whose enable and test enable pins
 # reach M2. The ICGx1 of the RTL has both on M1, 36 nm apart, and with some
 # 2,100 of them the router left about 200 M2 spacing violations between those
-# pins (runs R6 and R8), most in mirrored rows.
-set gate_master ICGx2p67DC_ASAP7_75t_R
+# pins (runs R6 and R8), most in mirrored rows. The LVT cell asks about 30 ps
+# less enable setup than the RVT one at the slow corner (106.6 against
+# 74.4 ps at the sharpest clock edge, by the kit's slow Liberty), and the
+# enables of the tag stage's gates missed by up to 95 ps with the RVT cell
+# (run T5).
+set gate_master ICGx2p67DC_ASAP7_75t_L
 set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

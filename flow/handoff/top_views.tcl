@@ -5,6 +5,7 @@ source flow/clb_top/config.tcl
 # Map the view corner to the kit's corner
 set view_corner $::env(VIEW_CORNER)
 set kit_corner [dict get {slow SS fast FF typical TT} $view_corner]
+set kit_flavours {R L SL}
 source flow/common/read_kit.tcl
 source flow/common/checks.tcl
 

@@ -103,10 +103,12 @@ proc capture {args} {
     return $text
 }
 
-# Read the kit at one corner, cells before the SRAMs
+# Read the kit at one corner, cells before the SRAMs, with the SLVT cells that
+# the top's last stage may use
 set_thread_count 4
 set macro_masters {fakeram_256x64 fakeram_256x128}
 set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_flavours {R L SL}
 source flow/common/read_kit.tcl
 
 # Link the top with the bank netlist under all four instances. The link keeps
