@@ -4,6 +4,7 @@ source flow/clb_top/config.tcl
 source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/stage_timing.tcl
+source flow/common/edge_straps.tcl
 
 # Read the bank's timing views, one for each corner
 read_liberty -corner slow $bank_lib
@@ -33,6 +34,18 @@ proc count_overflow {report} {
     set overflow [regexp -all -line {^violation type} [read $file]]
     close $file
     return $overflow
+}
+
+# Add an M6 strap pair along the band's top and bottom rows, inside the
+# banks' halo, before any signal takes M6 there. The last M6 pair of the
+# regular pitch lay 4.6 um below the band's top edge, so the top rows hung on
+# 0.12 um M5 ends, and the repeaters there had the worst drop of the top (run
+# T5: 10.9 mV on VDD, of which 2.9 mV on M5 and 2.4 mV on M6). The pairs are
+# added here and not with the grid, because with them in the floorplan the
+# placement came out otherwise (run R13).
+foreach vss_centre [list [expr {$band_bottom + $macro_halo + 0.55}] [expr {$band_top - $macro_halo - 0.98}]] {
+    set vias [add_horizontal_straps M6 [dict create VSS $vss_centre VDD [expr {$vss_centre + $strap_m6_width + $strap_spacing}]]]
+    puts "route: M6 supply pair added at the band's edge, $vias vias"
 }
 
 # Route the tree and the repaired nets afresh on M2 to M7. The global router
