@@ -5,6 +5,7 @@ source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/stage_timing.tcl
 source flow/common/edge_straps.tcl
+source flow/common/route_checks.tcl
 
 # Read the bank's timing views, one for each corner
 read_liberty -corner slow $bank_lib
@@ -95,26 +96,6 @@ write_db $out_dir/5_groute.odb
 
 # Route in detail. Where violations stay after 24 iterations, take up the nets
 # in them and route those again, at most twice.
-proc violation_nets {report} {
-    set file [open $report]
-    set nets {}
-    foreach line [split [read $file] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                lappend nets $name
-            }
-        }
-    }
-    close $file
-    return [lsort -unique $nets]
-}
-proc count_violations {report} {
-    set file [open $report]
-    set count [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-    return $count
-}
 set drc_report $out_dir/5_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 8 -droute_end_iter 24 -verbose 1
 set violations [count_violations $drc_report]

@@ -6,6 +6,7 @@ source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/stage_timing.tcl
 source flow/common/register_vt.tcl
+source flow/common/route_checks.tcl
 
 # Read the bank's timing views, one for each corner
 read_liberty -corner slow $bank_lib
@@ -171,6 +172,35 @@ foreach inst [$block getInsts] {
 puts [format "eco: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Check the whole layout afresh, as the finish stage does, and route the nets
+# of any violation again, at most twice. In run R12c the route above reported
+# none, and the finish stage's check found 28 on one net at the input of a
+# buffer that repair had resized.
+set check_report $out_dir/6_eco_check.rpt
+detailed_route -check_only -output_drc $check_report
+set violations [count_violations $check_report]
+for {set round 1} {$violations && $round <= 2} {incr round} {
+    set nets [violation_nets $check_report]
+    puts "eco: $violations violations in the check, routing [llength $nets] nets again"
+    remove_fillers
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    detailed_route -output_drc $out_dir/6_eco_drc.rpt -droute_end_iter 8 -verbose 1
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+    detailed_route -check_only -output_drc $check_report
+    set violations [count_violations $check_report]
+}
+puts "eco: $violations violations in the check of the whole layout"
 
 # Save the layout, then stop on any violation
 write_db $out_dir/6_eco.odb
