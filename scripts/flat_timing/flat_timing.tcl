@@ -14,10 +14,14 @@ set port_skew_limit 30
 
 # Bank port budgets of constraints/clb_bank.sdc and clb_bank_shift.sdc, in ps:
 # pin pattern, direction, largest delay outside the bank. The smallest is 0 in
-# both modes.
+# both modes. The functional budgets are reported by pin group: command
+# control, command data and mask, return control, return data, credit, scan.
 set bank_budgets(func) {
-    {cmd_* rst_n} input 300
-    {ret_* cmd_credit} output 400
+    {cmd_valid cmd_op* cmd_tag* cmd_frame* cmd_start* cmd_len* rst_n} input 300
+    {cmd_data* cmd_mask*} input 300
+    {ret_valid ret_kind* ret_tag* ret_len*} output 400
+    {ret_data*} output 400
+    {cmd_credit} output 400
     {scan_in*} input 650
     {scan_out*} output 650
 }
@@ -546,7 +550,7 @@ foreach bank $banks {
         }
 
         # Check the budget used outside the bank
-        lappend budget_lines [format "  %-8s %-6s %-28s %8.1f %8d %8.1f %8d" $bank $direction [join $patterns] $used_late $budget $used_early 0]
+        lappend budget_lines [format "  %-8s %-6s %-62s %8.1f %8d %8.1f %8d" $bank $direction [join $patterns] $used_late $budget $used_early 0]
         if {$used_late ne "" && $used_late > $budget} {
             fail [format "%s budget: %s %s uses %.1f ps of %d" $bank $direction [join $patterns] $used_late $budget]
         }
@@ -559,7 +563,7 @@ foreach bank $banks {
 
 # Report the budgets used
 puts $report "\nBank port budgets used (ps): late delay outside against the budget, early delay outside against 0"
-puts $report [format "  %-8s %-6s %-28s %8s %8s %8s %8s" bank side pins late budget early least]
+puts $report [format "  %-8s %-6s %-62s %8s %8s %8s %8s" bank side pins late budget early least]
 foreach line $budget_lines {
     puts $report $line
 }

@@ -26,8 +26,9 @@ CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 SNAP = 0.002
 
 # Via pieces whose ends the analysis moved off the cut array by up to this much (um) still
-# belong to it
-VIA_REACH = 0.1
+# belong to it. On layout R11 the middle of one M8 to M9 piece in the south strip lay
+# 0.114 um outside its 14 x 14 cut array.
+VIA_REACH = 0.2
 
 # A path whose summed drop is this far from the reported one is refused
 CLOSURE_LIMIT = 0.10
