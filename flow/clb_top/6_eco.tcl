@@ -55,12 +55,13 @@ repair_timing -hold -hold_margin 4
 set_dont_use {HB*xp67_ASAP7_75t_*}
 
 # Buffer the pins that sign-off still read over the slew limit after that
-# repair (run T2). The timer here reads 109 ps at rebuffer1635/A, which hangs
-# 128 um from its driver on a scan enable branch, where sign-off reads
-# 351 ps. A load far from its driver gets buffers at most 40 um apart (one
-# half way left 323 ps, run T3); any other net gets a strong buffer behind its
-# driver for all its loads.
-set slew_pins {rebuffer1635/A u_bank1/cmd_data[123] u_bank0/cmd_data[123] _41100_/Y u_tag_pipe.u_stage.ready_q$_SDFF_PP0_/SE}
+# repair: the bank command pins of runs T2 and R12c (u_bank2 and u_bank3
+# cmd_data[60] read 333 and 325 ps against the bank's 320 ps; repair passes
+# over nets into the banks). A load far from its driver gets buffers at most
+# 40 um apart (one half way left 323 ps, run T3); any other net gets a strong
+# buffer behind its driver for all its loads. The scan enable pins of run T2
+# left the list once repair took scan_en free.
+set slew_pins {u_bank1/cmd_data[123] u_bank0/cmd_data[123] _41100_/Y u_bank2/cmd_data[60] u_bank3/cmd_data[60] _41397_/Y}
 set far_load 50.0
 set segment_length 40.0
 
@@ -143,7 +144,7 @@ detailed_route -output_drc $out_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [regexp -all -line {^\s*violation type} [read [set drc [open $out_dir/6_eco_drc.rpt]]]]
 close $drc
 puts "eco: $violations violations after detailed routing"
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies
@@ -152,7 +153,10 @@ check_supplies
 # and buffers, by the timer's own threshold swaps, then the registers and
 # clock gates on those paths. Each flavour has the same layout cell for cell,
 # so the swaps need no new wires. The specification allows SLVT in up to 35%
-# of cells.
+# of cells. The swaps come after the repairs and the route of the changed
+# nets, on a new extraction. Made before the repairs (run R12f), they left the
+# test enable nets of the gate copies without buffers (1.36 ns of slew), as
+# repair then passed over them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1
 unset_dont_use $slvt_cells
