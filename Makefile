@@ -10,6 +10,7 @@ include tests/four_state/four_state.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/flat_timing/flat_timing.mk
 include scripts/ir_split/ir_split.mk
+include scripts/bank_budgets/bank_budgets.mk
 
 SIGNOFF_OUT := build/signoff
 
