@@ -25,35 +25,66 @@ Checks
 The signed-off bank (run B2) meets these budgets with its own slack: setup
 +27.1 ps at the slow corner and hold +9.1 ps at the fast corner.
 
-Flat timing of the routed top with the routed bank in all four places, each
-with its own extracted parasitics (``make flat-timing``, run R1), shows that
-every path across a bank boundary meets: setup +26.2 ps at the slow corner
-and hold +36.6 ps at the fast corner, the same figures in both modes. Inside
+Flat timing of the routed top (layout R12) with the routed bank in all four
+places, each with its own extracted parasitics (``make flat-timing``), shows
+that every path across a bank boundary meets: setup +33.3 ps at the slow
+corner and hold +55.6 ps at the fast corner in the functional mode. Inside
 the banks, setup is +35.6 ps and hold +11.2 ps (fast) in every copy, so the
 placement of a copy costs nothing inside it. The clock reaches the top's
-registers at each bank's pins within 17.9 ps of the bank's own registers at
-those pins, taken as the mean over a pin group, and within 34.8 ps at the
-worst pin (scan_out of u_bank1).
+registers at a bank's pins up to 45.1 ps away from the bank's own registers
+at those pins, against the check's limit of 30 ps, because the top's tree
+of layout R12 clocks its registers at 618 ps (mean, slow corner).
 
 The budgets themselves do not hold. Measured from the bank's mean register
-clock arrival, the delay outside the bank is:
+clock arrival, the late delay outside the bank at the slow corner is (layout
+R12, functional mode):
 
-========= ================= ================== ==========================
-instance  ``cmd_*`` (slow)  ``ret_*`` (slow)   ``ret_*``, shortest (fast)
-========= ================= ================== ==========================
-u_bank0   454.5 ps          554.4 ps           -9.1 ps
-u_bank1   389.5 ps          581.4 ps           +3.0 ps
-u_bank2   364.8 ps          575.8 ps           +25.8 ps
-u_bank3   407.0 ps          559.0 ps           +13.8 ps
-budget    300 ps            400 ps             0 ps
-========= ================= ================== ==========================
+======================== ======== ======== ======== ======== ======= =========
+pin group                u_bank0  u_bank1  u_bank2  u_bank3  largest budget
+======================== ======== ======== ======== ======== ======= =========
+command control          293.1    277.4    262.1    236.2    293.1   300 in
+command data and mask    397.4    383.7    380.8    338.5    397.4   300 in
+return control           502.8    518.9    499.1    522.4    522.4   400 out
+return data              480.3    426.0    515.7    470.3    515.7   400 out
+credit                   452.4    600.0    436.5    411.3    600.0   400 out
+scan in                  138.4    548.1    172.3    445.0    548.1   650 in
+scan out                 402.4    441.1    438.8    410.1    441.1   650 out
+======================== ======== ======== ======== ======== ======= =========
 
-The crossings meet because the pins with the longest outside delay have short
-paths inside the bank. A single budget over all command inputs and all
-return outputs cannot express that: the routed bank timed alone with 450 and
-570 ps, which would cover the figures above, misses setup by 93.7 ps at its
-input side (``cmd_mask`` into ``u_ctrl.rmw_mask``) and by 76.8 ps at its
-output side (``ret_data``). One set of budgets that holds for all four
-placements therefore needs budgets by pin group (the mask and data bits
-apart from the control bits), and is open. The scan ports use at most
-439.7 ps of their 650 ps at every copy.
+Command control is the valid, operation, tag, frame, start and length pins
+with ``rst_n``; return control the valid, kind, tag and length pins. The
+shortest outside delay of every group is above 0 at the fast corner (7.1 ps
+at the least, on ``ret_data`` of ``u_bank1``). The crossings meet because the
+pins with the longest outside delay have short paths inside the bank.
+
+Budgets by pin group
+--------------------
+
+Rounding each group's largest outside delay up to 10 ps gives one set that
+covers all four placements: command control 300 ps, command data and mask
+400 ps, return control 530 ps, return data 520 ps, credit 610 ps, and the
+scan ports 650 ps as now. The routed bank of run B2, timed alone at the slow
+corner with these budgets and its own extracted parasitics, gives
+(``make bank-budget-groups``, which sets each group's delay from the mean
+register arrival on the extracted wires):
+
+===================== ========= ================================================
+pin group             slack     worst end
+===================== ========= ================================================
+command control       +63.8 ps  ``u_ctrl.rmw_mask[4]``
+command data and mask +100.1 ps ``u_ctrl.rmw_data[228]``
+return control        +118.8 ps ``ret_kind[1]``
+return data           -33.1 ps  ``ret_data[30]``
+credit                +63.1 ps  ``cmd_credit``
+===================== ========= ================================================
+
+So the set holds except for return data: the top takes up to 515.7 ps
+outside ``u_bank2``, and the bank needs 33.1 ps more than the 359 ps that a
+520 ps budget leaves it (909 ps less 30 ps of uncertainty), on its
+``ret_data`` output paths. The two worst pins are not the same pin, which is
+why flat timing meets. Closing it needs a faster return data path in the
+bank (its output registers nearer the pins) or in the top (the return queues
+nearer the banks), then the budgets written into the bank's constraints, the
+bank signed off again and the top rebuilt on its new views. None of that has
+been done; the bank's constraints still hold the single budgets above, and
+the item stays open.

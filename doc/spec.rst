@@ -445,15 +445,15 @@ bank is built with ``DECODE_WORDS`` = 8, the planned width of the decoder.
 level                          estimate       after synthesis    placed and routed
 ============================== ============== ================== =================================
 bank                           26,000         13,873 (run S1)    18,636 (run B2)
-top                            17,000         38,800 (run F1)    72,320 (run R11)
-whole design, four banks       about 121,000  94,292             146,864 (runs B2 and R11)
+top                            17,000         38,800 (run F1)    72,463 (run R12)
+whole design, four banks       about 121,000  94,292             147,007 (runs B2 and R12)
 ============================== ============== ================== =================================
 
 Placed and routed counts include clock tree, repair and hold cells, and leave
 out taps and fill. Nothing was padded or cut to meet the estimates. The top
 holds 17,409 registers against the 6,600 of the first plan (finding R10 of
 the design review). On the clock tree of run R1, 24,317 of its 89,183 placed
-cells were hold cells; on that of run R11 about 7,000 of 72,320 are.
+cells were hold cells; on that of run R12 about 6,300 of 72,463 are.
 
 Bank master
 ~~~~~~~~~~~
@@ -658,6 +658,16 @@ of the 1,502 M7 tracks, and the routed top uses 242 to 380 M7 tracks over a
 bank (a count of the vertical M7 wires in the routed DEF), so a denser M7
 would have fitted, but it is not needed.
 
+The regular M6 pairs (8.64 um pitch) left the last pair 4.6 um below the
+band's top edge, and on that grid the band's top rows under the channel
+between the bank columns had the worst drop of the top (run T5: 10.9 mV on
+VDD and 12.2 mV on VSS, of which 2.9 and 3.4 mV on M5 and 2.4 and 3.3 mV on
+M6). The routing stage therefore adds one M6 pair along each of the band's
+top and bottom rows, inside the banks' halo, with a V5 via to every M5 strap
+and a V6 via to every M7 strap of its net. With those pairs the top's drop
+is 1.21% on VDD (8.46 mV, at a port driver on the north edge) and 1.21% on
+VSS (8.50 mV, at a clock leaf in the band) (run T6, layout R12c).
+
 For the cell nodes the calculation is rougher. The VDD node in the north
 strip should lose most of its M7 share (3.6 mV) to the new M8 strap in the
 strip and about half of its M8 share to the denser M8, and the VSS node in
@@ -692,8 +702,12 @@ The tree is built in four parts, in this order:
 1. Every clock gate is copied once for each cluster of its registers, of at
    most 24 registers within a half perimeter of 30 um, and each copy is placed
    at its cluster's centre. The copies share the gate's clock, enable and test
-   enable, and are ICGx1 like the gate, because each drives only the leaf
-   buffer that the tree builder puts below it. A gate of a few hundred
+   enable nets, which repair then buffers (``scan_en`` is held free of its
+   case analysis for that repair, or the timer reads no slew on its nets).
+   Gate and copies take ICGx2p67DC in LVT: its enable and test enable pins
+   reach M2, where the ICGx1's two M1 pins 36 nm apart left spacing
+   violations, and its enable setup at the slow corner is about 30 ps shorter
+   than the RVT cell's. A gate of a few hundred
    registers spread over the band otherwise gets a tree of five levels below
    it and is clocked 230 to 300 ps before its registers, which its enable path
    loses (run C1). With the copies every gate drives one leaf, so it leads its
@@ -717,7 +731,8 @@ The tree is built in four parts, in this order:
    ungated tree that brings the SRAM's own clock nearest the registers' mean
    (the choice is made twice, the second time with the buffer's delay to its
    SRAM known), and ``axil_clk`` is delayed at its root by BUFx4 cells until
-   its registers are clocked with those of ``clk``.
+   its registers are clocked with those of ``clk``. An SRAM still clocked
+   before the first register gets BUFx2 cells in front of its buffer.
 
 The scan chains are then reordered so that the flops of one clock leaf follow
 each other, and hold is padded with buffers and the kit's delay cells. The
@@ -728,7 +743,20 @@ the run table.
 The aim is an insertion delay of about 350 ps and gates within 60 ps of their
 registers. The insertion delay is bound by the bank branch: its far pins lie
 about 270 um of wire from the port, which gives them about 280 ps at the slow
-corner on M5, and the bank adds its own 284 ps.
+corner on M5, and the bank adds its own 284 ps. In layout R12 the registers
+are clocked at 618 ps (mean, slow corner), the bank pins at 324 to 335 ps,
+and no gate leads its registers by more than 57.9 ps.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps in RVT and LVT. At the top, after the tree, every register
+and clock gate on a path that misses setup is swapped to LVT, and the last
+stage swaps the cells of the paths that still miss to SLVT on the extracted
+routed layout, the timer's own threshold swaps first and then registers and
+gates. The flavours share each cell's layout, so the swaps need no new wires.
+Layout R12 holds 1,929 SLVT cells of 72,463 (2.7%, against the limit of 35%);
+the bank holds none.
 
 Scan
 ----

@@ -340,6 +340,72 @@ cells. A dash means that the stage did not produce the figure.
      - 72,320 placed
      - \-
      - `t1-top-signoff.rst`_
+   * - R12a
+     - clb_top
+     - final layout (LVT gates and late registers, SLVT swaps, buffered test enables)
+     - +6.6
+     - \-
+     - +8.8
+     - 0
+     - 0
+     - 72,364 placed
+     - \-
+     - `r12-vt-and-straps.rst`_
+   * - R13
+     - clb_top
+     - tree (band-edge M6 pairs in the floorplan), stopped
+     - -210.1 (tree)
+     - \-
+     - +11.4 (fast)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r12-vt-and-straps.rst`_
+   * - R12c
+     - clb_top
+     - final layout (R12a's tree, band-edge M6 pairs)
+     - +9.7
+     - 0
+     - -6.9 (fast)
+     - 0
+     - 0
+     - 72,464 placed
+     - \-
+     - `r12-vt-and-straps.rst`_
+   * - T6
+     - clb_top
+     - sign-off of R12c, slack, electrical and ir only (FAIL: electrical, 3 pins)
+     - +9.5
+     - 0
+     - +7.3
+     - \-
+     - \-
+     - 72,464 placed
+     - \-
+     - `r12-vt-and-straps.rst`_
+   * - R12f
+     - clb_top
+     - ECO with SLVT swaps ahead of repair, stopped
+     - \-
+     - \-
+     - -7.0 (fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r12-vt-and-straps.rst`_
+   * - R12
+     - clb_top
+     - final layout (R12c's route, ECO as committed)
+     - +1.8
+     - 0
+     - -7.0 (fast)
+     - 0
+     - 0
+     - 72,463 placed
+     - \-
+     - `r12-vt-and-straps.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
@@ -350,6 +416,7 @@ cells. A dash means that the stage did not produce the figure.
 .. _r1-top-route.rst: r1-top-route.rst
 .. _t1-top-signoff.rst: t1-top-signoff.rst
 .. _r2-clock-tree.rst: r2-clock-tree.rst
+.. _r12-vt-and-straps.rst: r12-vt-and-straps.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.
