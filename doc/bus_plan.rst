@@ -11,40 +11,40 @@ no room for one.
 The slack column gives the worst slack of the paths to and from each bus
 from flat timing of the routed top with the routed bank in all four places,
 each with its extracted parasitics (``make flat-timing`` on the final layout
-of run R1, after its ECO stage): setup at
+of run R12, after its ECO stage): setup at
 the slow corner and hold at the fast corner, in the functional mode. The
 SRAM views are typical only, so paths through the SRAMs are estimates.
 
 Top buses
 ---------
 
-=========================== ======= ================================ ================================ =======================
-bus                         bits    registers                        route                            slack (setup / hold), R1
-=========================== ======= ================================ ================================ =======================
-L2 request                  339     skid buffer in the north strip,  north edge outside the middle     -45.0 / +6.8 ps
+=========================== ======= ================================ ================================ ==========================
+bus                         bits    registers                        route                            slack (setup / hold), R12
+=========================== ======= ================================ ================================ ==========================
+L2 request                  339     skid buffer in the north strip,  north edge outside the middle     -0.2 / +5.0 ps
                                     tag stage in the band            fifth, M7 across bank row A
-L2 response                 266     response register in the         the same, M7 across row A         -10.0 / +29.7 ps
+L2 response                 266     response register in the         the same, M7 across row A         +43.3 / +19.6 ps
                                     corridor, skid buffer in the
                                     north strip
-scheduler miss              43      miss register in the band,       south edge, M7 across row B       +41.9 / +36.8 ps
+scheduler miss              43      miss register in the band,       south edge, M7 across row B       +114.1 / +18.3 ps
                                     skid buffer in the south strip
-scheduler fill              299     skid buffer in the south strip,  south edge, M7 across row B       +36.4 / +24.7 ps
+scheduler fill              299     skid buffer in the south strip,  south edge, M7 across row B       +78.9 / +14.6 ps
                                     fill register in the band
-scheduler eviction          293     load bus register in the band,   south edge, M7 across row B       +7.4 / +37.6 ps
+scheduler eviction          293     load bus register in the band,   south edge, M7 across row B       +81.0 / +20.5 ps
                                     entries and port register in
                                     the south strip
-bank command, each bank     316     command control register facing  band to the bank's pin edge       +88.7 / +65.3 ps
+bank command, each bank     316     command control register facing  band to the bank's pin edge       +110.4 / +77.5 ps
                                     the bank, data and mask register  on M5
                                     for each bank row
-bank return, each bank      273     bank return register, response   bank pin edge to the band         +26.2 / +48.3 ps
+bank return, each bank      273     bank return register, response   bank pin edge to the band         +33.3 / +55.6 ps
                                     queue in the band
-passing bus                 544     station one just inside the      middle fifth, M7 over the banks,  -70.4 / +5.4 ps
+passing bus                 544     station one just inside the      middle fifth, M7 over the banks,  +27.7 / -9.1 ps
                                     band's south edge, station two   M3 and M5 in the channel
                                     just inside its north edge
-AXI4-Lite                   98      slave at the band's west edge    west edge                          +496.5 / +14.1 ps
-scan chains 8 to 39         64      one retiming flop each way at    west edge to each bank's pin      shift mode: +9,116 / +36.6 ps
+AXI4-Lite                   98      slave at the band's west edge    west edge                          +530.0 / +13.8 ps
+scan chains 8 to 39         64      one retiming flop each way at    west edge to each bank's pin      shift mode: +9,124 / +55.6 ps
                                     the top                          edge
-=========================== ======= ================================ ================================ =======================
+=========================== ======= ================================ ================================ ==========================
 
 The command and return buses of the four banks come to about 589 bits a bank,
 within the specification's estimate of 600. No bus needs a feedthrough or a
@@ -77,11 +77,11 @@ the uncontended run, or the run fails. The fill took 36 cycles in the same
 run when it queued behind other fills. The figures are from ``tb/run.sh
 verilator`` at commit ``34e078f``.
 
-Three buses miss setup at the slow corner: the L2 request at 8 endpoints,
-the L2 response at 31 and the passing bus at 18, all on paths from or to
-their ports, whose registers the clock reaches late (up to 773.5 ps on the
-passing bus's output registers). The bank buses' figures are the worst of the
-four copies.
+One L2 request endpoint misses setup by 0.2 ps at the slow corner, and one
+passing-bus input (``pass_in[26]`` to station one) misses hold by 9.1 ps at
+the fast corner, both on paths from a port. Sign-off of the top alone read
+that input's hold at +7.3 ps on layout R12c (run T6). The bank buses'
+figures are the worst of the four copies.
 
 A read hit without contention takes 12 edges with ``DECODE_WORDS`` = 8, one
 edge inside the specification's limit of 13. The passing bus keeps exactly two
