@@ -406,6 +406,17 @@ cells. A dash means that the stage did not produce the figure.
      - 72,463 placed
      - \-
      - `r12-vt-and-straps.rst`_
+   * - T7
+     - clb_top
+     - whole sign-off of R12 (PASS)
+     - +9.9
+     - 0
+     - +6.4
+     - \-
+     - 0
+     - 72,463 placed
+     - 12,938
+     - `r12-vt-and-straps.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst

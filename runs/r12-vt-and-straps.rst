@@ -154,3 +154,34 @@ router violations              0              0
 
 The fast hold miss in the router's timer is at ``u_pass_south.bus_q[26]``
 from ``pass_in[26]``; sign-off read +7.3 ps there on R12c.
+
+T7: whole sign-off of layout R12
+--------------------------------
+
+``signoff run signoff/clb_top.toml --record`` on layout R12, with the bank's
+views and report of run B2, ended::
+
+    SIGNOFF PASS clb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================== =========================== ===========================
+figure                         T4 (layout R1)              T7 (layout R12)
+============================== =========================== ===========================
+setup, slow corner             -155.4 ps at 102 endpoints  +9.9 ps
+hold, fast corner              +6.6 ps                     +6.4 ps
+static drop, VDD / VSS         2.60% / 2.43%               1.21% / 1.21%
+slew, capacitance              within limits               within limits
+DRC, LVS, routing              clean                       clean
+power (typical, sign-off's)    305.6 mW                    318.9 mW
+cell area                      12,549 um2                  12,938 um2
+wire length                    1.505 m                     1.477 m
+============================== =========================== ===========================
+
+The DRC check ran its deck on 177 of the die's 882 windows, as the command
+draws them, and left 191,027 markers in 15 rules that stock blocks break too
+unjudged. The LVS check traced the GDS's metal and vias to the cells' pins;
+the kit has no LVS deck, so no device was extracted. The timing checks took
+the bank as its Liberty views, not flat; flat timing of both levels is the
+project's own check (``make flat-timing``), which still fails on layout R12
+(the pending file). The run took 65 minutes, of which the constraint audit
+of every port at the slow corner took the last 40. The figures were
+recorded in runs/signoff.csv.

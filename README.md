@@ -11,7 +11,7 @@ in exactly two cycles.
 
 ![Routed top level](doc/top_routed.png)
 
-The picture shows the routed top level (run R11): the L2 strip at the north
+The picture shows the routed top level (run R12): the L2 strip at the north
 edge, bank row A, the central band with the eight tag SRAMs beside their
 banks, bank row B and the scheduler strip. Over the banks the top routes on
 M7 alone.
@@ -36,20 +36,20 @@ Each figure names the run that made it. Runs are described in
 | bank clock, slow corner, signed-off parasitics | 909 ps | setup +27.1 ps, hold +9.1 ps (fast) | run B2 |
 | bank static IR drop | 0.5% | 0.26% | run B2 |
 | bank DRC, LVS, routing | clean | clean | run B2 |
-| top clock, slow corner, extracted parasitics | 909 ps | setup -94.6 ps at 447 endpoints (open) | run T5 (R11 layout); -155.4 ps on the R1 layout (run T4) |
-| top hold, both corners | 0 | +2.0 ps in sign-off; flat timing -11.4 ps (fast) at one passing-bus endpoint (open) | run T5, `make flat-timing` |
-| top static IR drop | 1.5% | 1.56% VDD, 1.74% VSS | run T5; 2.60% and 2.43% on the R1 grid (run T4) |
-| top slew, capacitance, fanout | within limits | 630 pins over the slew limit, all on scan-enable pins of gate copies (open) | run T5 |
-| top DRC, LVS, routing | clean | router: 0 violations (run R11); sign-off DRC and LVS clean on the R1 layout, not run on R11 | run R11, T4 |
-| top clock tree | gates within about 60 ps of their registers | registers at 541 ps (slow, mean), gates at most 70.9 ps ahead, none over 100 ps | run R11 |
-| top hold cells | few on scan inputs | 7,049 after global route (2,063 on scan inputs), against 24,317 | runs R11, R1 |
-| flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +5.5 ps, top -109.5 ps (slow setup); top hold -11.4 ps (fast, one endpoint) | `make flat-timing`, run R11 |
+| top clock, slow corner, extracted parasitics | 909 ps | setup +9.9 ps; -94.6 ps on layout R11 (run T5) | run T7 (layout R12) |
+| top hold, both corners | 0 | +6.4 ps (fast) in sign-off; flat timing -9.1 ps (fast) at one passing-bus input (open) | run T7, `make flat-timing` on R12 |
+| top static IR drop | 1.5% | 1.21% VDD, 1.21% VSS; 1.56% and 1.74% on layout R11 (run T5) | run T7 |
+| top slew, capacitance, fanout | within limits | within limits; 630 test enable pins over the slew limit on layout R11 (run T5) | run T7 |
+| top DRC, LVS, routing | clean | clean (DRC on the 177 windows that the sign-off command draws) | run T7 |
+| top clock tree | gates within about 60 ps of their registers | registers at 539 ps (slow, mean, sign-off's extraction; 515 to 563 ps), gates at most 57.9 ps ahead at the tree stage | runs R12, T7 |
+| top hold cells | few on scan inputs | 6,338 after global route (1,286 on scan inputs), against 24,317 on layout R1 | runs R12, R1 |
+| flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +33.3 ps, top -0.2 ps at one L2 request endpoint (slow setup); top hold -9.1 ps (fast, one endpoint) | `make flat-timing`, layout R12 |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
-| top size | 17,000 cells (estimate) | 38,800 cells after synthesis, 17,409 of them registers; 72,320 placed with tree, hold and repair cells | F1, R11 |
-| whole design | about 121,000 cells as placed | 146,864 placed (four banks of 18,636 and the top) | B2, R11 |
+| top size | 17,000 cells (estimate) | 38,800 cells after synthesis, 17,409 of them registers; 72,463 placed with tree, hold and repair cells | F1, R12 |
+| whole design | about 121,000 cells as placed | 147,007 placed (four banks of 18,636 and the top) | B2, R12 |
 | bank utilization | 52% | 54.1% placed | P1, `make check-floorplan` |
-| SLVT share | at most 35% | 0% of the routed bank's 18,636 and the routed top's 72,320 cells | `make check-vt`, runs B2, R11 |
-| scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through, the top's ordered by clock leaf | `make scan-shift-top`, run R11 |
+| SLVT share | at most 35% | 0% of the routed bank's 18,636 cells, 2.7% (1,929) of the routed top's 72,463 | `make check-vt`, runs B2, R12 |
+| scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through, the top's ordered by clock leaf | `make scan-shift-top`, layout R12 |
 | outline | twice as tall as wide | 208.24 x 416.61 um | F1 |
 
 Figures that rest on the fakeram views, which are typical only, are estimates.
@@ -63,27 +63,28 @@ monitor that measures every bus's latency, the constraints of both modes, and
 the bank partition, which is signed off (`signoff run signoff/clb_bank.toml`
 gave SIGNOFF PASS, run B2).
 
-The top was rebuilt with a designed clock tree (gate copies beside their
-registers, a bank branch sharing its trunk with the register tree, scan
-chains ordered by clock leaf) and a power grid sized by calculation (an M7
-strap pair on each bank column's centre line, M8 at 10.8 um). The new layout
-(run R11) routes with no router violation and gives setup -94.6 ps at 447
-endpoints at the slow corner in sign-off, against -155.4 ps for the old tree, a static drop of
-1.56% (VDD) and 1.74% (VSS) against 2.60% and 2.43%, and 72,320 placed
-cells against 89,183. Only `slack`, `electrical` and `ir` of the sign-off
-command were run on it (run T5); a whole sign-off run of the new layout has
-not been made yet.
+The top has a designed clock tree (gate copies beside their registers, a
+bank branch sharing its trunk with the register tree, scan chains ordered by
+clock leaf), a power grid sized by calculation (an M7 strap pair on each bank
+column's centre line, M8 at 10.8 um, an M6 pair along each edge of the
+band), LVT clock gates and LVT registers on its late paths, and SLVT swaps on
+the paths that still missed after routing (2.7% of its cells). Its layout
+R12 routes with no router violation, and the whole sign-off run of it (run
+T7) passed every check of the sign-off command: setup +9.9 ps at the slow
+corner, hold +6.4 ps at the fast corner, a static drop of 1.21% a rail, slew
+and capacitance within their limits, and DRC, LVS and routing clean. The run
+was made on layout R12 as built stage by stage in this checkout; `make
+signoff` from a clean checkout has not been run on it.
 
-Open, and listed in signoff/pending: setup at the slow corner, on the tag
-stage's control and gate enables, which wait for the tag compares; slew on
-the scan-enable pins of the gate copies, which hang on their gate's scan
-enable net without buffers; the static drop at the mouth of the channel
-between the bank columns, beside the passing bus's north station; the L2
-request and response port paths and one passing-bus hold endpoint in flat
-timing; and the bank budgets, which are not yet set by pin group. The passing
-bus's bit order differs between its south and north edges
-(doc/integration.rst), so abutting channels do not meet bit for bit. The top
-level, and so the design, is not signed off.
+Open, and listed in signoff/pending: the project's flat timing across both
+levels (top setup -0.2 ps at one L2 request endpoint, hold -9.1 ps at one
+passing-bus input, port-register clock spread of 35.6 and 32.2 ps against
+30, and top registers up to 45.1 ps from a bank's at its pins against 30);
+and the bank budgets, where budgets by pin group hold for all four
+placements except return data, which the bank misses by 33.1 ps
+(doc/budgets.rst). The passing bus's bit order differs between its south and
+north edges (doc/integration.rst), so abutting channels do not meet bit for
+bit. The design is not signed off while the project's own checks fail.
 
 ## Using the repository
 
@@ -102,8 +103,9 @@ checks: the floorplan and SLVT checks, the scan shift simulation through
 every chain, flat timing across both levels in both modes at the slow and
 fast corners, and the four-state check, each with its self-test. Other
 targets: `make bank-final`, `make bank-views`, `make top-final` (the top to
-its GDS), `make flat-timing` and `make model` (the protocol models, outside
-CI).
+its GDS), `make flat-timing`, `make ir-split` (the drop of a sign-off run
+split by layer), `make bank-budget-groups` (the routed bank's slack against
+budgets by pin group) and `make model` (the protocol models, outside CI).
 
 `make handoff` collects the GDS, abstract LEF, Liberty at the slow, fast and
 typical corners, netlist, SPEF, SDC of both modes and final database of each
@@ -128,5 +130,5 @@ platform of the OpenROAD flow scripts must be installed at
 - doc/design_review.rst: the review findings and the tests that cover them
 - doc/protocol_model.rst: the protocol models and what they found
 - doc/bus_plan.rst: every top-level bus, its registers, route, slack and latency
-- doc/budgets.rst: the one set of bank budgets and what has checked it
+- doc/budgets.rst: the bank budgets, the outside delays by pin group in all four placements, and what has checked them
 - runs/: the table of runs and a record of each run that decided something
