@@ -618,6 +618,28 @@ port drivers at the north edge above the corridor on VDD (``output34635``)
 and the repeaters in the band's top row beside bank 1 on VSS
 (``load_slew43090``).
 
+On layout R12 (run T7) the worst cell nodes split as follows; the split of
+the worst VSS bank node sums to 5.50 of its 6.34 mV (-13.2%), outside the
+script's tolerance, so ``make ir-split`` fails on that run and no bank
+figures of it are given. The M5 straps carry the largest share at both cell
+nodes.
+
+======== ========================= =========================
+level    VDD cell, T7              VSS cell, T7
+======== ========================= =========================
+M1 to V4 0.9 mV                    1.6 mV
+M5       3.4 mV                    1.8 mV
+V5       0.6 mV                    0.7 mV
+M6       2.4 mV                    1.0 mV
+V6 to M7 0.7 mV                    1.7 mV
+V7 to V8 0.1 mV                    1.3 mV
+path sum 8.1 mV                    8.2 mV
+node     8.46 mV, 1.21%            8.51 mV, 1.22%
+======== ========================= =========================
+
+The VDD node is an L2 port driver in the north strip's top row
+(``output34845``), the VSS node a clock leaf in the band (``clkbuf_leaf_1730_clk``).
+
 Three things set the drop of a bank. The M7 strap nearest the bank's centre
 line was 3.8 um (VDD) and 4.4 um (VSS) from it, so the M6 pins carried most of 73 mA over that
 distance. That strap then collected the current of all 27 pins and took it
