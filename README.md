@@ -86,6 +86,12 @@ placements except return data, which the bank misses by 33.1 ps
 north edges (doc/integration.rst), so abutting channels do not meet bit for
 bit. The design is not signed off while the project's own checks fail.
 
+Known weaknesses of the project's own scripts: `make ir-split` fails on run
+T7, whose worst VSS bank node its single path sums to 13.2% under the
+voltage file (the cell nodes split within 5%); `make bank-budget-groups`
+reports each group's slack and judges nothing, and was not run on a bad
+input; the bus plan gives no repeater counts read from the final database.
+
 ## Using the repository
 
 The test command is `make ci`. It checks the generated vectors, runs the unit
