@@ -11,6 +11,7 @@ include scripts/scan_shift/scan_shift.mk
 include scripts/flat_timing/flat_timing.mk
 include scripts/ir_split/ir_split.mk
 include scripts/bank_budgets/bank_budgets.mk
+include scripts/bus_repeaters/bus_repeaters.mk
 
 SIGNOFF_OUT := build/signoff
 

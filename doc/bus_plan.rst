@@ -46,6 +46,38 @@ scan chains 8 to 39         64      one retiming flop each way at    west edge t
                                     the top                          edge
 =========================== ======= ================================ ================================ ==========================
 
+Repeaters
+---------
+
+``make bus-repeaters`` counts the repeaters of each bus in the final netlist
+and DEF of layout R12: the buffers, inverters and delay cells on a bit's wire
+between the bus's end (a port or a bank pin) and the first cell that is not
+a repeater, followed forward from a driving end and backward from a
+receiving one. Hold delay cells count as repeaters. "Most" is the largest
+number on one bit, and the spacing is the mean Manhattan distance between
+consecutive cells of a chain, from the end to its last repeater.
+
+================================ ===== ========= ==== ==========
+bus                              ends  repeaters most spacing
+================================ ===== ========= ==== ==========
+L2 request                       338   1,367     6    12.7 um
+L2 response                      265   974       6    9.7 um
+scheduler miss                   42    118       3    13.8 um
+scheduler fill                   298   1,255     4    16.9 um
+scheduler eviction               292   643       4    16.1 um
+bank command, four banks         1,268 1,457     6    78.6 um
+bank return, four banks          1,092 2,928     9    72.7 um
+passing bus, into station one    544   1,970     7    36.0 um
+passing bus, between stations    544   1,471     4    27.2 um
+passing bus, out of station two  544   2,658     8    32.1 um
+AXI4-Lite                        98    101       2    1.1 um
+scan chains 8 to 39, ports       64    253       7    20.7 um
+================================ ===== ========= ==== ==========
+
+The count stops at the first logic cell, so repeaters behind the bus's first
+gate inside the top are not counted, and a repeater that serves bits of two
+buses counts in both.
+
 The command and return buses of the four banks come to about 589 bits a bank,
 within the specification's estimate of 600. No bus needs a feedthrough or a
 repeater slot in the bank master: the top crosses the banks on M7, which the

@@ -90,7 +90,8 @@ Known weaknesses of the project's own scripts: `make ir-split` fails on run
 T7, whose worst VSS bank node its single path sums to 13.2% under the
 voltage file (the cell nodes split within 5%); `make bank-budget-groups`
 reports each group's slack and judges nothing, and was not run on a bad
-input; the bus plan gives no repeater counts read from the final database.
+input; `make bus-repeaters` counts repeaters only up to a bus's first logic
+cell.
 
 ## Using the repository
 
@@ -111,7 +112,8 @@ fast corners, and the four-state check, each with its self-test. Other
 targets: `make bank-final`, `make bank-views`, `make top-final` (the top to
 its GDS), `make flat-timing`, `make ir-split` (the drop of a sign-off run
 split by layer), `make bank-budget-groups` (the routed bank's slack against
-budgets by pin group) and `make model` (the protocol models, outside CI).
+budgets by pin group), `make bus-repeaters` (the repeaters of each bus in
+the final layout) and `make model` (the protocol models, outside CI).
 
 `make handoff` collects the GDS, abstract LEF, Liberty at the slow, fast and
 typical corners, netlist, SPEF, SDC of both modes and final database of each
