@@ -159,7 +159,9 @@ T7: whole sign-off of layout R12
 --------------------------------
 
 ``signoff run signoff/clb_top.toml --record`` on layout R12, with the bank's
-views and report of run B2, ended::
+views and report of run B2, ended as below. Layout R12 was built with the
+scripts of commit ``3e06840``, and the run read the pending list as committed
+in ``694596e``::
 
     SIGNOFF PASS clb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 

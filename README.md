@@ -24,13 +24,15 @@ reason from a report, a review or a failing test.
 ## Targets and results
 
 Each figure names the run that made it. Runs are described in
-[runs/](runs/README.rst); `signoff` runs name their configuration.
+[runs/](runs/README.rst); `signoff` runs name their configuration. Layout
+R12 and its sign-off run T7 come from the scripts of commit `3e06840`, with
+the pending list as committed in `694596e`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, hits spread over banks | 1,000 sectors per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off of `clb_top` (run T4) |
-| hit latency, request to response port register | at most 13 cycles | 12 | bench `+test=latency`, run T4 |
-| passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T4 |
+| hit throughput, hits spread over banks | 1,000 sectors per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off of `clb_top` (run T7) |
+| hit latency, request to response port register | at most 13 cycles | 12 | bench `+test=latency`, run T7 |
+| passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T7 |
 | coverage of lines and branches | 90% | 99.6% and 98.4% of the top | `make function-top` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top), survivors listed in runs/; 30 of 30, 20 of 20 (bank) | `make function-top`, `make function-bank` |
 | bank clock, slow corner, signed-off parasitics | 909 ps | setup +27.1 ps, hold +9.1 ps (fast) | run B2 |
