@@ -12,8 +12,8 @@ floorplan and placement it keeps.
 The causes
 ----------
 
-Setup. The worst paths of T5 (``report_failing_paths`` on layout R11 with
-its extraction) ran from RVT registers (``SDFHx1_ASAP7_75t_R``, 125 to 130 ps
+Setup. The worst paths of T5 (the router's report of failing paths by
+register, on layout R11 with its extraction) ran from RVT registers (``SDFHx1_ASAP7_75t_R``, 125 to 130 ps
 from clock to output) through the hazard compares to the enables of RVT
 clock gates, whose enable setup is 111 to 122 ps at the slow corner. By the
 kit's slow Liberty, the LVT gate asks 74 ps at the sharpest clock edge and the
@@ -24,8 +24,9 @@ Slew. Each gate's copies share its test enable net. The functional
 constraints hold ``scan_en`` at 0, and the timer then reads no slew on its
 nets (0 ps at ``u_ret_arb.g_result[3].u_gate.u_cell_copy28/SE`` with the
 case analysis, 1,126 ps without), so repair passed over them; sign-off reads
-the slew in both modes. ``repair_design -case_ports`` buffered only the nets
-of the port itself, not those behind its buffers.
+the slew in both modes. The repair's own option for ports under case
+analysis buffered only the net of the port itself, not those behind its
+buffers.
 
 Drop. ``make ir-split`` stopped on layout R11 (it found no V8 via under one
 M8 to M9 piece in the south strip; a copy that takes a single cut there gave
@@ -75,9 +76,10 @@ also left one tag SRAM 12 ps before the first register with the best of its
 twelve nearest leaves, which the tree stage's check refused; this gave the
 delay above. A choice among 24 leaves did not help there, and on R11's
 placement it picked other leaves for five SRAMs than R12's tree, so the
-stage keeps twelve. R13 went no further, and the pairs are added in the routing stage instead, with the
-same shapes and vias as the grid generator made in R13's floorplan (19 V6
-and 48 V5 vias on each strap; the generator also put one V6 on each of two
+stage keeps twelve. R13 went no further, and the pairs are added in the
+routing stage instead, with the same shapes and vias as the grid generator
+made in R13's floorplan (19 V6 and 48 V5 vias on each strap; the generator
+also put one V6 on each of two
 narrow M7 pieces at the die's edge, which the routing stage leaves out).
 
 R12a, R12c, R12f and the final layout R12
