@@ -699,10 +699,12 @@ estimated at 6 to 8 mV (0.9 to 1.1%) and must be confirmed by analysis.
 Status
 ~~~~~~
 
-The figures of run T4 are measured. The new grid is calculated and has not
-yet been built, routed or analyzed. As an experiment, the power-grid analysis
-of the layout tool on the unchanged T4 grid gave 2.28% on VDD and 2.23% on
-VSS. It spreads a bank's current along its pins, where sign-off lumps it, so
+The figures of run T4 are measured on the old grid. The new grid was built
+and routed in layouts R11 and R12: sign-off read 1.56% (VDD) and 1.74% (VSS)
+on R11 (run T5), and 1.21% on each rail on R12 with the band-edge M6 pairs
+(runs T6 and T7), against the calculation's aim of 1.2%. As an experiment,
+the power-grid analysis of the layout tool on the unchanged T4 grid gave
+2.28% on VDD and 2.23% on VSS. It spreads a bank's current along its pins, where sign-off lumps it, so
 its bank nodes read 6.6 to 6.9 mV against 17.0 to 18.2 mV. It is therefore
 no check of the bank figures above.
 
