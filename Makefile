@@ -79,19 +79,23 @@ signoff-top: top-final
 	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_OUT)/clb_top
 
 # Every level from a clean checkout to GDS, the sign-off command on each and
-# the project's own checks of the layouts. Every step runs, and the target
-# fails if any step failed.
-SIGNOFF_STEPS := signoff-bank signoff-top check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
+# the project's own checks of the layouts. The top is laid out while the
+# bank's sign-off runs, since it needs only the bank's views; the top's
+# sign-off reads the bank's report, so it comes after both. Every step runs,
+# and the target fails if any step failed.
+SIGNOFF_STEPS := signoff-top check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
 	scan-shift-bank scan-shift-top scan-shift-selftest flat-timing flat-timing-selftest four-state four-state-selftest
 
 signoff:
 	@failed=""; \
+	echo "signoff: signoff-bank and top-final side by side"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-bank top-final || failed=" signoff-bank/top-final"; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps and the two levels passed"
 
 # Protocol models, outside CI
 model:
