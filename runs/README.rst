@@ -417,6 +417,149 @@ cells. A dash means that the stage did not produce the figure.
      - 72,463 placed
      - 12,938
      - `r12-vt-and-straps.rst`_
+   * - T8
+     - both
+     - make signoff from a clean checkout of fad356c (PASS at both levels)
+     - +27.1 bank, +9.9 top
+     - 0
+     - +9.1, +6.4
+     - \-
+     - 0
+     - 18,636 and 72,463 placed
+     - 2,626 and 12,938
+     - `r14-ports-and-budgets.rst`_
+   * - B3
+     - clb_bank
+     - final layout, budgets by pin group, pins from the pin placer
+     - +24.1
+     - 0
+     - +7.0 (fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - B4
+     - clb_bank
+     - final layout, budgets by pin group, pins frozen
+     - +30.0
+     - 0
+     - +6.2 (fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - R14
+     - clb_top
+     - global route after the tree on B4's views (stopped)
+     - -72.6
+     - \-
+     - \-
+     - 16
+     - 3,979 after 5 passes
+     - \-
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - PM1
+     - clb_top
+     - placement, passing bus bit for bit
+     - -161.9
+     - -1,500
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - PM2
+     - clb_top
+     - placement, passing bus bit for bit, B3's timing views
+     - -155.6
+     - -2,819
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - R14p
+     - clb_top
+     - tree, port registers balanced (first version)
+     - -129.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - R14d
+     - clb_top
+     - final layout, port registers balanced
+     - -105.2
+     - \-
+     - +6.4 (fast)
+     - 0
+     - 0
+     - 72,352 placed
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - R14e
+     - clb_top
+     - R14d's route, ECO swap on the extraction; sign-off slack and electrical
+     - -18.5 (sign-off)
+     - \-
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 72,352 placed
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - R14f
+     - clb_top
+     - R14d's route, ECO swap without delay cells
+     - -15.6
+     - \-
+     - +6.4 (fast)
+     - 0
+     - 0
+     - 72,352 placed
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - R14g
+     - clb_top
+     - R14d's route, swap of late cells only (20 ps); sign-off slack and electrical
+     - -0.8 (sign-off)
+     - \-
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 72,352 placed
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - R14h
+     - clb_top
+     - as R14g, 30 ps, four more pins split for slew
+     - +1.3 (sign-off)
+     - \-
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 72,363 placed
+     - \-
+     - `r14-ports-and-budgets.rst`_
+   * - R14i
+     - clb_top
+     - as R14h, split pieces on BUFx12f
+     - -0.3 (sign-off)
+     - \-
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 72,363 placed
+     - \-
+     - `r14-ports-and-budgets.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
@@ -428,6 +571,7 @@ cells. A dash means that the stage did not produce the figure.
 .. _t1-top-signoff.rst: t1-top-signoff.rst
 .. _r2-clock-tree.rst: r2-clock-tree.rst
 .. _r12-vt-and-straps.rst: r12-vt-and-straps.rst
+.. _r14-ports-and-budgets.rst: r14-ports-and-budgets.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.
