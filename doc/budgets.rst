@@ -25,7 +25,7 @@ Checks
 The signed-off bank (run B2) meets these budgets with its own slack: setup
 +27.1 ps at the slow corner and hold +9.1 ps at the fast corner.
 
-Flat timing of the routed top (layout R12) with the routed bank in all four
+Flat timing of the routed top (layout R12, rebuilt in run T8) with the routed bank in all four
 places, each with its own extracted parasitics (``make flat-timing``), shows
 that every path across a bank boundary meets: setup +33.3 ps at the slow
 corner and hold +55.6 ps at the fast corner in the functional mode. Inside
@@ -82,9 +82,25 @@ So the set holds except for return data: the top takes up to 515.7 ps
 outside ``u_bank2``, and the bank needs 33.1 ps more than the 359 ps that a
 520 ps budget leaves it (909 ps less 30 ps of uncertainty), on its
 ``ret_data`` output paths. The two worst pins are not the same pin, which is
-why flat timing meets. Closing it needs a faster return data path in the
-bank (its output registers nearer the pins) or in the top (the return queues
-nearer the banks), then the budgets written into the bank's constraints, the
-bank signed off again and the top rebuilt on its new views. None of that has
-been done; the bank's constraints still hold the single budgets above, and
-the item stays open.
+why flat timing meets.
+
+Writing the set into the bank's constraints
+-------------------------------------------
+
+The bank meets the set once it is laid out against it: with the budgets by
+pin group in its constraints, the routed bank had +24.1 ps of setup at the
+slow corner and +7.0 ps of hold at the fast corner by the router's
+extraction (run B3). The change of budgets changes the bank's netlist,
+however, and the pin placer then put every one of its 608 signal pins
+elsewhere along the south edge. A top placed on those views read -626.4 ps.
+With the pins held where they were (run B4), the bank met the set by
++30.0 ps and kept its abstract, but the top laid out again on the new timing
+views came out with another placement and tree, 22 gcell edges over
+capacity after the tree and ten times the router violations of R12 (run
+R14), and was not finished. The record of runs T8, B3, B4 and R14 gives the
+figures.
+
+The released bank (run B2, rebuilt in run T8) therefore keeps the single
+budgets of the table above in its constraints, which the top's outside
+delays exceed in every group. The set by pin group is the one to use, and
+the item stays open in the pending list of the sign-off configuration.

@@ -11,8 +11,10 @@ no room for one.
 The slack column gives the worst slack of the paths to and from each bus
 from flat timing of the routed top with the routed bank in all four places,
 each with its extracted parasitics (``make flat-timing`` on the final layout
-of run R12, after its ECO stage): setup at
-the slow corner and hold at the fast corner, in the functional mode. The
+of run R12, after its ECO stage): setup at the slow corner and hold at the
+fast corner, in the functional mode. Run T8, ``make signoff`` from a clean
+checkout of release 1.0, rebuilt the same layout and gave the same flat
+timing figures. The
 SRAM views are typical only, so paths through the SRAMs are estimates.
 
 Top buses
