@@ -51,6 +51,27 @@ scan in                  138.4    548.1    172.3    445.0    548.1   650 in
 scan out                 402.4    441.1    438.8    410.1    441.1   650 out
 ======================== ======== ======== ======== ======== ======= =========
 
+At the fast corner and in the shift mode every group stays well inside its
+budget. The largest late delay outside any of the four banks and the least
+early one are (run T8):
+
+======================== ============== ============== ========== ==========
+pin group                fast, func     budget         least      least
+                         largest                       early,     early,
+                                                       fast func  slow func
+======================== ============== ============== ========== ==========
+command control          177.4          300            74.4       106.2
+command data and mask    250.3          300            72.5       101.5
+return control           273.0          400            46.8       138.1
+return data              244.2          400            7.1        70.0
+credit                   266.0          400            53.7       162.6
+scan in                  284.4          650            62.1       84.3
+scan out                 187.4          650            70.9       203.0
+======================== ============== ============== ========== ==========
+
+In the shift mode, where every pin has 3,000 ps, the largest outside delay
+is 600.0 ps (slow) and the least early one 7.1 ps (fast).
+
 Command control is the valid, operation, tag, frame, start and length pins
 with ``rst_n``; return control the valid, kind, tag and length pins. The
 shortest outside delay of every group is above 0 at the fast corner (7.1 ps
