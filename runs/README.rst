@@ -560,6 +560,17 @@ cells. A dash means that the stage did not produce the figure.
      - 72,363 placed
      - \-
      - `r14-ports-and-budgets.rst`_
+   * - R15
+     - clb_top
+     - R12's route with B4's views, ECO and finish
+     - +11.4
+     - 0
+     - -6.9 (fast)
+     - 0
+     - 0
+     - 72,467 placed
+     - \-
+     - `r14-ports-and-budgets.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst

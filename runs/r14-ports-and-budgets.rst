@@ -90,6 +90,20 @@ iterations at ten times R12's violations. B4 therefore stays a trial. Its budget
 but a top laid out on its views did not route, and R12 was laid out on B2's
 views, whose return data path misses the 520 ps budget by 33.1 ps.
 
+R15: R12's routed top with B4's views
+-------------------------------------
+
+B4's pins and abstract are B2's, so R12's routed top stays valid with it. R15
+ran the ECO and finish stages on R12's route with B4's views (setup +11.4 ps
+and hold -6.9 ps by the router's extraction, as in R12) and timed it flat
+with B4's netlist and parasitics against the budgets by pin group. The bank
+met its own side, but the outside delays grew: return data took up to
+554.3 ps of 520 (``u_bank2``; 515.7 ps on R12 with B2), return control
+534.7 ps of 530 and the credit 613.1 ps of 610. The bank's mean register
+arrival, from which the budgets count, came 6 ps later than B2's, and the
+rest was not traced. R15 is not reproducible from the committed scripts
+either, since a top laid out from scratch on B4's views is run R14.
+
 Passing bus bit order
 ---------------------
 
