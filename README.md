@@ -92,7 +92,7 @@ Open, and listed in signoff/pending with the attempts made on each:
 
 | item | best figure | cause |
 | --- | --- | --- |
-| flat timing across both levels | top setup -0.2 ps at one L2 request endpoint, hold -9.1 ps at `pass_in[26]` (fast), L2 and scheduler port registers spread 35.6 and 32.2 ps against 30, top registers up to 45.1 ps from a bank's at its pins against 30 (run T8) | the tree's skew within the band and the strips (about 50 ps), and the passing bus's south station clocked 61 ps after the mean at the fast corner; balancing the port registers met the spreads (R14d) but no ECO stage after it closed the top (R14d to R14i) |
+| flat timing across both levels | top setup -0.2 ps at one L2 request endpoint, hold -9.1 ps at `pass_in[26]` (fast), L2 and scheduler port registers spread 35.6 and 32.2 ps against 30, top registers up to 45.1 ps from a bank's at its pins against 30 (run T8) | the tree's skew within the band and the strips (about 50 ps), and the passing bus's south station clocked 61 ps after the register that its input budget counts from (fast corner); balancing the port registers met the spreads (R14d) but no ECO stage after it closed the top (R14d to R14i) |
 | bank budgets by pin group | the bank's constraints hold single budgets, which the top exceeds in every group; budgets by pin group hold everywhere but return data, which R12's bank misses by 33.1 ps | a bank laid out to the new budgets moves the top's placement, which then did not route (B3, B4, R14); on R12's routed top the new bank's views left the outside delays over the new budgets in four pin groups of the banks (R15) |
 
 The passing bus's bit order differs between its south and north edges
