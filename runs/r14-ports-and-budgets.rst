@@ -49,7 +49,7 @@ sign-off configuration. The bank met them: after routing, +24.1 ps of setup
 at the slow corner and +7.0 ps of hold at the fast corner by the router's
 extraction (B2's scripts gave +19.8 and +11.2 on the same machine). But the
 new netlist (14,164 cells against 13,881) made the pin placer put the pins
-elsewhere along the bank's south edge: no pin kept its place. The top,
+elsewhere along the bank's south edge: no signal pin kept its place. The top,
 placed on B3's views, read -626.4 ps after placement (R12's floorplan and
 views: -66.1 ps) and 12 gcell edges over capacity at global route, with the
 worst path inside the top (the miss table's hit compare).
@@ -67,8 +67,8 @@ The placement changed with the new timing arcs and came out better
 (-13.5 ps against -66.1 ps), but the tree took another shape (registers at
 536 ps mean against 618 ps, 2,289 tree cells against 3,205), and after the
 tree the global route left gcell edges over capacity in the south strip at
-the corridor's west side, where the scheduler datapath crosses the
-passing bus's pins:
+the corridor's west side, with passing-bus inputs among the nets that the
+congestion report lists there:
 
 =================================== ============ ============
 figure                              R12 (T8)     R14
@@ -86,9 +86,10 @@ violations after 5 router passes    384          3,979
 The route stage stops when its first global route overflows. Run again
 with that route allowed up to the stage's limit of 50 edges (22 here), it
 gave the figures above, and the detailed router was stopped after five
-iterations at ten times R12's violations. B4 therefore stays a trial. Its budgets hold inside the bank,
-but a top laid out on its views did not route, and R12 was laid out on B2's
-views, whose return data path misses the 520 ps budget by 33.1 ps.
+iterations at ten times R12's violations. B4 therefore stays a trial. Its
+budgets hold inside the bank, but a top laid out on its views did not
+route, and R12 was laid out on B2's views, whose return data path misses the
+520 ps budget by 33.1 ps.
 
 R15: R12's routed top with B4's views
 -------------------------------------
