@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include tools/tools.mk
+include flow/stamps.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/four_state/four_state.mk

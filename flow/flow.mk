@@ -13,15 +13,18 @@ CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_L
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-cts top-route top-eco top-final top-early top-early-synth top-picture top-picture-routed flow-ci
 
 # Bank synthesis
-$(BANK_BUILD)/synth/clb_bank.v: $(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl
+$(eval $(call content_stamp,bank_synth,$(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl))
+$(BANK_BUILD)/synth/clb_bank.v: $(STAMPS)/bank_synth
 	$(call synthesize,clb_bank,constraints/clb_bank.sdc,$(BANK_BUILD)/synth)
 
 # Bank floorplan, power grid and scan flops
-$(BANK_BUILD)/1_floorplan.odb: $(BANK_BUILD)/synth/clb_bank.v constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/1_floorplan.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,bank_floorplan,constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/1_floorplan.tcl $(FLOW_COMMON)))
+$(BANK_BUILD)/1_floorplan.odb: $(BANK_BUILD)/synth/clb_bank.v $(STAMPS)/bank_floorplan
 	$(call layout_stage,flow/clb_bank/1_floorplan.tcl,$(BANK_BUILD)/1_floorplan.log)
 
 # Bank placement, chains and repair
-$(BANK_BUILD)/2_place.odb $(BANK_BUILD)/placed.def $(BANK_BUILD)/placed.v &: $(BANK_BUILD)/1_floorplan.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/2_place.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,bank_place,constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/2_place.tcl $(FLOW_COMMON)))
+$(BANK_BUILD)/2_place.odb $(BANK_BUILD)/placed.def $(BANK_BUILD)/placed.v &: $(BANK_BUILD)/1_floorplan.odb $(STAMPS)/bank_place
 	$(call layout_stage,flow/clb_bank/2_place.tcl,$(BANK_BUILD)/2_place.log)
 
 bank-synth: $(BANK_BUILD)/synth/clb_bank.v
@@ -55,15 +58,18 @@ bank-picture: $(BANK_BUILD)/placed.def
 	magick $(BANK_BUILD)/placed.png -resize x800 $(BANK_BUILD)/placed.png
 
 # Bank clock tree, repair and detailed placement
-$(BANK_BUILD)/3_cts.odb: $(BANK_BUILD)/2_place.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/3_cts.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,bank_cts,constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/3_cts.tcl $(FLOW_COMMON)))
+$(BANK_BUILD)/3_cts.odb: $(BANK_BUILD)/2_place.odb $(STAMPS)/bank_cts
 	$(call layout_stage,flow/clb_bank/3_cts.tcl,$(BANK_BUILD)/3_cts.log)
 
 # Bank global route, repair, detailed route and fill
-$(BANK_BUILD)/4_route.odb: $(BANK_BUILD)/3_cts.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/4_route.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,bank_route,constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/4_route.tcl $(FLOW_COMMON)))
+$(BANK_BUILD)/4_route.odb: $(BANK_BUILD)/3_cts.odb $(STAMPS)/bank_route
 	$(call layout_stage,flow/clb_bank/4_route.tcl,$(BANK_BUILD)/4_route.log)
 
 # Bank final layout, netlist and parasitics
-$(BANK_FINAL)/clb_bank.def $(BANK_FINAL)/clb_bank.v $(BANK_FINAL)/clb_bank.spef &: $(BANK_BUILD)/4_route.odb constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/5_finish.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,bank_finish,constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/5_finish.tcl $(FLOW_COMMON)))
+$(BANK_FINAL)/clb_bank.def $(BANK_FINAL)/clb_bank.v $(BANK_FINAL)/clb_bank.spef &: $(BANK_BUILD)/4_route.odb $(STAMPS)/bank_finish
 	$(call layout_stage,flow/clb_bank/5_finish.tcl,$(BANK_BUILD)/5_finish.log)
 
 # Bank GDS: the kit's cells as instances, the data SRAMs as empty cells
@@ -71,7 +77,8 @@ KIT := $(FLOW_HOME)/platforms/asap7
 BANK_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef
 BANK_CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
 
-$(BANK_FINAL)/clb_bank.gds: $(BANK_FINAL)/clb_bank.def flow/common/stream_gds.py
+$(eval $(call content_stamp,gds,flow/common/stream_gds.py))
+$(BANK_FINAL)/clb_bank.gds: $(BANK_FINAL)/clb_bank.def $(STAMPS)/gds
 	@echo "gds: $@"
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(BANK_LEFS)" -rd libraries="$(BANK_CELL_GDS)" -rd empty=fakeram_256x64 > $(BANK_BUILD)/5_gds.log 2>&1 || { tail -20 $(BANK_BUILD)/5_gds.log; exit 1; }
 	@grep -h "^gds: " $(BANK_BUILD)/5_gds.log
@@ -90,7 +97,8 @@ bank-picture-routed: $(BANK_FINAL)/clb_bank.def
 	magick $(BANK_BUILD)/routed.png -resize x800 $(BANK_BUILD)/routed.png
 
 # Bank abstract and timing views of the routed bank, one session a corner
-BANK_VIEW_INPUTS := $(BANK_BUILD)/4_route.odb $(BANK_FINAL)/clb_bank.spef constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/final_views.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,bank_views,constraints/clb_bank.sdc flow/clb_bank/config.tcl flow/clb_bank/final_views.tcl $(FLOW_COMMON)))
+BANK_VIEW_INPUTS := $(BANK_BUILD)/4_route.odb $(BANK_FINAL)/clb_bank.spef $(STAMPS)/bank_views
 
 $(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib &: $(BANK_VIEW_INPUTS)
 	mkdir -p $(BANK_VIEWS)
@@ -102,8 +110,21 @@ $(BANK_VIEWS)/clb_bank_%.lib: $(BANK_VIEW_INPUTS)
 
 bank-views: $(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib $(BANK_VIEWS)/clb_bank_fast.lib $(BANK_VIEWS)/clb_bank_typical.lib
 
+# Content of the bank's views and GDS as the top reads them. A bank laid out
+# again to the same result leaves the top as it is.
+$(STAMPS)/bank_view_content: $(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib $(BANK_VIEWS)/clb_bank_fast.lib stamp-always
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out stamp-always,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: bank views changed"; fi
+
+$(STAMPS)/bank_gds_content: $(BANK_FINAL)/clb_bank.gds $(BANK_VIEWS)/clb_bank.lef stamp-always
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out stamp-always,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: bank GDS changed"; fi
+
 # Top synthesis with the bank as a black box
-$(TOP_BUILD)/synth/clb_top.v: $(RTL_SOURCES) constraints/clb_top.sdc tools/synth.tcl
+$(eval $(call content_stamp,top_synth,$(RTL_SOURCES) constraints/clb_top.sdc tools/synth.tcl))
+$(TOP_BUILD)/synth/clb_top.v: $(STAMPS)/top_synth
 	$(call synthesize,clb_top,constraints/clb_top.sdc,$(TOP_BUILD)/synth)
 
 top-synth: $(TOP_BUILD)/synth/clb_top.v
@@ -111,33 +132,40 @@ top-synth: $(TOP_BUILD)/synth/clb_top.v
 # Top floorplan: banks, tag SRAMs, grid, pins, scan flops and register anchors
 TOP_SCRIPTS := flow/clb_top/config.tcl flow/clb_top/outline.tcl $(FLOW_COMMON)
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/clb_top.v $(BANK_VIEWS)/clb_bank.lef $(BANK_VIEWS)/clb_bank_slow.lib constraints/clb_top.sdc flow/clb_top/1_floorplan.tcl $(TOP_SCRIPTS)
+$(eval $(call content_stamp,top_floorplan,constraints/clb_top.sdc flow/clb_top/1_floorplan.tcl $(TOP_SCRIPTS)))
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/clb_top.v $(STAMPS)/bank_view_content $(STAMPS)/top_floorplan
 	$(call layout_stage,flow/clb_top/1_floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
 
 # Top placement, chains and repair
-$(TOP_BUILD)/2_place.odb $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v &: $(TOP_BUILD)/1_floorplan.odb constraints/clb_top.sdc flow/clb_top/2_place.tcl $(TOP_SCRIPTS)
+$(eval $(call content_stamp,top_place,constraints/clb_top.sdc flow/clb_top/2_place.tcl $(TOP_SCRIPTS)))
+$(TOP_BUILD)/2_place.odb $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v &: $(TOP_BUILD)/1_floorplan.odb $(STAMPS)/top_place
 	$(call layout_stage,flow/clb_top/2_place.tcl,$(TOP_BUILD)/2_place.log)
 
 # Top global route, with track use by region and the handshake paths
-$(TOP_BUILD)/3_groute.odb: $(TOP_BUILD)/2_place.odb constraints/clb_top.sdc flow/clb_top/3_groute.tcl $(TOP_SCRIPTS)
+$(eval $(call content_stamp,top_groute,constraints/clb_top.sdc flow/clb_top/3_groute.tcl $(TOP_SCRIPTS)))
+$(TOP_BUILD)/3_groute.odb: $(TOP_BUILD)/2_place.odb $(STAMPS)/top_groute
 	$(call layout_stage,flow/clb_top/3_groute.tcl,$(TOP_BUILD)/3_groute.log)
 
 # Top clock trees, with the tag SRAMs on the register tree, then repair at both corners
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_groute.odb $(BANK_VIEWS)/clb_bank_fast.lib constraints/clb_top.sdc flow/clb_top/4_cts.tcl $(TOP_SCRIPTS)
+$(eval $(call content_stamp,top_cts,constraints/clb_top.sdc flow/clb_top/4_cts.tcl $(TOP_SCRIPTS)))
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_groute.odb $(STAMPS)/bank_view_content $(STAMPS)/top_cts
 	$(call layout_stage,flow/clb_top/4_cts.tcl,$(TOP_BUILD)/4_cts.log)
 
 # Top global route after the tree, repair, detailed route and fill
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(BANK_VIEWS)/clb_bank_fast.lib constraints/clb_top.sdc flow/clb_top/5_route.tcl $(TOP_SCRIPTS)
+$(eval $(call content_stamp,top_route,constraints/clb_top.sdc flow/clb_top/5_route.tcl $(TOP_SCRIPTS)))
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(STAMPS)/bank_view_content $(STAMPS)/top_route
 	$(call layout_stage,flow/clb_top/5_route.tcl,$(TOP_BUILD)/5_route.log)
 
 # Top ECO on the routed layout: slew and capacitance on the extracted wires
-$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(BANK_VIEWS)/clb_bank_fast.lib constraints/clb_top.sdc flow/clb_top/6_eco.tcl $(TOP_SCRIPTS)
+$(eval $(call content_stamp,top_eco,constraints/clb_top.sdc flow/clb_top/6_eco.tcl $(TOP_SCRIPTS)))
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(STAMPS)/bank_view_content $(STAMPS)/top_eco
 	$(call layout_stage,flow/clb_top/6_eco.tcl,$(TOP_BUILD)/6_eco.log)
 
 # Top final layout, netlist and parasitics
 TOP_FINAL := $(TOP_BUILD)/final
+$(eval $(call content_stamp,top_finish,constraints/clb_top.sdc flow/clb_top/7_finish.tcl $(TOP_SCRIPTS)))
 
-$(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef &: $(TOP_BUILD)/6_eco.odb constraints/clb_top.sdc flow/clb_top/7_finish.tcl $(TOP_SCRIPTS)
+$(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef &: $(TOP_BUILD)/6_eco.odb $(STAMPS)/top_finish
 	$(call layout_stage,flow/clb_top/7_finish.tcl,$(TOP_BUILD)/7_finish.log)
 
 # Top GDS: the kit's cells as instances, the tag SRAMs as empty cells and the
@@ -145,7 +173,7 @@ $(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef &: $(T
 TOP_LEFS := $(BANK_LEFS:%fakeram_256x64.lef=%fakeram_256x128.lef) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(BANK_VIEWS)/clb_bank.lef)
 TOP_CELL_GDS := $(BANK_CELL_GDS) $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(TOP_FINAL)/clb_top.gds: $(TOP_FINAL)/clb_top.def $(BANK_FINAL)/clb_bank.gds $(BANK_VIEWS)/clb_bank.lef flow/common/stream_gds.py
+$(TOP_FINAL)/clb_top.gds: $(TOP_FINAL)/clb_top.def $(STAMPS)/bank_gds_content $(STAMPS)/gds
 	@echo "gds: $@"
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd libraries="$(TOP_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_FINAL)/clb_bank.gds) > $(TOP_BUILD)/7_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/7_gds.log; exit 1; }
 	@grep -h "^gds: " $(TOP_BUILD)/7_gds.log
