@@ -30,7 +30,7 @@ SNAP = 0.002
 # 0.114 um outside its 14 x 14 cut array.
 VIA_REACH = 0.2
 
-# A path whose summed drop is this far from the reported one is refused
+# A split whose summed drop is this far from the node's drop in the voltage file is refused
 CLOSURE_LIMIT = 0.10
 
 
@@ -392,12 +392,19 @@ class Resistances:
         # analysis merges the nodes of every cut into the nearest node that it keeps
         key = (cut_layer, found)
         if key not in self.pieces:
+            # The ends are the nodes of every piece whose middle lies on the array. A node that
+            # the analysis merged off the array still counts: on run T7 the VDD node at the centre
+            # of bank 3's pins lay 0.27 um beside its 28-cut V6 array, and without it the piece
+            # over the array got a single cut, 8.2 instead of 0.29 ohm
             ends = {low: set(), high: set()}
             for via in found:
                 x0, y0, x1, y1 = vias[via][:4]
-                for candidate in grid.inside(low, x0 - reach, y0 - reach, x1 + reach, y1 + reach):
+                for candidate in grid.inside(low, x0 - VIA_REACH, y0 - VIA_REACH, x1 + VIA_REACH, y1 + VIA_REACH):
+                    _, candidate_x, candidate_y = grid.nodes[candidate]
                     for neighbour, _ in grid.edges[candidate]:
-                        if grid.nodes[neighbour][0] == high:
+                        neighbour_layer, neighbour_x, neighbour_y = grid.nodes[neighbour]
+                        piece_x, piece_y = (candidate_x + neighbour_x) / 2, (candidate_y + neighbour_y) / 2
+                        if neighbour_layer == high and x0 - reach <= piece_x <= x1 + reach and y0 - reach <= piece_y <= y1 + reach:
                             ends[low].add(candidate)
                             ends[high].add(neighbour)
             sorted_ends = {layer: sorted((grid.nodes[node][1], grid.nodes[node][2], node) for node in nodes)
@@ -429,13 +436,28 @@ def nearest_node(points, target):
     return best[1] if best else None
 
 
-def worst_path(resistances, grid, target):
-    """Drop of every node up to the target, as the shortest path from the M9 supply straps with
-    each piece weighted by its drop. Current runs downhill from a source to every node, so the
-    drop of a node is never more than the sum over any path and equals it on the path that its
-    current takes."""
+# The strap levels, which the split solves as a network of their own
+STRAPS = ("M5", "M6", "M7", "M8", "M9")
+
+# The solve of the straps stops when its residual is this fraction of the injected current
+SOLVE_TOLERANCE = 1e-9
+SOLVE_STEPS = 20000
+
+
+def least_drops(resistances, grid):
+    """Least summed drop from the M9 supply straps to every node, each piece weighted by its
+    current times its resistance.
+
+    With exact resistances the least sum would be the node's drop, because the drop of a node is
+    never more than the sum over any path and equals it on a path that runs downhill. With the
+    resistances read from the layout it is not: at a node fed over several branches the least sum
+    takes the branch whose resistances are most underestimated, and these errors add up. Run T7's
+    worst VSS bank node shows it: its current leaves the node over two M6 branches, whose sums are
+    5.50 and 6.21 mV, and the first turns onto an M7 strap whose sum is 0.74 mV under the M6 branch
+    beside it. The resistance of a single via piece is least certain, because the analysis divides
+    an array's cuts over the nodes that it keeps in a way that its files do not record. So the
+    least sums only tell which way each piece's current runs."""
     drop = {}
-    previous = {}
     queue = [(0.0, node) for node, (layer, _, _) in enumerate(grid.nodes) if layer == "M9"]
     heapq.heapify(queue)
     while queue:
@@ -443,28 +465,151 @@ def worst_path(resistances, grid, target):
         if node in drop:
             continue
         drop[node] = distance
-        if node == target:
-            break
         for other, current in grid.edges[node]:
-            if other in drop or grid.nodes[other][0] == "M9":
-                continue
-            level, ohms = resistances(node, other)
-            candidate = distance + current * ohms
-            if other not in previous or candidate < previous[other][0]:
-                previous[other] = (candidate, node, level, current, ohms)
-                heapq.heappush(queue, (candidate, other))
-    if target not in drop:
-        raise InputError("no path from M9 to %s" % (grid.nodes[target],))
+            if other not in drop and grid.nodes[other][0] != "M9":
+                heapq.heappush(queue, (distance + current * resistances(node, other)[1], other))
+    if len(drop) != len(grid.nodes):
+        raise InputError("%d nodes have no path from M9" % (len(grid.nodes) - len(drop)))
+    return drop
 
+
+def solve_straps(resistances, grid, least):
+    """Drop of every node of the straps (M5 to M9), solved as a resistor network with the M9
+    straps at no drop. Each node takes the current that its strap pieces carry away from it in the
+    analysis' current file, with the direction of each piece from the least sums: the current
+    that comes to it from below the straps (the V4 pieces) and from a block's pins. In a solve an array's conductance counts as a whole, however its cuts are
+    divided over its pieces, and the path along the solved drops sums exactly."""
+    unknown = [node for node, (layer, _, _) in enumerate(grid.nodes) if layer in STRAPS and layer != "M9"]
+    position = {node: index for index, node in enumerate(unknown)}
+    injected = [0.0] * len(unknown)
+    diagonal = [0.0] * len(unknown)
+    neighbours = [[] for _ in unknown]
+    for index, node in enumerate(unknown):
+        for other, current in grid.edges[node]:
+            if grid.nodes[other][0] not in STRAPS:
+                continue
+            injected[index] += current if least[other] < least[node] else -current
+            ohms = resistances(node, other)[1]
+            if ohms <= 0:
+                raise InputError("piece %s to %s has no resistance" % (grid.nodes[node], grid.nodes[other]))
+            diagonal[index] += 1 / ohms
+            if other in position:
+                neighbours[index].append((position[other], 1 / ohms))
+    if any(value <= 0 for value in diagonal):
+        raise InputError("a strap node has no strap piece")
+
+    # Conjugate gradients, scaled by the diagonal
+    def product(vector):
+        return [diagonal[index] * vector[index] - sum(conductance * vector[other] for other, conductance in neighbours[index])
+                for index in range(len(vector))]
+
+    solution = [0.0] * len(unknown)
+    residual = injected[:]
+    scaled = [residual[index] / diagonal[index] for index in range(len(unknown))]
+    direction = scaled[:]
+    scaled_norm = sum(a * b for a, b in zip(residual, scaled))
+    limit = SOLVE_TOLERANCE * math.sqrt(sum(value * value for value in injected))
+    for step in range(SOLVE_STEPS):
+        image = product(direction)
+        alpha = scaled_norm / sum(a * b for a, b in zip(direction, image))
+        solution = [a + alpha * b for a, b in zip(solution, direction)]
+        residual = [a - alpha * b for a, b in zip(residual, image)]
+        if math.sqrt(sum(value * value for value in residual)) < limit:
+            break
+        scaled = [residual[index] / diagonal[index] for index in range(len(unknown))]
+        next_norm = sum(a * b for a, b in zip(residual, scaled))
+        direction = [a + next_norm / scaled_norm * b for a, b in zip(scaled, direction)]
+        scaled_norm = next_norm
+    else:
+        raise InputError("the solve of the straps did not converge in %d steps" % SOLVE_STEPS)
+    solved = {node: solution[position[node]] for node in unknown}
+    solved.update((node, 0.0) for node, (layer, _, _) in enumerate(grid.nodes) if layer == "M9")
+    return solved, step + 1
+
+
+def strap_path(resistances, grid, solved, least, start):
+    """Split of a strap node's solved drop along its main path to M9: at each node the strap piece
+    that carries the most current downhill in the solve. Each piece's drop is the difference of
+    the solved drops of its ends, so the parts sum to the node's drop. A node that no strap piece
+    leaves downhill (its current goes on below the straps) takes the strap piece towards M9 in the
+    least sums that carries the most current, whose part is then negative."""
     split = defaultdict(float)
     steps = []
+    node = start
+    visited = {start}
+    while grid.nodes[node][0] != "M9":
+        choices = []
+        for rule in (lambda other: solved[other] < solved[node], lambda other: least[other] < least[node]):
+            for other, _ in grid.edges[node]:
+                if other in solved and other not in visited and rule(other):
+                    level, ohms = resistances(node, other)
+                    choices.append(((solved[node] - solved[other]) / ohms, other, level, ohms))
+            if choices:
+                break
+        if not choices:
+            raise InputError("strap node %s has no strap piece towards M9" % (grid.nodes[node],))
+        flow, other, level, ohms = max(choices, key=lambda choice: choice[0])
+        split[level] += solved[node] - solved[other]
+        steps.append((grid.nodes[node], grid.nodes[other], level, flow, ohms, solved[node] - solved[other]))
+        node = other
+        visited.add(node)
+    return split, steps
+
+
+def branch_split(resistances, grid, least, solved, target):
+    """Drop of the target split by level. Below the straps the current leaves each node over its
+    downstream pieces (those whose far node has the smaller least sum), and the node's drop is
+    the mean over them, weighted by their currents, of the piece's drop plus that of its far node;
+    the split is weighted the same way, so the levels sum to the drop. At a strap node the drop
+    and its split are the solve's, along the main path to M9."""
+    downstream = {}
+    pending = [target]
+    while pending:
+        node = pending.pop()
+        if node in downstream:
+            continue
+        pieces = []
+        if grid.nodes[node][0] not in STRAPS:
+            for other, current in grid.edges[node]:
+                if current > 0 and least[other] < least[node]:
+                    level, ohms = resistances(node, other)
+                    pieces.append((other, current, level, ohms))
+            if not pieces:
+                raise InputError("node %s has no downstream piece with current" % (grid.nodes[node],))
+        downstream[node] = pieces
+        pending.extend(other for other, _, _, _ in pieces)
+
+    drop = {}
+    split = {}
+    strap_steps = {}
+    for node in sorted(downstream, key=least.get):
+        pieces = downstream[node]
+        if not pieces:
+            drop[node] = solved[node]
+            split[node], strap_steps[node] = strap_path(resistances, grid, solved, least, node)
+            continue
+        total = sum(current for _, current, _, _ in pieces)
+        node_drop = 0.0
+        node_split = defaultdict(float)
+        for other, current, level, ohms in pieces:
+            weight = current / total
+            node_drop += weight * (current * ohms + drop[other])
+            node_split[level] += weight * current * ohms
+            for other_level, value in split[other].items():
+                node_split[other_level] += weight * value
+        drop[node] = node_drop
+        split[node] = node_split
+
+    # The main branch: the piece with the most current at each node, then the strap path
+    steps = []
     node = target
-    while node in previous:
-        distance, upstream, level, current, ohms = previous[node]
-        split[level] += current * ohms
-        steps.append((grid.nodes[node], grid.nodes[upstream], level, current, ohms, current * ohms))
-        node = upstream
-    return drop[target], split, steps
+    while downstream[node]:
+        other, current, level, ohms = max(downstream[node], key=lambda piece: piece[1])
+        steps.append((grid.nodes[node], grid.nodes[other], level, current, ohms, current * ohms))
+        node = other
+    steps += strap_steps[node]
+    pieces = sum(len(found) for found in downstream.values())
+    return drop[target], split[target], steps, pieces
 
 
 def worst_nodes(path, net, blocks, supply):
@@ -485,14 +630,14 @@ def worst_nodes(path, net, blocks, supply):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Split the static IR drop on the worst paths by layer and via level.")
+    parser = argparse.ArgumentParser(description="Split the static IR drop of the worst nodes by layer and via level.")
     parser.add_argument("--ir", required=True, help="folder of the IR run (NET.voltage.csv, NET.current.csv, NET.log)")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF with the supply special nets")
     parser.add_argument("--tech", required=True, help="technology LEF, for its fixed vias")
     parser.add_argument("--lef", action="append", required=True, help="LEF of a block whose supply pins join the grid")
     parser.add_argument("--net", action="append", help="supply net (default VDD and VSS)")
     parser.add_argument("--supply", type=float, default=0.7, help="supply voltage that percentages refer to")
-    parser.add_argument("--steps", action="store_true", help="also print every piece of each path")
+    parser.add_argument("--steps", action="store_true", help="also print every piece of each node's main branch")
     arguments = parser.parse_args()
     nets = arguments.net or ["VDD", "VSS"]
 
@@ -515,26 +660,35 @@ def main():
         print("split: %s.current.csv has %d nodes" % (net, len(grid.nodes)), flush=True)
         resistances = Resistances(layout, net, grid)
         worst = worst_nodes("%s/%s.voltage.csv" % (arguments.ir, net), net, layout.blocks, supply)
+        least = least_drops(resistances, grid)
+        solved, steps_taken = solve_straps(resistances, grid, least)
+        print("split: %s straps solved over %d nodes in %d steps" % (net, len(solved), steps_taken), flush=True)
 
         for kind in ("bank", "cell"):
             drop, instance, layer, x, y = worst[kind]
             start = grid.nearest("M6" if kind == "bank" else layer, x, y)
-            total, split, steps = worst_path(resistances, grid, start)
+            total, split, steps, pieces = branch_split(resistances, grid, least, solved, start)
             closure = total / drop - 1
+            node = grid.nodes[start]
             print()
             print("%s worst %s node: %s at (%.3f, %.3f), %.2f mV (%.2f%%); worst of the run %.2f mV" % (
                 net, kind, instance, x, y, drop * 1e3, 100 * drop / arguments.supply, reported * 1e3))
+            print("  grid node %s (%.3f, %.3f), split over its branches to the straps, then along the solved straps to M9" % node)
             print("  %-5s %9s %7s" % ("level", "drop mV", "share"))
             for level in LEVELS:
                 if level in split:
                     print("  %-5s %9.3f %6.1f%%" % (level, split[level] * 1e3, 100 * split[level] / total))
-            print("  %-5s %9.3f  over %d pieces, %+.1f%% against the voltage file" % ("sum", total * 1e3, len(steps), 100 * closure))
+            print("  %-5s %9.3f  %+.1f%% against the voltage file, over %d pieces below the straps" % (
+                "sum", total * 1e3, 100 * closure, pieces))
+            print("  %-5s %9.3f  least sum over a single path, %+.1f%% against the voltage file (not judged)" % (
+                "", least[start] * 1e3, 100 * (least[start] / drop - 1)))
             if arguments.steps:
+                print("  main branch, the piece with the most current at each node (on the straps, in the solve):")
                 for node, other, level, current, ohms, piece in steps:
                     print("    %s %.3f,%.3f -> %s %.3f,%.3f %s %.3e A %.4f ohm %.4f mV" % (
                         node[0], node[1], node[2], other[0], other[1], other[2], level, current, ohms, piece * 1e3))
             if abs(closure) > CLOSURE_LIMIT:
-                print("split: FAIL %s %s path sums to %.2f mV against %.2f mV in the voltage file" % (
+                print("split: FAIL %s %s split sums to %.2f mV against %.2f mV in the voltage file" % (
                     net, kind, total * 1e3, drop * 1e3))
                 status = 1
             print(flush=True)
