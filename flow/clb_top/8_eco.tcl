@@ -1,0 +1,178 @@
+# Top ECO on the released layout
+
+source flow/clb_top/config.tcl
+set kit_flavours {R L SL}
+source flow/common/read_corners.tcl
+source flow/common/checks.tcl
+source flow/common/register_vt.tcl
+source flow/common/route_checks.tcl
+source flow/eco/clock_delays.tcl
+source flow/eco/late_cells.tcl
+set eco_dir $out_dir/eco
+file mkdir $eco_dir
+
+# Read the bank's ECO timing views, one for each corner
+set bank_views $::env(ECO_BANK_VIEWS)
+read_liberty -corner slow $bank_views/clb_bank_slow.lib
+read_liberty -corner fast $bank_views/clb_bank_fast.lib
+
+# Read the released routed top and its constraints
+read_db $out_dir/6_eco.odb
+set ::clock_tree_built 1
+read_constraints $sdc
+source $platform/setRC.tcl
+set slvt_cells {*_ASAP7_75t_SL}
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* $slvt_cells]
+set_thread_count $route_threads
+set block [ord::get_db_block]
+set_placement_padding -masters $gate_master -left 1 -right 1
+
+# Time the released wires. The timer keeps its estimates until an extraction
+# is read back, so the extraction goes through a file.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/start.spef
+estimate_parasitics -placement
+read_spef $eco_dir/start.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Note each cell's master and place, so that the nets of every cell that the
+# ECO adds, resizes or moves get routed afresh
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# Delay the early registers at the top's ports and at the bank pins, by a
+# buffer on each leaf in front of the registers that the plan names. The
+# masters go from fastest to slowest at a leaf's load. The windows keep 3 ps
+# inside the checks' 30 ps, and a buffer may use them.
+set windows [read_clock_plan $::env(ECO_CLOCK_PLAN)]
+set clock_masters {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+set buffers [delay_clock_pins $windows $clock_masters]
+read_spef $eco_dir/start.spef
+
+# Delay the bank clock pins by the plan's amount, which the registers'
+# windows assume
+set bank_delay [string trim [read [set file [open $::env(ECO_BANK_DELAY)]]]]
+close $file
+if {![string is double -strict $bank_delay]} {
+    error "eco: cannot read the bank clock delay '$bank_delay'"
+}
+if {$bank_delay > 0} {
+    delay_bank_clocks $bank_delay {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+}
+lassign [fit_clock_delays $buffers $windows $clock_masters 3.0] misses removed
+puts "eco: [expr {[llength $buffers] - $removed}] clock buffers for [dict size $windows] registers, $removed taken out, $misses outside their windows"
+
+# Mend hold at the fast corner, with delay cells allowed and SLVT kept out
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin 4
+set_dont_use {HB*xp67_ASAP7_75t_*}
+report_worst_slack -min -digits 1
+
+# Swap the cells of late paths to SLVT, the logic and buffers first, then the
+# registers and clock gates. Each flavour has the same layout cell for cell.
+report_worst_slack -max -digits 1
+puts "eco: [swap_late_cells 20 {(?:R|L)} SL] logic cells and buffers on late paths swapped to SLVT"
+puts "eco: [swap_late_registers 5 {(?:R|L)} SL] registers and gates on late paths swapped to SLVT"
+report_worst_slack -max -digits 1
+
+# Legalize the new and resized cells around the others, which stay put
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Route the nets of every cell added, resized or moved
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    incr touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+puts "eco: $touched cells added, resized or moved"
+set congestion_report $eco_dir/8_eco_congestion.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+detailed_route -output_drc $eco_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supplies
+write_db $eco_dir/8_eco_routed.odb
+
+# Time the new extraction and swap what still misses. Swaps need no new wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/routed.spef
+read_spef $eco_dir/routed.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "eco: [swap_late_cells 5 {(?:R|L)} SL] more cells swapped to SLVT on the extraction"
+report_worst_slack -max -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Count SLVT cells
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match {TAPCELL*} $name] || [string match {FILLER*} $name] || [[$inst getMaster] isBlock]} continue
+    incr cells
+    if {[string match $slvt_cells $name]} {
+        incr slvt
+    }
+}
+puts [format "eco: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# Check the whole layout afresh and route the nets of any violation again, at
+# most twice
+set check_report $eco_dir/8_eco_check.rpt
+detailed_route -check_only -output_drc $check_report
+set violations [count_violations $check_report]
+for {set round 1} {$violations && $round <= 2} {incr round} {
+    set nets [violation_nets $check_report]
+    puts "eco: $violations violations in the check, routing [llength $nets] nets again"
+    remove_fillers
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    detailed_route -output_drc $eco_dir/8_eco_drc.rpt -droute_end_iter 8 -verbose 1
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+    detailed_route -check_only -output_drc $check_report
+    set violations [count_violations $check_report]
+}
+puts "eco: $violations violations in the check of the whole layout"
+
+# Save the layout, then stop on any violation
+write_db $eco_dir/8_eco.odb
+if {$violations} {
+    error "eco: $violations violations left"
+}
+puts "eco: done"

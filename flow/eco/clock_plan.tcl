@@ -1,0 +1,151 @@
+# Clock delays for the top's registers at its ports and bank pins
+
+# Read the settings
+set corner $::env(PLAN_CORNER)
+set top_netlist $::env(PLAN_TOP_NETLIST)
+set top_spef $::env(PLAN_TOP_SPEF)
+set bank_netlist $::env(PLAN_BANK_NETLIST)
+set bank_spef $::env(PLAN_BANK_SPEF)
+set plan_path $::env(PLAN_OUT)
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+
+# Window kept for the clock at the port registers and at the bank pins, in ps.
+# The checks allow 30 ps; the plan keeps 3 ps of it for the buffers' own wires.
+set window 27.0
+
+# Read the kit, then link the top with the bank netlist under all four instances
+set_thread_count 4
+set macro_masters {fakeram_256x64 fakeram_256x128}
+set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_flavours {R L SL}
+source flow/common/read_kit.tcl
+read_verilog $bank_netlist
+read_verilog $top_netlist
+link_design -hier clb_top
+
+# Read the parasitics and the functional constraints
+read_spef $top_spef
+foreach bank $banks {
+    read_spef -path $bank $bank_spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/clb_top.sdc
+read_spef $top_spef
+
+# Find the clock pin of a register
+proc clock_pin_of {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    return [lindex [get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock == 1"] 0]
+}
+
+# Collect the register clock pins that capture from a set of input ports and launch to a set of output ports
+proc end_registers {inputs outputs} {
+    set pins {}
+    if {[llength $inputs]} {
+        foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+            set pin [get_property $path_end endpoint_clock_pin]
+            if {$pin ne "" && [get_property $pin is_register_clock]} {
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    if {[llength $outputs]} {
+        foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 4] {
+            set pin [clock_pin_of [get_property $path_end startpoint]]
+            if {$pin ne ""} {
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# Note for each top register the earliest and latest arrival it may take
+set references {}
+set lowest [dict create]
+set highest [dict create]
+proc bound {name low high} {
+    if {![dict exists $::lowest $name] || $low > [dict get $::lowest $name]} {
+        dict set ::lowest $name $low
+    }
+    if {![dict exists $::highest $name] || $high < [dict get $::highest $name]} {
+        dict set ::highest $name $high
+    }
+}
+
+# Bound the port registers of the L2 and scheduler groups to one window below
+# the group's latest register
+foreach {group pattern} {l2 l2_* sch sch_*} {
+    set pins [end_registers [get_ports -filter "direction == input" $pattern] [get_ports -filter "direction == output" $pattern]]
+    set times [lmap pin [dict values $pins] {get_property $pin arrival_max_rise}]
+    set high [tcl::mathfunc::max {*}$times]
+    dict for {name pin} $pins {
+        bound $name [expr {$high - $window}] $high
+        lappend ::references [list $name port $group $high]
+    }
+    puts [format "plan: %s port registers %d, late arrival %.1f to %.1f ps" $group [dict size $pins] [tcl::mathfunc::min {*}$times] $high]
+}
+
+# Bound the top registers at each bank's pins to a window around the mean
+# arrival at all the bank's registers, from which its budgets count
+set bank_means [dict create]
+foreach bank $banks {
+    set times {}
+    foreach pin [get_pins -of_objects [get_cells $bank/*] -filter "is_register_clock == 1"] {
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        lappend times [get_property $pin arrival_max_rise]
+    }
+    dict set bank_means $bank [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set groups {
+    input  {cmd_valid cmd_op* cmd_tag* cmd_frame* cmd_start* cmd_len* rst_n}
+    input  {cmd_data* cmd_mask*}
+    output {ret_valid ret_kind* ret_tag* ret_len*}
+    output {ret_data*}
+    output {cmd_credit}
+    input  {scan_in*}
+    output {scan_out*}
+}
+foreach bank $banks {
+    foreach {direction patterns} $groups {
+        set pins {}
+        foreach pattern $patterns {
+            set pins [concat $pins [get_pins -quiet -filter "direction == $direction" $bank/$pattern]]
+        }
+        set top {}
+        foreach path_end [find_timing_paths -through $pins -path_delay max -group_path_count 1000000 -endpoint_path_count 4] {
+            foreach pin [list [clock_pin_of [get_property $path_end startpoint]] [get_property $path_end endpoint_clock_pin]] {
+                if {$pin eq "" || ![get_property $pin is_register_clock] || [string match $bank/* [get_full_name $pin]]} continue
+                dict set top [get_full_name $pin] $pin
+            }
+        }
+        if {![dict size $top]} {
+            error "plan: $bank [join $patterns]: no top register"
+        }
+        set mean [dict get $bank_means $bank]
+        dict for {name pin} $top {
+            bound $name [expr {$mean - $window}] [expr {$mean + $window}]
+            lappend ::references [list $name bank $bank $mean]
+        }
+        puts [format "plan: %s %s, %d top registers, bank mean %.1f ps" $bank [join $patterns] [dict size $top] $mean]
+    }
+}
+
+# Write each register's arrival with the reference it is held to: the latest
+# register of its port group, or the mean of a bank's registers at the pins
+set plan [open $plan_path w]
+set outside 0
+foreach reference $references {
+    lassign $reference name kind owner time
+    puts $plan [format "%s %s %s %.1f %.1f" $name $kind $owner [get_property [get_pins $name] arrival_max_rise] $time]
+}
+dict for {name low} $lowest {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival < $low || $arrival > [dict get $highest $name]} {
+        incr outside
+    }
+}
+close $plan
+puts "plan: [dict size $lowest] registers, $outside outside a window of $window ps"

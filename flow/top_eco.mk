@@ -1,0 +1,62 @@
+# Top ECO on the released layout, on the ECO'd bank's views
+
+TOP_ECO := $(TOP_BUILD)/eco
+TOP_ECO_FINAL := $(TOP_ECO)/final
+TOP_ECO_VARIABLES := ECO_BANK_VIEWS=$(BANK_ECO_VIEWS) ECO_CLOCK_PLAN=$(TOP_ECO)/clock_windows.txt ECO_BANK_DELAY=$(TOP_ECO)/bank_delay.txt
+
+.PHONY: top-eco top-eco-final
+
+# Content of the ECO'd bank's views and files as the top's ECO reads them
+$(STAMPS)/bank_eco_content: $(BANK_ECO_VIEWS)/clb_bank.lef $(BANK_ECO_VIEWS)/clb_bank_slow.lib $(BANK_ECO_VIEWS)/clb_bank_fast.lib $(BANK_ECO)/clb_bank.v $(BANK_ECO)/clb_bank.spef stamp-always
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out stamp-always,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: ECO'd bank changed"; fi
+
+$(STAMPS)/bank_eco_gds_content: $(BANK_ECO)/clb_bank.gds stamp-always
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out stamp-always,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: ECO'd bank GDS changed"; fi
+
+# Clock arrivals of the released top's registers at both corners, each with
+# the reference that its port group or bank pins hold it to, and the window
+# that a delay can move it into at both
+$(eval $(call content_stamp,top_clock_plan,flow/eco/clock_plan.tcl flow/common/read_kit.tcl constraints/clb_top.sdc))
+$(TOP_ECO)/clock_ref_%.txt: $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef $(STAMPS)/bank_eco_content $(STAMPS)/top_clock_plan
+	mkdir -p $(TOP_ECO)
+	@echo "clock plan: $*"
+	PLAN_CORNER=$* PLAN_TOP_NETLIST=$(TOP_FINAL)/clb_top.v PLAN_TOP_SPEF=$(TOP_FINAL)/clb_top.spef \
+		PLAN_BANK_NETLIST=$(BANK_ECO)/clb_bank.v PLAN_BANK_SPEF=$(BANK_ECO)/clb_bank.spef PLAN_OUT=$@ \
+		$(PLACE_ROUTE) -exit -no_splash flow/eco/clock_plan.tcl > $(TOP_ECO)/clock_ref_$*.log 2>&1 || { tail -20 $(TOP_ECO)/clock_ref_$*.log; exit 1; }
+	@grep -h "^plan: [0-9]" $(TOP_ECO)/clock_ref_$*.log
+
+# The bank clock pins keep their arrival. Delayed by 16 or 28 ps with the
+# registers' windows to match, the fast corner met the 30 ps limit but the
+# slow one missed it further and setup failed at the scan and L2 ports (runs
+# R20 to R22).
+TOP_ECO_BANK_DELAY := 0
+
+$(eval $(call content_stamp,top_clock_windows,flow/eco/clock_windows.py flow/top_eco.mk))
+$(TOP_ECO)/clock_windows.txt $(TOP_ECO)/bank_delay.txt &: $(TOP_ECO)/clock_ref_slow.txt $(TOP_ECO)/clock_ref_fast.txt $(STAMPS)/top_clock_windows
+	python3 flow/eco/clock_windows.py --slow $(TOP_ECO)/clock_ref_slow.txt --fast $(TOP_ECO)/clock_ref_fast.txt \
+		--bank-delay $(TOP_ECO_BANK_DELAY) --out $(TOP_ECO)/clock_windows.txt --bank-out $(TOP_ECO)/bank_delay.txt --scan | tee $(TOP_ECO)/clock_windows.log
+
+# Clock delays, hold, threshold swaps and the route of the changed nets
+$(eval $(call content_stamp,top_eco_stage,constraints/clb_top.sdc flow/clb_top/8_eco.tcl $(wildcard flow/eco/*.tcl) $(TOP_SCRIPTS)))
+$(TOP_ECO)/8_eco.odb: $(TOP_BUILD)/6_eco.odb $(TOP_ECO)/clock_windows.txt $(TOP_ECO)/bank_delay.txt $(STAMPS)/bank_eco_content $(STAMPS)/top_eco_stage
+	$(call layout_stage,flow/clb_top/8_eco.tcl,$(TOP_ECO)/8_eco.log,$(TOP_ECO_VARIABLES))
+
+# Final layout, netlist and parasitics of the ECO'd top
+$(eval $(call content_stamp,top_eco_finish,constraints/clb_top.sdc flow/clb_top/9_eco_finish.tcl $(TOP_SCRIPTS)))
+$(TOP_ECO_FINAL)/clb_top.def $(TOP_ECO_FINAL)/clb_top.v $(TOP_ECO_FINAL)/clb_top.spef &: $(TOP_ECO)/8_eco.odb $(STAMPS)/top_eco_finish
+	$(call layout_stage,flow/clb_top/9_eco_finish.tcl,$(TOP_ECO)/9_finish.log,$(TOP_ECO_VARIABLES))
+
+# GDS of the ECO'd top with the ECO'd bank merged into its four instances
+TOP_ECO_LEFS := $(BANK_LEFS:%fakeram_256x64.lef=%fakeram_256x128.lef) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(BANK_ECO_VIEWS)/clb_bank.lef)
+
+$(TOP_ECO_FINAL)/clb_top.gds: $(TOP_ECO_FINAL)/clb_top.def $(STAMPS)/bank_eco_gds_content $(STAMPS)/gds
+	@echo "gds: $@"
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_ECO_LEFS)" -rd libraries="$(TOP_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_ECO)/clb_bank.gds) > $(TOP_ECO)/9_gds.log 2>&1 || { tail -20 $(TOP_ECO)/9_gds.log; exit 1; }
+	@grep -h "^gds: " $(TOP_ECO)/9_gds.log
+
+top-eco: $(TOP_ECO)/8_eco.odb
+top-eco-final: $(addprefix $(TOP_ECO_FINAL)/clb_top,.def .v .spef .gds)
