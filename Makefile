@@ -6,6 +6,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/stamps.mk
 include flow/flow.mk
+include flow/bank_eco.mk
+include flow/top_eco.mk
 include flow/handoff.mk
 include tests/four_state/four_state.mk
 include scripts/scan_shift/scan_shift.mk
@@ -60,10 +62,10 @@ function-bank:
 function-top:
 	signoff run signoff/clb_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/clb_top.function
 
-# SLVT share of the routed bank and top
+# SLVT share of the ECO'd bank and top
 check-vt:
-	python3 scripts/check_vt_share.py build/clb_bank/final/clb_bank.def
-	python3 scripts/check_vt_share.py build/clb_top/final/clb_top.def
+	python3 scripts/check_vt_share.py $(BANK_ECO)/clb_bank.def
+	python3 scripts/check_vt_share.py $(TOP_ECO_FINAL)/clb_top.def
 
 # The same check on a layout that breaks the limit, which it must refuse
 check-vt-selftest:
@@ -71,26 +73,31 @@ check-vt-selftest:
 		echo "selftest: a layout of 75% SLVT passed"; exit 1; fi
 	@echo "selftest: the SLVT share over the limit was refused"
 
-# Whole sign-off of each level, the bank first because the top reads its views
-# and its report
-signoff-bank: bank-final bank-views
-	signoff run $(BANK_SIGNOFF) --out $(SIGNOFF_OUT)/clb_bank
+# Whole sign-off of each level after its ECO, the bank first because the top
+# reads its views and its report
+BANK_ECO_SIGNOFF ?= signoff/clb_bank_eco.toml
+TOP_ECO_SIGNOFF ?= signoff/clb_top_eco.toml
 
-signoff-top: top-final
-	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_OUT)/clb_top
+signoff-bank: bank-eco-final
+	signoff run $(BANK_ECO_SIGNOFF) --out $(SIGNOFF_OUT)/clb_bank_eco
 
-# Every level from a clean checkout to GDS, the sign-off command on each and
-# the project's own checks of the layouts. The top is laid out while the
-# bank's sign-off runs, since it needs only the bank's views; the top's
-# sign-off reads the bank's report, so it comes after both. Every step runs,
-# and the target fails if any step failed.
-SIGNOFF_STEPS := signoff-top check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
-	scan-shift-bank scan-shift-top scan-shift-selftest flat-timing flat-timing-selftest four-state four-state-selftest
+signoff-top: top-eco-final
+	signoff run $(TOP_ECO_SIGNOFF) --out $(SIGNOFF_OUT)/clb_top_eco
+
+# Every level from a clean checkout to GDS as released, the ECO of each on its
+# released layout, the sign-off command on both and the project's own checks
+# of the ECO'd layouts. The top is laid out and changed while the bank's
+# sign-off runs, since it needs only the bank's views; the top's sign-off
+# reads the bank's report, so it comes after both. Every step runs, and the
+# target fails if any step failed.
+SIGNOFF_STEPS := signoff-top bank-eco-lef-check check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
+	scan-shift-bank scan-shift-top scan-shift-selftest flat-timing flat-timing-selftest \
+	bank-budget-groups bank-budget-groups-selftest four-state four-state-selftest
 
 signoff:
 	@failed=""; \
-	echo "signoff: signoff-bank and top-final side by side"; \
-	$(MAKE) --no-print-directory -k -j2 signoff-bank top-final || failed=" signoff-bank/top-final"; \
+	echo "signoff: signoff-bank and top-eco-final side by side"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-bank top-eco-final || failed=" signoff-bank/top-eco-final"; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

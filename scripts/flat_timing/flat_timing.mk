@@ -1,4 +1,4 @@
-# Flat timing of the routed top with its four banks
+# Flat timing of the ECO'd top with its four ECO'd banks
 
 FLAT_BUILD := build/flat
 FLAT_SCRIPT := scripts/flat_timing/flat_timing.tcl
@@ -6,8 +6,11 @@ FLAT_SELFTEST := $(FLAT_BUILD)/selftest
 
 # One session: $(call flat_session,MODE,CORNER,LOG[,VARIABLES]). Settings
 # from the caller's environment are cleared, so that a session always times
-# the project's own files unless the fourth argument names others.
-FLAT_CLEARED := FLAT_DEVELOPMENT= FLAT_TOP_NETLIST= FLAT_TOP_SPEF= FLAT_BANK_NETLIST= FLAT_BANK_SPEF= FLAT_SDC=
+# the ECO'd layouts unless the fourth argument names other files.
+FLAT_BANK_SPEF := $(BANK_ECO)/clb_bank.spef
+FLAT_CLEARED := FLAT_DEVELOPMENT= FLAT_SDC= FLAT_BUDGETS= \
+	FLAT_TOP_NETLIST=$(TOP_ECO_FINAL)/clb_top.v FLAT_TOP_SPEF=$(TOP_ECO_FINAL)/clb_top.spef \
+	FLAT_BANK_NETLIST=$(BANK_ECO)/clb_bank.v FLAT_BANK_SPEF=$(FLAT_BANK_SPEF)
 flat_session = $(FLAT_CLEARED) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT_DIR=$(FLAT_BUILD) $(4) $(PLACE_ROUTE) -exit -no_splash $(FLAT_SCRIPT) > $(3) 2>&1
 
 .PHONY: flat-timing flat-timing-selftest
@@ -27,11 +30,12 @@ flat-timing: $(FLAT_SCRIPT)
 	grep -hs . $(FLAT_BUILD)/func_slow.summary $(FLAT_BUILD)/func_fast.summary $(FLAT_BUILD)/shift_slow.summary $(FLAT_BUILD)/shift_fast.summary > $(FLAT_BUILD)/summary.txt || status=1; \
 	exit $$status
 
-# Two bad inputs that the check must refuse: the bank's parasitics without the
-# nets of its clock root, and the top's constraints with clk cut to 600 ps
+# Three bad inputs that the check must refuse: the bank's parasitics without
+# the nets of its clock root, the top's constraints with clk cut to 600 ps, and
+# bank budgets that give return data 400 ps
 flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	mkdir -p $(FLAT_SELFTEST)
-	python3 tests/cases/flat_timing_bad_inputs.py spef build/clb_bank/final/clb_bank.spef $(FLAT_SELFTEST)/clb_bank_cut.spef clkbuf_0_clk
+	python3 tests/cases/flat_timing_bad_inputs.py spef $(FLAT_BANK_SPEF) $(FLAT_SELFTEST)/clb_bank_cut.spef clkbuf_0_clk
 	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/spef.log,FLAT_BANK_SPEF=$(FLAT_SELFTEST)/clb_bank_cut.spef FLAT_OUT_DIR=$(FLAT_SELFTEST)/spef); then \
 		echo "selftest: bank parasitics without the clock root passed"; exit 1; fi
 	@grep "^FAIL parasitics: .* drivers of u_bank[0-3] without parasitics" $(FLAT_SELFTEST)/spef.log || { \
@@ -43,3 +47,11 @@ flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	@grep "^FAIL \(bank\|crossing\|top\) setup: worst slack" $(FLAT_SELFTEST)/sdc.log || { \
 		echo "selftest: the short period failed for another reason"; tail -20 $(FLAT_SELFTEST)/sdc.log; exit 1; }
 	@echo "selftest: the short period was refused"
+	sed '/^name = "ret_data\*"/,/^output_ns/s/^output_ns = \[0.0, [0-9.]*\]/output_ns = [0.0, 0.4]/' constraints/clb_bank_budgets.toml > $(FLAT_SELFTEST)/budgets.toml
+	@if cmp -s constraints/clb_bank_budgets.toml $(FLAT_SELFTEST)/budgets.toml; then \
+		echo "selftest: the edit left the budget file unchanged"; exit 1; fi
+	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/budgets.log,FLAT_BUDGETS=$(FLAT_SELFTEST)/budgets.toml FLAT_OUT_DIR=$(FLAT_SELFTEST)/budgets); then \
+		echo "selftest: return data at 400 ps passed"; exit 1; fi
+	@grep "^FAIL u_bank[0-3] budget: output ret_data\* uses" $(FLAT_SELFTEST)/budgets.log || { \
+		echo "selftest: the budget file failed for another reason"; tail -20 $(FLAT_SELFTEST)/budgets.log; exit 1; }
+	@echo "selftest: return data at 400 ps was refused"

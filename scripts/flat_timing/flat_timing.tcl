@@ -1,10 +1,10 @@
 # Flat timing of the top with its four banks
 
-# Skew limits, in ps. The bank's port budgets (300 ps in, 400 ps out) each hold
-# 30 ps of skew between the top's register and the bank's registers, and the
-# setup uncertainty of 30 ps is kept for jitter, so skew may not draw on it.
-# A top register at a bank pin must therefore be clocked within 30 ps of the
-# bank's registers at those pins.
+# Skew limits, in ps. The bank's port budgets each hold 30 ps of skew
+# between the top's register and the bank's registers, and the setup
+# uncertainty of 30 ps is kept for jitter, so skew may not draw on it. A top
+# register at a bank pin must therefore be clocked within 30 ps of the bank's
+# registers at those pins.
 set boundary_skew_limit 30
 
 # The top's port budgets count from the mean clock arrival, as the bank's do,
@@ -12,22 +12,21 @@ set boundary_skew_limit 30
 # that allowance, so their late clock arrivals may spread by 30 ps at most.
 set port_skew_limit 30
 
-# Bank port budgets of constraints/clb_bank.sdc and clb_bank_shift.sdc, in ps:
-# pin pattern, direction, largest delay outside the bank. The smallest is 0 in
-# both modes. The functional budgets are reported by pin group: command
-# control, command data and mask, return control, return data, credit, scan.
-set bank_budgets(func) {
-    {cmd_valid cmd_op* cmd_tag* cmd_frame* cmd_start* cmd_len* rst_n} input 300
-    {cmd_data* cmd_mask*} input 300
-    {ret_valid ret_kind* ret_tag* ret_len*} output 400
-    {ret_data*} output 400
-    {cmd_credit} output 400
-    {scan_in*} input 650
-    {scan_out*} output 650
+# Bank pin groups by mode: pin patterns and direction. Each group's budget,
+# the largest delay outside the bank, comes from the budget file, which the
+# bank's constraints and sign-off configuration read too; the smallest is 0.
+set bank_groups(func) {
+    {cmd_valid cmd_op* cmd_tag* cmd_frame* cmd_start* cmd_len* rst_n} input
+    {cmd_data* cmd_mask*} input
+    {ret_valid ret_kind* ret_tag* ret_len*} output
+    {ret_data*} output
+    {cmd_credit} output
+    {scan_in*} input
+    {scan_out*} output
 }
-set bank_budgets(shift) {
-    {cmd_* rst_n scan_in*} input 3000
-    {ret_* cmd_credit scan_out*} output 3000
+set bank_groups(shift) {
+    {cmd_* rst_n scan_in*} input
+    {ret_* cmd_credit scan_out*} output
 }
 
 # Clock uncertainty of the bank's constraints, which an output budget does not include
@@ -64,6 +63,7 @@ set bank_netlist [setting FLAT_BANK_NETLIST build/clb_bank/final/clb_bank.v]
 set bank_spef [setting FLAT_BANK_SPEF build/clb_bank/final/clb_bank.spef]
 set sdc [setting FLAT_SDC [dict get {func constraints/clb_top.sdc shift constraints/clb_top_shift.sdc} $mode]]
 set out_dir [setting FLAT_OUT_DIR build/flat]
+set budget_file [setting FLAT_BUDGETS constraints/clb_bank_budgets.toml]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set started [clock seconds]
 note "mode $mode, corner $corner, top $top_netlist, sdc $sdc"
@@ -74,7 +74,7 @@ set top_parasitics [expr {$top_spef ne "none"}]
 if {!$top_parasitics && !$development} {
     fail "inputs: the top's parasitics are required (FLAT_TOP_SPEF=none is for development runs)"
 }
-set inputs [list $top_netlist $bank_netlist $bank_spef $sdc]
+set inputs [list $top_netlist $bank_netlist $bank_spef $sdc $budget_file]
 if {$top_parasitics} {
     lappend inputs $top_spef
 }
@@ -86,6 +86,29 @@ foreach path $inputs {
 if {[llength $failures]} {
     exit 1
 }
+# Read the bank budgets of the mode
+source constraints/port_budgets.tcl
+if {[catch {read_port_budgets $budget_file $mode} budget_entries]} {
+    fail "budgets: $budget_entries"
+    exit 1
+}
+
+# Find the budget of a bank pin: the last entry that names its port and gives
+# a budget for its direction, in ps
+proc pin_budget {pin direction} {
+    regsub {^[^/]+/} [get_full_name $pin] {} port
+    set budget ""
+    foreach entry $::budget_entries {
+        lassign $entry pattern input_min input_max output_min output_max
+        if {![string match $pattern $port]} continue
+        set most [expr {$direction eq "input" ? $input_max : $output_max}]
+        if {$most ne ""} {
+            set budget $most
+        }
+    }
+    return $budget
+}
+
 file mkdir $out_dir
 set report_path $out_dir/${mode}_${corner}.rpt
 set summary_path $out_dir/${mode}_${corner}.summary
@@ -94,7 +117,7 @@ set report [open $report_path w]
 puts $report "Flat timing of clb_top, mode $mode, corner $corner"
 puts $report "top netlist $top_netlist, parasitics $top_spef"
 puts $report "bank netlist $bank_netlist, parasitics $bank_spef, for [join $banks {, }]"
-puts $report "constraints $sdc"
+puts $report "constraints $sdc, bank budgets $budget_file"
 
 # Capture a report
 proc capture {args} {
@@ -476,7 +499,7 @@ foreach bank $banks {
     set late_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property $pin arrival_max_rise}]] / [llength $registers]}]
     set early_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property $pin arrival_min_rise}]] / [llength $registers]}]
 
-    foreach {patterns direction budget} $bank_budgets($mode) {
+    foreach {patterns direction} $bank_groups($mode) {
         set pins {}
         foreach pattern $patterns {
             set pins [concat $pins [get_pins -quiet -filter "direction == $direction" $bank/$pattern]]
@@ -485,10 +508,19 @@ foreach bank $banks {
             fail "$bank budgets: no $direction pin matches $patterns"
             continue
         }
+
+        # Take the group's budget from the file, which must give every pin of the group the same one
+        set budgets [lsort -unique [lmap pin $pins {pin_budget $pin $direction}]]
+        if {[llength $budgets] != 1 || [lindex $budgets 0] eq ""} {
+            fail "$bank budgets: the pins $patterns have the budgets {$budgets} in $budget_file, not one"
+            continue
+        }
+        set budget [lindex $budgets 0]
         set top_pins {}
         set bank_pins {}
         set used_late ""
         set used_early ""
+        set data_late ""
         foreach side {setup hold} {
             set delay [dict get {setup max hold min} $side]
             foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1000000 -endpoint_path_count 4] {
@@ -520,6 +552,20 @@ foreach bank $banks {
                 if {$side eq "setup" && ($used_late eq "" || $used > $used_late)} {
                     set used_late $used
                 }
+
+                # Take the top clock's offset from the bank's mean out of the
+                # late delay, which leaves the data path that the budget must
+                # hold beside the skew allowance
+                if {$side eq "setup" && $outside ne "" && ![string match $bank/* [get_full_name $outside]]} {
+                    if {$direction eq "input"} {
+                        set data [expr {$used - ([get_property $outside arrival_max_rise] - $late_mean)}]
+                    } else {
+                        set data [expr {$used + ([get_property $outside arrival_min_rise] - $early_mean)}]
+                    }
+                    if {$data_late eq "" || $data > $data_late} {
+                        set data_late $data
+                    }
+                }
                 if {$side eq "hold" && ($used_early eq "" || $used < $used_early)} {
                     set used_early $used
                 }
@@ -536,9 +582,11 @@ foreach bank $banks {
             continue
         }
 
-        # Compare each top register with the mean of the bank's registers at these pins
+        # Compare each top register with the mean arrival at all the bank's
+        # registers, from which the budgets count
         lassign [arrivals [dict values $top_pins]] top_count top_low top_high
-        lassign [arrivals [dict values $bank_pins]] bank_count bank_low bank_high bank_mean
+        lassign [arrivals [dict values $bank_pins]] bank_count bank_low bank_high
+        set bank_mean $late_mean
         set difference_low [expr {$top_low - $bank_mean}]
         set difference_high [expr {$top_high - $bank_mean}]
         set worst [expr {max(abs($difference_low), abs($difference_high))}]
@@ -550,7 +598,8 @@ foreach bank $banks {
         }
 
         # Check the budget used outside the bank
-        lappend budget_lines [format "  %-8s %-6s %-62s %8.1f %8d %8.1f %8d" $bank $direction [join $patterns] $used_late $budget $used_early 0]
+        set data_text [expr {$data_late eq "" ? "-" : [format %.1f $data_late]}]
+        lappend budget_lines [format "  %-8s %-6s %-62s %8.1f %8s %8d %8.1f %8d" $bank $direction [join $patterns] $used_late $data_text $budget $used_early 0]
         if {$used_late ne "" && $used_late > $budget} {
             fail [format "%s budget: %s %s uses %.1f ps of %d" $bank $direction [join $patterns] $used_late $budget]
         }
@@ -562,8 +611,8 @@ foreach bank $banks {
 }
 
 # Report the budgets used
-puts $report "\nBank port budgets used (ps): late delay outside against the budget, early delay outside against 0"
-puts $report [format "  %-8s %-6s %-62s %8s %8s %8s %8s" bank side pins late budget early least]
+puts $report "\nBank port budgets used (ps): late delay outside against the budget, the same without the top clock's offset from the bank's mean (data), early delay outside against 0"
+puts $report [format "  %-8s %-6s %-62s %8s %8s %8s %8s %8s" bank side pins late data budget early least]
 foreach line $budget_lines {
     puts $report $line
 }

@@ -1,9 +1,9 @@
 # Scan shift simulation
 
 SCAN_SHIFT_OUT := build/scan_shift
-SCAN_SHIFT_BANK := build/clb_bank/final/clb_bank.v
+SCAN_SHIFT_BANK := build/clb_bank/eco/clb_bank.v
 SCAN_SHIFT_BANK_LOG := build/clb_bank/2_place.log
-SCAN_SHIFT_TOP_ROUTED := build/clb_top/final/clb_top.v
+SCAN_SHIFT_TOP_ROUTED := build/clb_top/eco/final/clb_top.v
 SCAN_SHIFT_TOP_DEF := build/clb_top/placed.def
 SCAN_SHIFT_TOP_LOG := build/clb_top/2_place.log
 SCAN_SHIFT_RUN = SIM="$(SIMULATE_NETLIST)" scripts/scan_shift/run.sh
