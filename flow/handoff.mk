@@ -1,45 +1,54 @@
-# Handoff of the bank and the top
+# Handoff of the bank and the top, from the ECO'd layouts
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow fast typical
 BANK_HANDOFF := $(HANDOFF)/clb_bank
 TOP_HANDOFF := $(HANDOFF)/clb_top
 
-.PHONY: handoff handoff-reuse handoff-selftest
+.PHONY: handoff handoff-selftest
 
 # Top abstract and timing views of the final top, one session a corner, each
 # against the bank's view of its own corner
 TOP_VIEWS := $(HANDOFF)/clb_top_views
-TOP_VIEW_INPUTS := $(TOP_BUILD)/6_eco.odb $(TOP_FINAL)/clb_top.spef constraints/clb_top.sdc flow/handoff/top_views.tcl $(TOP_SCRIPTS)
+$(eval $(call content_stamp,top_views,constraints/clb_top.sdc flow/handoff/top_views.tcl $(TOP_SCRIPTS)))
+TOP_VIEW_INPUTS := $(TOP_ECO)/8_eco.odb $(TOP_ECO_FINAL)/clb_top.spef $(STAMPS)/top_views
+TOP_VIEW_VARIABLES = VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) VIEW_DB=$(TOP_ECO)/8_eco.odb VIEW_SPEF=$(TOP_ECO_FINAL)/clb_top.spef VIEW_BANK_LIB=$(BANK_ECO_VIEWS)/clb_bank_slow.lib
 
-$(TOP_VIEWS)/clb_top.lef $(TOP_VIEWS)/clb_top_slow.lib &: $(TOP_VIEW_INPUTS) $(BANK_VIEWS)/clb_bank_slow.lib
+$(TOP_VIEWS)/clb_top.lef $(TOP_VIEWS)/clb_top_slow.lib &: $(TOP_VIEW_INPUTS) $(BANK_ECO_VIEWS)/clb_bank_slow.lib
 	mkdir -p $(TOP_VIEWS)
-	$(call layout_stage,flow/handoff/top_views.tcl,$(TOP_VIEWS)/slow.log,VIEW_CORNER=slow VIEW_DIR=$(TOP_VIEWS))
+	$(call layout_stage,flow/handoff/top_views.tcl,$(TOP_VIEWS)/slow.log,$(call TOP_VIEW_VARIABLES,slow))
 
-$(TOP_VIEWS)/clb_top_%.lib: $(TOP_VIEW_INPUTS) $(BANK_VIEWS)/clb_bank_%.lib
+$(TOP_VIEWS)/clb_top_%.lib: $(TOP_VIEW_INPUTS) $(BANK_ECO_VIEWS)/clb_bank_%.lib
 	mkdir -p $(TOP_VIEWS)
-	$(call layout_stage,flow/handoff/top_views.tcl,$(TOP_VIEWS)/$*.log,VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS))
+	$(call layout_stage,flow/handoff/top_views.tcl,$(TOP_VIEWS)/$*.log,$(call TOP_VIEW_VARIABLES,$*))
 
 # Bank layout, netlist, parasitics, views, constraints and database. The
 # extraction rules hold one model, so one SPEF serves every corner.
 BANK_FROM_FINAL := $(addprefix $(BANK_HANDOFF)/clb_bank,.gds .v .spef)
 BANK_FROM_VIEWS := $(addprefix $(BANK_HANDOFF)/clb_bank,.lef $(HANDOFF_CORNERS:%=_%.lib))
-BANK_HANDOFF_FILES := $(BANK_FROM_FINAL) $(BANK_FROM_VIEWS) $(addprefix $(BANK_HANDOFF)/clb_bank,_func.sdc _shift.sdc .odb)
+BANK_HANDOFF_FILES := $(BANK_FROM_FINAL) $(BANK_FROM_VIEWS) $(addprefix $(BANK_HANDOFF)/clb_bank,_func.sdc _shift.sdc _budgets.toml .odb)
 handoff_copy = mkdir -p $(@D) && cp $< $@
 
-$(BANK_FROM_FINAL): $(BANK_HANDOFF)/%: $(BANK_FINAL)/%
+$(BANK_FROM_FINAL): $(BANK_HANDOFF)/%: $(BANK_ECO)/%
 	$(handoff_copy)
 
-$(BANK_FROM_VIEWS): $(BANK_HANDOFF)/%: $(BANK_VIEWS)/%
+$(BANK_FROM_VIEWS): $(BANK_HANDOFF)/%: $(BANK_ECO_VIEWS)/%
 	$(handoff_copy)
 
-$(BANK_HANDOFF)/clb_bank_func.sdc: constraints/clb_bank.sdc
+# The ECO's constraints with the files that they source written in, beside
+# the budget file that they read
+$(BANK_HANDOFF)/clb_bank_func.sdc: constraints/clb_bank_eco.sdc constraints/clb_bank.sdc constraints/port_budgets.tcl flow/handoff/inline_sdc.py
+	mkdir -p $(@D)
+	python3 flow/handoff/inline_sdc.py --budgets clb_bank_budgets.toml $< > $@
+
+$(BANK_HANDOFF)/clb_bank_shift.sdc: constraints/clb_bank_eco_shift.sdc constraints/clb_bank_shift.sdc constraints/port_budgets.tcl flow/handoff/inline_sdc.py
+	mkdir -p $(@D)
+	python3 flow/handoff/inline_sdc.py --budgets clb_bank_budgets.toml $< > $@
+
+$(BANK_HANDOFF)/clb_bank_budgets.toml: constraints/clb_bank_budgets.toml
 	$(handoff_copy)
 
-$(BANK_HANDOFF)/clb_bank_shift.sdc: constraints/clb_bank_shift.sdc
-	$(handoff_copy)
-
-$(BANK_HANDOFF)/clb_bank.odb: $(BANK_BUILD)/4_route.odb
+$(BANK_HANDOFF)/clb_bank.odb: $(BANK_ECO)/6_eco.odb
 	$(handoff_copy)
 
 # The same for the top
@@ -47,7 +56,7 @@ TOP_FROM_FINAL := $(addprefix $(TOP_HANDOFF)/clb_top,.gds .v .spef)
 TOP_FROM_VIEWS := $(addprefix $(TOP_HANDOFF)/clb_top,.lef $(HANDOFF_CORNERS:%=_%.lib))
 TOP_HANDOFF_FILES := $(TOP_FROM_FINAL) $(TOP_FROM_VIEWS) $(addprefix $(TOP_HANDOFF)/clb_top,_func.sdc _shift.sdc .odb)
 
-$(TOP_FROM_FINAL): $(TOP_HANDOFF)/%: $(TOP_FINAL)/%
+$(TOP_FROM_FINAL): $(TOP_HANDOFF)/%: $(TOP_ECO_FINAL)/%
 	$(handoff_copy)
 
 $(TOP_FROM_VIEWS): $(TOP_HANDOFF)/%: $(TOP_VIEWS)/%
@@ -59,22 +68,13 @@ $(TOP_HANDOFF)/clb_top_func.sdc: constraints/clb_top.sdc
 $(TOP_HANDOFF)/clb_top_shift.sdc: constraints/clb_top_shift.sdc
 	$(handoff_copy)
 
-$(TOP_HANDOFF)/clb_top.odb: $(TOP_BUILD)/6_eco.odb
+$(TOP_HANDOFF)/clb_top.odb: $(TOP_ECO)/8_eco.odb
 	$(handoff_copy)
 
 # Every file with its size and commit. The manifest is written afresh on each
 # call, because the commit can change while the files stay.
 handoff: $(BANK_HANDOFF_FILES) $(TOP_HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py --corners "$(HANDOFF_CORNERS)" $(HANDOFF)/MANIFEST.tsv $(BANK_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
-
-# The handoff from the layouts as they stand. A checkout is newer than its
-# build, so make would otherwise lay out both levels again.
-HANDOFF_BUILT := $(addprefix $(BANK_FINAL)/clb_bank,.def .v .spef .gds) $(BANK_BUILD)/4_route.odb \
-	$(BANK_VIEWS)/clb_bank.lef $(HANDOFF_CORNERS:%=$(BANK_VIEWS)/clb_bank_%.lib) \
-	$(addprefix $(TOP_FINAL)/clb_top,.def .v .spef .gds) $(TOP_BUILD)/6_eco.odb
-
-handoff-reuse:
-	$(MAKE) --no-print-directory handoff $(addprefix -o ,$(HANDOFF_BUILT))
 
 # The manifest on a missing GDS and on an empty Liberty, which it must refuse
 HANDOFF_SELFTEST := $(HANDOFF)/selftest

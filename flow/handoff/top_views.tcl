@@ -9,11 +9,21 @@ set kit_flavours {R L SL}
 source flow/common/read_kit.tcl
 source flow/common/checks.tcl
 
-# Read the bank's view of the same corner
+# Read the bank's view of the same corner. A handoff of the ECO'd layouts
+# names the bank's views, the database and the parasitics.
+if {[info exists ::env(VIEW_BANK_LIB)]} {
+    set bank_lib $::env(VIEW_BANK_LIB)
+}
 read_liberty [string map [list _slow.lib _$view_corner.lib] $bank_lib]
 
 # Read the final top with its trees
-read_db $out_dir/6_eco.odb
+set view_db $out_dir/6_eco.odb
+set view_spef $out_dir/final/clb_top.spef
+if {[info exists ::env(VIEW_DB)]} {
+    set view_db $::env(VIEW_DB)
+    set view_spef $::env(VIEW_SPEF)
+}
+read_db $view_db
 set ::clock_tree_built 1
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
@@ -37,7 +47,7 @@ read_constraints $view_sdc
 # Read the extracted wires, one model for every corner. Without the case
 # analysis, scan_en paths are timed at the functional period, so the slack
 # below is far worse than the finish stage's and is no sign-off figure.
-read_spef $out_dir/final/clb_top.spef
+read_spef $view_spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_latency -digits 1
