@@ -4,124 +4,128 @@ Bank budgets
 One set of port budgets serves all four bank instances. Every copy faces the
 central band with its pin edge (``u_bank0`` at R0, ``u_bank1`` as MY,
 ``u_bank2`` as MX and ``u_bank3`` as R180), so every bank pin lies within about
-150 um of the band's registers that drive or take it. The budgets count from
-the mean clock arrival at the bank's registers and are written in the bank's
-constraints and its sign-off configuration.
+150 um of the band's registers that drive or take it. Two kinds of top
+register meet more than one bank: a command data register drives the same
+bit of both banks of a column, whose pins lie up to 204 um apart, and the
+eviction data registers of the return queues take all four banks. A budget is the largest
+delay that the top may use outside the bank, counted from the mean clock
+arrival at the bank's registers. The bank has the rest of the 909 ps period,
+less the 30 ps setup uncertainty. The smallest delay outside is 0 in every
+group and both modes.
 
-========================== ========= ================================================================
-ports                      budget    outside the bank
-========================== ========= ================================================================
-``cmd_*``, ``rst_n``       input     command register clock to output about 125 ps, 150 um of wire
-                           300 ps    with a repeater about 100 ps, 30 ps of skew, 5% derate
-``ret_*``, ``cmd_credit``  output    150 um of wire about 100 ps, destination select and enable about
-                           400 ps    120 ps, setup 45 ps, 30 ps of skew
-``scan_in``, ``scan_out``  650 ps    from and to the top's retiming flops of the bank chains
-``scan_en``                static    held at 0 by case analysis in the functional mode
-========================== ========= ================================================================
-
-Checks
-------
-
-The signed-off bank (run B2) meets these budgets with its own slack: setup
-+27.1 ps at the slow corner and hold +9.1 ps at the fast corner.
-
-Flat timing of the routed top (layout R12, rebuilt in run T8) with the routed bank in all four
-places, each with its own extracted parasitics (``make flat-timing``), shows
-that every path across a bank boundary meets: setup +33.3 ps at the slow
-corner and hold +55.6 ps at the fast corner in the functional mode. Inside
-the banks, setup is +35.6 ps and hold +11.2 ps (fast) in every copy, so the
-placement of a copy costs nothing inside it. The clock reaches the top's
-registers at a bank's pins up to 45.1 ps away from the bank's own registers
-at those pins, against the check's limit of 30 ps, because the top's tree
-of layout R12 clocks its registers at 618 ps (mean, slow corner).
-
-The budgets themselves do not hold. Measured from the bank's mean register
-clock arrival, the late delay outside the bank at the slow corner is (layout
-R12, functional mode):
-
-======================== ======== ======== ======== ======== ======= =========
-pin group                u_bank0  u_bank1  u_bank2  u_bank3  largest budget
-======================== ======== ======== ======== ======== ======= =========
-command control          293.1    277.4    262.1    236.2    293.1   300 in
-command data and mask    397.4    383.7    380.8    338.5    397.4   300 in
-return control           502.8    518.9    499.1    522.4    522.4   400 out
-return data              480.3    426.0    515.7    470.3    515.7   400 out
-credit                   452.4    600.0    436.5    411.3    600.0   400 out
-scan in                  138.4    548.1    172.3    445.0    548.1   650 in
-scan out                 402.4    441.1    438.8    410.1    441.1   650 out
-======================== ======== ======== ======== ======== ======= =========
-
-At the fast corner and in the shift mode every group stays well inside its
-budget. The largest late delay outside any of the four banks and the least
-early one are (run T8):
-
-======================== ============== ============== ========== ==========
-pin group                fast, func     budget         least      least
-                         largest                       early,     early,
-                                                       fast func  slow func
-======================== ============== ============== ========== ==========
-command control          177.4          300            74.4       106.2
-command data and mask    250.3          300            72.5       101.5
-return control           273.0          400            46.8       138.1
-return data              244.2          400            7.1        70.0
-credit                   266.0          400            53.7       162.6
-scan in                  284.4          650            62.1       84.3
-scan out                 187.4          650            70.9       203.0
-======================== ============== ============== ========== ==========
-
-In the shift mode, where every pin has 3,000 ps, the largest outside delay
-is 600.0 ps (slow) and the least early one 7.1 ps (fast).
-
-Command control is the valid, operation, tag, frame, start and length pins
-with ``rst_n``; return control the valid, kind, tag and length pins. The
-shortest outside delay of every group is above 0 at the fast corner (7.1 ps
-at the least, on ``ret_data`` of ``u_bank1``). The crossings meet because the
-pins with the longest outside delay have short paths inside the bank.
+The budgets are written once, in ``constraints/clb_bank_budgets.toml``, in the
+form of the sign-off configuration's port entries. The bank's ECO constraints
+of both modes read that file through ``constraints/port_budgets.tcl``, the
+bank's ECO sign-off configuration includes it, and the flat timing and bank
+budget checks take each group's budget from it. A pin takes the last entry
+whose name matches it, so a group entry overrides the entry for every port.
 
 Budgets by pin group
 --------------------
 
-Rounding each group's largest outside delay up to 10 ps gives one set that
-covers all four placements: command control 300 ps, command data and mask
-400 ps, return control 530 ps, return data 520 ps, credit 610 ps, and the
-scan ports 650 ps as now. The routed bank of run B2, timed alone at the slow
-corner with these budgets and its own extracted parasitics, gives
-(``make bank-budget-groups``, which sets each group's delay from the mean
-register arrival on the extracted wires):
+==================== ========================================== ========= ======
+group                pins                                       direction budget
+==================== ========================================== ========= ======
+command control      ``cmd_valid``, ``cmd_op``, ``cmd_tag``,    input     350 ps
+                     ``cmd_frame``, ``cmd_start``, ``cmd_len``,
+                     ``rst_n``, ``scan_en``
+command data         ``cmd_data``, ``cmd_mask``                 input     440 ps
+return control       ``ret_valid``, ``ret_kind``, ``ret_tag``,  output    570 ps
+                     ``ret_len``
+return data          ``ret_data``                               output    550 ps
+credit               ``cmd_credit``                             output    630 ps
+scan                 ``scan_in``, ``scan_out``                  both      650 ps
+every pin, shift     all data pins in the shift mode            both      3,000 ps
+==================== ========================================== ========= ======
 
-===================== ========= ================================================
-pin group             slack     worst end
-===================== ========= ================================================
-command control       +63.8 ps  ``u_ctrl.rmw_mask[4]``
-command data and mask +100.1 ps ``u_ctrl.rmw_data[228]``
-return control        +118.8 ps ``ret_kind[1]``
-return data           -33.1 ps  ``ret_data[30]``
-credit                +63.1 ps  ``cmd_credit``
-===================== ========= ================================================
+Each budget holds two parts: the longest data path outside the bank, and a
+skew allowance of 30 ps by which the top's register may be clocked away from
+the mean arrival at the bank's registers, before or after it. The data path
+of an input runs from the clock pin of the top's launching register to the
+first cell inside the bank; that of an output from the last cell inside the
+bank to the top's capturing register or clock gate, with its setup. Both
+are taken from flat timing of the four placements at the slow corner, with
+the top clock's offset from the bank's mean taken out (the ``data`` column of
+``make flat-timing``, run R19), and the sum is rounded up to 10 ps. The flat
+timing check holds every top register at a bank pin within the 30 ps, so a
+group whose data path fits stays inside its budget wherever its registers
+are clocked.
 
-So the set holds except for return data: the top takes up to 515.7 ps
-outside ``u_bank2``, and the bank needs 33.1 ps more than the 359 ps that a
-520 ps budget leaves it (909 ps less 30 ps of uncertainty), on its
-``ret_data`` output paths. The two worst pins are not the same pin, which is
-why flat timing meets.
+================ ================================================================ ======== ======
+group            longest data path outside (run R19, slow corner)                  data     budget
+================ ================================================================ ======== ======
+command control  tag stage command register, clock to output 80 ps, four           315.0    350
+                 repeaters and a hold delay cell across the band 230 ps
+command data     one register drives the same bit of both banks of a column,       403.7    440
+                 up to 204 um apart: clock to output 120 ps, inverter with
+                 18 fF of wire and two pins 90 ps, wire and hold buffers into
+                 the far bank 190 ps
+return control   repeaters across the band 150 ps, the return queue's slot         536.3    570
+                 select 240 ps to a slot's clock gate enable, whose setup
+                 takes 60 ps
+return data      two repeaters across the band 180 ps, the eviction and slot       511.5    550
+                 data multiplexer 70 ps, wire into the far slots 220 ps, setup
+                 40 ps
+credit           repeaters across the band 210 ps, the tag stage's credit count    590.3    630
+                 adder and compare 290 ps, setup 30 ps
+================ ================================================================ ======== ======
 
-Writing the set into the bank's constraints
--------------------------------------------
+The scan ports keep the release's 650 ps, the top's own 500 ps port budget
+for chains 8 to 39 plus 150 ps of wire across the band. Their longest data
+paths are 574.0 ps in and 425.9 ps out. In the shift mode every pin has
+3,000 ps of a 10 ns period.
 
-The bank meets the set once it is laid out against it: with the budgets by
-pin group in its constraints, the routed bank had +24.1 ps of setup at the
-slow corner and +7.0 ps of hold at the fast corner by the router's
-extraction (run B3). The change of budgets changes the bank's netlist,
-however, and the pin placer then put every one of its 608 signal pins
-elsewhere along the south edge. A top placed on those views read -626.4 ps.
-With the pins held where they were (run B4), the bank met the set by
-+30.0 ps and kept its abstract, but the top laid out again on the new timing
-views came out with another placement and tree, 22 gcell edges over
-capacity after the tree and ten times the router violations of R12 (run
-R14), and was not finished. The record of runs T8, B3, B4 and R14 gives the
-figures.
+The data paths vary by placement (return data reads 439.3 ps outside
+``u_bank1`` and 511.5 ps outside ``u_bank2``) and by bit, so no group is split
+further. A split by bank is not possible with one bank netlist, and a split
+by pin would fit the budgets to this layout.
 
-The released bank (run B2, rebuilt in run T8) therefore keeps the single
-budgets of the table above in its constraints, which the top's outside
-delays exceed in every group. The set by pin group is the one to use, and
-the item stays open in the pending list of the sign-off configuration.
+The bank meets every group with its own margin after its ECO (run B6), and
+the top stays inside every group in all four placements. Both are checked:
+
+======================= ============================================= ==================================
+check                   what it judges                                result
+======================= ============================================= ==================================
+bank sign-off           the bank's setup and hold against the set,    run B6
+                        both modes and all corners
+``make                  the worst setup path of each group of the     every group met, return data by
+bank-budget-groups``    ECO'd bank at the slow corner                 the least (run B6)
+``make flat-timing``    the delay outside each group in all four      every group inside its budget
+                        placements, both modes and corners            (run R23)
+======================= ============================================= ==================================
+
+Largest delays outside
+----------------------
+
+Measured from the bank's mean register clock arrival, with the top clock's
+offset from it included (run R19, functional mode), the largest late delay
+outside any of the four banks, and the least early one at the fast corner,
+are:
+
+===================== ======= ======= ======= ================
+pin group             slow    fast    budget  least early, fast
+===================== ======= ======= ======= ================
+command control       293.0   177.4   350     74.4
+command data and mask 397.5   250.3   440     72.5
+return control        522.4   273.1   570     46.8
+return data           515.7   244.2   550     7.0
+credit                600.0   266.0   630     53.7
+scan in               548.1   284.4   650     62.1
+scan out              441.1   187.4   650     70.4
+===================== ======= ======= ======= ================
+
+In the shift mode, where every pin has 3,000 ps, the largest outside delay
+is 600.0 ps (slow) and the least early one 7.0 ps (fast).
+
+History
+-------
+
+Release 1.0 held single budgets (300 ps in, 400 ps out) in the bank's
+constraints, which the top's outside delays exceeded in every group. A first
+set by pin group (300, 400, 530, 520, 610 and 650 ps) was each group's
+largest outside delay in layout R12, rounded up. Laid out again to it, the
+bank moved its pins and then the top's placement (runs B3, B4 and R14), so
+the set entered the bank by ECO on the released bank (run B5). That set
+held the clock offsets of R12's layout rather than the skew allowance: its
+command control budget was 15 ps short of the data path plus 30 ps. The set
+above replaced it, and the bank's ECO was run again to it (run B6).

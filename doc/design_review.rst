@@ -236,3 +236,117 @@ are recorded in ``runs/``.
      - low
      - Stated as 2.8 mA per 1,000 um2.
      - \-
+
+Bank budgets by pin group and the ECO's clock changes
+-----------------------------------------------------
+
+The budgets by pin group and the clock changes of the ECO change the bank's
+contract with the top. One reader who had only the requirements and the
+specification (with the bank budgets document and the budget file) reviewed
+them. Runs B5, B6 and R16 to R23 are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Each budget was the largest outside delay of one layout rounded up,
+       which already held that layout's clock offsets. Command data used
+       397.5 ps of 400 with its register clocked at the bank's mean; clocked
+       30 ps later, as the skew allowance permits, it would use 427.5 ps.
+       The derivation rows did not add up to the budgets.
+     - high
+     - Fixed. Each budget is now the group's longest data path outside the
+       bank, with the top clock's offset from the bank's mean taken out, plus
+       the 30 ps allowance, rounded up: 350, 440, 570, 550 and 630 ps, scan
+       650 ps. The bank's ECO was run again to the new set.
+     - ``make flat-timing`` (the data column and the budget check),
+       ``make bank-budget-groups``, bank sign-off, runs B6 and R23
+   * - V2
+     - A top register that meets two banks, or whose clock tracks the
+       bank's differently from slow to fast, cannot be held within 30 ps of
+       the bank at both corners when its slow and fast offsets differ by more
+       than the two windows allow.
+     - high
+     - Not fixed. The clock plan intersects the windows of every bank and
+       port group that a register meets, and delays a register only where
+       the intersection exists at both corners. The top registers at the
+       bank pins are 20 to 50 ps later against the bank at the fast corner
+       than at the slow one, which an ECO of leaf buffers cannot change; the
+       item is open.
+     - flat timing, clock arrival across the bank pins; runs R17 to R23
+   * - V3
+     - The specification gave 199 return queue registers with no window at
+       both corners, which contradicts its own 20 to 50 ps, and did not give
+       their offsets.
+     - high
+     - Measured against the mean of all the bank's registers (V5), every
+       register has a window at some bank clock delay, but 2,028 lie more
+       than 27 ps late at the fast corner with the banks' clocks as
+       released. Delaying every bank clock pin by 16 ps met the fast corner
+       in full and broke the slow one (run R21); 28 ps broke it further
+       (run R22). The release keeps the banks' clocks and the item is open.
+     - ``clock_windows.py --scan``, runs R20 to R23
+   * - V4
+     - The deepest return control end is a clock gate's enable. The 30 ps
+       clock limit and the ECO's windows cover registers only, so a gate
+       leading its registers by 57.9 ps can take a return control path over
+       its budget.
+     - medium
+     - Partly. The data column of flat timing counts from the gate's own
+       clock pin, so the budget holds the gate's lead as data. The clock
+       limit still covers registers only. Flat timing and sign-off time the
+       gating checks themselves (setup met).
+     - flat timing, ``crossing`` group and budget check
+   * - V5
+     - The ECO's windows and the flat check compared a top register with
+       the mean of the bank's registers at the pins it meets, while the
+       budgets count from the mean of all the bank's registers; the two
+       differ by about 10 ps between return control and return data.
+     - medium
+     - Fixed. The clock plan and the flat check compare with the mean of
+       all the bank's registers.
+     - flat timing, clock arrival across the bank pins
+   * - V6
+     - The documents gave the skew allowance on one side only.
+     - low
+     - Fixed in the text: before or after the bank's mean. The check was
+       already symmetric.
+     - flat timing
+   * - V7
+     - A port group's window is anchored on its latest register, not on
+       the top's mean arrival from which the top's port budgets count.
+     - low
+     - Not changed. The top's port paths are timed against the mean by the
+       sign-off command's port budgets; the spread limit is the project's
+       own rule for the groups.
+     - top sign-off, ``timing``
+   * - V8
+     - Credit (600.0 ps measured) and scan (548.1 ps) broke the stated
+       rounding to 10 ps.
+     - low
+     - The new derivation rounds data plus allowance up to the next 10 ps
+       (credit 620.3 to 630 ps); the scan budget is the top's 500 ps port
+       budget plus 150 ps of wire, and the text says so.
+     - bank budgets document
+   * - V9
+     - ``rst_n`` sits in command control though its driver is the reset
+       copy register, and ``scan_en`` appeared in one table only.
+     - low
+     - Both tables name ``scan_en``. ``rst_n`` stays in command control:
+       its paths are among those measured for the group, whose longest is a
+       command register's.
+     - flat timing, command control group
+   * - V10
+     - The premise that every pin lies within 150 um of its register fails
+       for the command data registers (204 um between the two banks of a
+       column) and the eviction data registers (all four banks).
+     - low
+     - The text names both; the budgets come from measured paths, which
+       include those distances.
+     - bank budgets document

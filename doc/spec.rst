@@ -514,16 +514,30 @@ Budgets
 ~~~~~~~
 
 The bank's ports are timed from the mean clock arrival at its registers. One
-set holds for every copy, because the mirroring keeps every pin within about
-150 um of the band's registers that face it.
+set of budgets by pin group holds for every copy, because the mirroring keeps
+every pin within about 150 um of the band's registers that face it. Each
+budget is the delay that the top may use outside the bank: the group's
+longest data path outside, and 30 ps by which a top register may be clocked
+before or after the mean arrival at the bank's registers.
 
-========================= ============= ====================================================================================================================
-ports                     budget        outside the bank
-========================= ============= ====================================================================================================================
-``cmd_*``, ``rst_n``      input 300 ps  command register clock to output about 125 ps, 150 um of wire with a repeater about 100 ps, 30 ps of skew, 5% derate
-``ret_*``, ``cmd_credit`` output 400 ps 150 um of wire about 100 ps, destination select and enable about 120 ps, setup 45 ps, 30 ps of skew
-``scan_in``, ``scan_out`` 650 ps        from the top's retiming flops of the bank chains
-========================= ============= ====================================================================================================================
+===================== ============================================== ========= =======
+group                 pins                                           direction budget
+===================== ============================================== ========= =======
+command control       ``cmd_valid``, ``cmd_op``, ``cmd_tag``,        input     350 ps
+                      ``cmd_frame``, ``cmd_start``, ``cmd_len``,
+                      ``rst_n``, ``scan_en``
+command data          ``cmd_data``, ``cmd_mask``                     input     440 ps
+return control        ``ret_valid``, ``ret_kind``, ``ret_tag``,      output    570 ps
+                      ``ret_len``
+return data           ``ret_data``                                   output    550 ps
+credit                ``cmd_credit``                                 output    630 ps
+scan                  ``scan_in``, ``scan_out``                      both      650 ps
+===================== ============================================== ========= =======
+
+The bank budgets document derives each figure and gives the delays measured
+in all four placements. Release 1.0 held 300 ps on every input and 400 ps on
+every output in the bank's own constraints; the set above enters the bank by
+its ECO.
 
 ``scan_en`` is static in functional operation and is held at 0 there by case
 analysis. It rises only for scan shift, which the ``shift`` mode times at
@@ -770,6 +784,23 @@ about 270 um of wire from the port, which gives them about 280 ps at the slow
 corner on M5, and the bank adds its own 284 ps. In layout R12 the registers
 are clocked at 618 ps (mean, slow corner), the bank pins at 324 to 335 ps,
 and no gate leads its registers by more than 57.9 ps.
+
+ECO of release 1.1
+~~~~~~~~~~~~~~~~~~
+
+The ECO on the released top delays the early registers of the L2 and
+scheduler port groups and the early top registers at the bank pins, each
+leaf's share behind one buffer placed among its registers. A register is
+delayed only where a delay moves it into its window at both corners: within
+27 ps below its port group's latest register, and within 27 ps of the mean
+arrival of the bank registers at the pins it meets. The bank's own tree
+scales from the slow to the fast corner more than the top's (its clock path
+is four delay cells and a gated tree of small RVT buffers, the top's eleven
+levels of large LVT buffers on long wires), so a top register at a bank pin
+is 20 to 50 ps later against the bank at the fast corner than at the slow
+one. The windows of 199 registers at the return queues therefore do not
+overlap at the two corners, and no delay in front of every bank's clock pin
+gives them one (run R19).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

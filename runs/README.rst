@@ -571,6 +571,116 @@ cells. A dash means that the stage did not produce the figure.
      - 72,467 placed
      - \-
      - `r14-ports-and-budgets.rst`_
+   * - B5
+     - clb_bank
+     - ECO to the first budget set, whole sign-off (PASS)
+     - +39.5 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - \-
+     - 0
+     - 18,639 placed
+     - \-
+     - `r16-eco.rst`_
+   * - B6
+     - clb_bank
+     - ECO to the second budget set
+     - +19.7 (return data)
+     - 0
+     - +7.4 (fast)
+     - \-
+     - 0
+     - 18,674 placed
+     - \-
+     - `r16-eco.rst`_
+   * - R16
+     - clb_top
+     - ECO, clock windows at the slow corner
+     - -1.0 (flat)
+     - \-
+     - +8.2 (flat, fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r16-eco.rst`_
+   * - R17
+     - clb_top
+     - ECO, clock windows at both corners
+     - -2.9 (flat)
+     - \-
+     - +10.3 (flat, fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r16-eco.rst`_
+   * - R18
+     - clb_top
+     - ECO, buffers past their windows taken out
+     - +7.5 (flat)
+     - 0
+     - +11.1 (flat, fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r16-eco.rst`_
+   * - R19
+     - clb_top
+     - R18 on B5's views
+     - +6.9 (flat)
+     - 0
+     - +11.1 (flat, fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r16-eco.rst`_
+   * - R20
+     - clb_top
+     - ECO, bank clock pins 17 ps later
+     - -16.1 (flat)
+     - \-
+     - +10.0 (flat, fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r16-eco.rst`_
+   * - R21
+     - clb_top
+     - as R20, buffers kept within 3 ps
+     - -17.6 (flat)
+     - \-
+     - +10.0 (flat, fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r16-eco.rst`_
+   * - R22
+     - clb_top
+     - ECO, bank clock pins 29 ps later
+     - -26.0 (flat)
+     - \-
+     - +9.5 (flat, fast)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r16-eco.rst`_
+   * - R23
+     - clb_top
+     - ECO of release 1.1 on B6's views
+     - +7.7 (flat)
+     - 0
+     - +11.1 (flat, fast)
+     - \-
+     - 0
+     - 73,004 placed
+     - \-
+     - `r16-eco.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
@@ -583,6 +693,7 @@ cells. A dash means that the stage did not produce the figure.
 .. _r2-clock-tree.rst: r2-clock-tree.rst
 .. _r12-vt-and-straps.rst: r12-vt-and-straps.rst
 .. _r14-ports-and-budgets.rst: r14-ports-and-budgets.rst
+.. _r16-eco.rst: r16-eco.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.

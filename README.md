@@ -21,21 +21,24 @@ The RTL is frozen at commit `71a335b`, with the outline: a die of 208.24 x
 of 96.12 x 115.02 um at 52% starting utilization. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Release 1.0 is commit `fad356c`. `make signoff` from a clean checkout of it
-(run T8) rebuilt both levels and gave SIGNOFF PASS from the sign-off command
-at `clb_bank` and at `clb_top`. One of the project's own checks, flat timing
-across both levels, fails, and two items stay open in signoff/pending, so
-the design is not signed off. See Status below. `make handoff` from a clean
-checkout of the same commit built the 20 hand-off files of both levels, and
-laid out the same top, byte for byte in its DEF and netlist.
+Release 1.0 is commit `fad356c`: `make signoff` from a clean checkout of it
+(run T8) gave SIGNOFF PASS from the sign-off command at `clb_bank` and at
+`clb_top`, while the project's own flat timing and bank budget checks
+failed. Release 1.1 closes what it can of those by ECO on the released
+databases. `make` rebuilds release 1.0 from its unchanged scripts, and two
+scripted ECO stages change the routed bank and the routed top in place: the
+bank meets budgets by pin group, written once in
+`constraints/clb_bank_budgets.toml`, and the top's early port and bank-pin
+registers are delayed at their clock leaves. Every class of flat timing
+passes on the ECO'd layouts except the clock at the bank pins, so the design
+is not signed off. See Status below.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are described in
 [runs/](runs/README.rst). Run T8 is `make signoff` from a clean checkout of
-commit `fad356c`. It rebuilt layout R12, which was first built stage by stage
-with the same scripts (commit `3e06840`) and signed off in run T7, and
-repeated T7's figures to the last digit.
+commit `fad356c` (layout R12, release 1.0). Runs B6 and R23 are the ECOs of
+release 1.1 on it.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -44,17 +47,17 @@ repeated T7's figures to the last digit.
 | passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T8 |
 | coverage of lines and branches | 90% | 99.6% and 98.4% of the top | `make function-top` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top), survivors listed in runs/; 30 of 30, 20 of 20 (bank) | `make function-top`, `make function-bank` |
-| bank clock, slow corner, signed-off parasitics | 909 ps | setup +27.1 ps, hold +9.1 ps (fast) | runs B2, T8 |
-| bank static IR drop | 0.5% | 0.26% | runs B2, T8 |
-| bank DRC, LVS, routing | clean | clean | runs B2, T8 |
+| bank clock, slow corner, signed-off parasitics | 909 ps, budgets by pin group | setup +23.9 ps, hold +8.7 ps (fast); every pin group met, return data by +19.7 ps | run B6 (release 1.0: +27.1 ps on single budgets, run T8) |
+| bank static IR drop | 0.5% | 0.26% | runs T8, B6 |
+| bank DRC, LVS, routing | clean | clean | runs T8, B6 |
 | top clock, slow corner, extracted parasitics | 909 ps | setup +9.9 ps; -94.6 ps on layout R11 (run T5) | runs T7, T8 (layout R12) |
-| top hold, both corners | 0 | +6.4 ps (fast) in sign-off; flat timing -9.1 ps (fast) at one passing-bus input (open) | run T8, its `make flat-timing` |
+| top hold, both corners | 0 | flat timing +11.1 ps (fast), the passing-bus input closed | run R23 (release 1.0: -9.1 ps, run T8) |
 | top static IR drop | 1.5% | 1.21% VDD, 1.21% VSS; 1.56% and 1.74% on layout R11 (run T5) | runs T7, T8 |
 | top slew, capacitance, fanout | within limits | within limits; 630 test enable pins over the slew limit on layout R11 (run T5) | runs T7, T8 |
 | top DRC, LVS, routing | clean | clean (DRC on the 177 windows that the sign-off command draws) | runs T7, T8 |
 | top clock tree | gates within about 60 ps of their registers | registers at 539 ps (slow, mean, sign-off's extraction; 515 to 563 ps), gates at most 57.9 ps ahead at the tree stage | runs R12, T7 |
 | top hold cells | few on scan inputs | 6,338 after global route (1,286 on scan inputs), against 24,317 on layout R1 | runs R12, R1 |
-| flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +33.3 ps, top -0.2 ps at one L2 request endpoint (slow setup); top hold -9.1 ps (fast, one endpoint) | run T8, its `make flat-timing` |
+| flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +33.3 ps, top +7.7 ps (slow setup), hold +11.1 ps (fast); port spreads 19.2 and 26.5 ps against 30; clock at the bank pins up to 33.9 ps (slow) and 38.7 ps (fast) from the bank's mean against 30 (open) | run R23, `make flat-timing` |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
 | top size | 17,000 cells (estimate) | 38,800 cells after synthesis, 17,409 of them registers; 72,463 placed with tree, hold and repair cells | F1, R12 |
 | whole design | about 121,000 cells as placed | 147,007 placed (four banks of 18,636 and the top) | B2, R12 |
@@ -88,32 +91,40 @@ capacitance within their limits, and DRC, LVS and routing clean. The
 project's floorplan, SLVT, scan shift and four-state checks passed in the
 same run.
 
-Open, and listed in signoff/pending with the attempts made on each:
+Release 1.1 changes both layouts by ECO (runs B6 and R23). The bank's
+ECO swaps 405 cells of its late paths to LVT and buffers the encoder's share
+of 38 return data registers, keeping its abstract byte for byte and every
+cell in place; its sign-off configuration holds the budgets by pin group
+and gave SIGNOFF PASS (run B6). The top's ECO puts 31 delay buffers on clock
+leaves, mends hold and swaps 156 cells of late paths to SLVT. On the ECO'd
+layouts the L2 and scheduler port spreads are 19.2 and 26.5 ps, the
+passing-bus hold miss and the L2 request setup miss are gone, and the top's
+delays outside every bank pin group fit their budgets at both corners and
+in both modes.
+
+Open, and listed in signoff/pending with the attempts made on it:
 
 | item | best figure | cause |
 | --- | --- | --- |
-| flat timing across both levels | top setup -0.2 ps at one L2 request endpoint, hold -9.1 ps at `pass_in[26]` (fast), L2 and scheduler port registers spread 35.6 and 32.2 ps against 30, top registers up to 45.1 ps from a bank's at its pins against 30 (run T8) | the tree's skew within the band and the strips (about 50 ps), and the passing bus's south station clocked 61 ps after the register that its input budget counts from (fast corner); balancing the port registers met the spreads (R14d) but no ECO stage after it closed the top (R14d to R14i) |
-| bank budgets by pin group | the bank's constraints hold single budgets, which the top exceeds in every group; budgets by pin group hold everywhere but return data, which R12's bank misses by 33.1 ps | a bank laid out to the new budgets moves the top's placement, which then did not route (B3, B4, R14); on R12's routed top the new bank's views left the outside delays over the new budgets in four pin groups of the banks (R15) |
+| flat timing: clock at the bank pins | top registers up to 33.9 ps (slow, 4 pin groups) and 38.7 ps (fast, 13 groups) from the bank's mean register arrival against 30 (run R23) | the bank's clock path scales from slow to fast more than the top's tree, so a top register is 20 to 50 ps later against the bank at the fast corner than at the slow one; delaying the bank clock pins met the fast corner in full and lost the slow one (R20 to R22); closing it needs the top's tree rebuilt |
 
 The passing bus's bit order differs between its south and north edges
 (doc/integration.rst), so abutting channels do not meet bit for bit; a
 floorplan that orders them bit for bit placed at -161.9 ps (trial PM1) and
 was not taken further. The design is not signed off while the project's own
-checks fail, and `signoff run --release` was not run.
+flat timing check fails, and `signoff run --release` was not run.
 
-Known weaknesses of the project's own scripts and flow: `make ir-split`
-fails on run T7, whose worst VSS bank node its single path sums to 13.2%
-under the voltage file (the cell nodes split within 5%); `make
-bank-budget-groups` reports each group's slack and judges nothing, and was
-not run on a bad input; `make bus-repeaters` counts repeaters only up to a
-bus's first logic cell. The ECO stage's last threshold swap times the
-estimated wires, not the extraction it makes (the timer keeps estimates
-until parasitics are read back), and may turn BUFx2 buffers into SLVT delay
-cells of the same area; layout R12 passed sign-off with it, but on another
-route it left a path at -105.2 ps (run R14d). In run T8 the bank was
-synthesized and placed a second time, after the sign-off runs, because file
-dates in the checkout had changed while it ran; a clean clone of the same
-commit gave the same placed DEF, byte for byte.
+Known weaknesses of the project's own scripts and flow: the clock plan
+scales the fast corner's window by one ratio of a buffer's delay (0.58,
+measured on run R16) rather than timing each buffer at both corners; a
+delay buffer's least delay (about 15 ps) leaves registers that need less
+without one; flat timing reads the top's port budgets from the mean over
+all registers of the flat design, banks included, while the top's own
+sign-off takes the mean over the top's, so the two can differ at a port;
+the clock limit at the bank pins covers registers, not clock gates, whose
+leads the budget check counts as data (design review, finding V4); the bank
+budget check times the slow corner only; and the drop split rests on its own
+solve of the strap grid, because the analysis writes no grid node voltages.
 
 ## Using the repository
 
@@ -126,25 +137,32 @@ takes the bank through synthesis, floorplan and placement, proves the placed
 netlist equal to the RTL, runs the early sign-off checks of both levels, and
 holds the placed bank to its floorplan and scan targets.
 
-`make signoff` builds every level from a clean checkout to GDS, runs the
-sign-off command on the bank and then the top, and runs the project's own
-checks: the floorplan and SLVT checks, the scan shift simulation through
-every chain, flat timing across both levels in both modes at the slow and
-fast corners, and the four-state check, each with its self-test. Other
-targets: `make bank-final`, `make bank-views`, `make top-final` (the top to
-its GDS), `make flat-timing`, `make ir-split` (the drop of a sign-off run
-split by layer), `make bank-budget-groups` (the routed bank's slack against
-budgets by pin group), `make bus-repeaters` (the repeaters of each bus in
-the final layout) and `make model` (the protocol models, outside CI).
+`make signoff` builds every level of release 1.0 from a clean checkout to
+GDS, runs the ECO of the bank and then of the top on the released
+databases, runs the sign-off command on the ECO configurations
+(signoff/clb_bank_eco.toml and signoff/clb_top_eco.toml), and then the
+project's own checks on the ECO'd layouts: the abstract left as released,
+the floorplan and SLVT checks, the scan shift simulation through every
+chain, flat timing across both levels in both modes at the slow and fast
+corners, the bank's slack against its budgets by pin group, and the
+four-state check, each with its self-test. A stage runs again only when the
+content of its inputs changes, not their dates. Other targets: `make
+bank-final`, `make bank-views` and `make top-final` (release 1.0's
+layouts), `make bank-eco-final` and `make top-eco-final` (the ECOs),
+`make flat-timing`, `make bank-budget-groups`, `make ir-split` (the drop of
+the top's sign-off run split by layer, with `make ir-split-selftest`),
+`make bus-repeaters` (the repeaters of each bus from end to far end, with
+`make bus-repeaters-selftest`) and `make model` (the protocol models,
+outside CI).
 
 `make handoff` collects the GDS, abstract LEF, Liberty at the slow, fast and
 typical corners, netlist, SPEF, SDC of both modes and final database of each
-level under build/handoff/, and lists them in build/handoff/MANIFEST.tsv with
-their sizes and the commit. It builds whatever is missing first. The
-extraction rules hold one model, so each level has one SPEF for all three
-corners. If your checkout is newer than the layouts, `make handoff-reuse`
-takes them as they stand instead of laying both levels out again. `make
-handoff-selftest` shows that the manifest refuses a missing or empty file.
+level, all of the ECO'd layouts, under build/handoff/, and lists them in
+build/handoff/MANIFEST.tsv with their sizes and the commit. It builds
+whatever is missing first. The extraction rules hold one model, so each
+level has one SPEF for all three corners. The bank's constraints come with
+its budget file, which they read. `make handoff-selftest` shows that the
+manifest refuses a missing or empty file.
 
 Required tools: the sign-off command `signoff`, and the synthesis, place and
 route, simulation and equivalence tools listed in
@@ -160,5 +178,5 @@ platform of the OpenROAD flow scripts must be installed at
 - doc/design_review.rst: the review findings and the tests that cover them
 - doc/protocol_model.rst: the protocol models and what they found
 - doc/bus_plan.rst: every top-level bus, its registers, route, slack and latency
-- doc/budgets.rst: the bank budgets, the outside delays by pin group in all four placements, and what has checked them
+- doc/budgets.rst: the bank budgets by pin group, their derivation, the outside delays in all four placements, and what has checked them
 - runs/: the table of runs and a record of each run that decided something
