@@ -4,7 +4,7 @@ TOP_ECO := $(TOP_BUILD)/eco
 TOP_ECO_FINAL := $(TOP_ECO)/final
 TOP_ECO_VARIABLES := ECO_BANK_VIEWS=$(BANK_ECO_VIEWS) ECO_CLOCK_PLAN=$(TOP_ECO)/clock_windows.txt ECO_BANK_DELAY=$(TOP_ECO)/bank_delay.txt
 
-.PHONY: top-eco top-eco-final
+.PHONY: top-eco-final top-eco-picture
 
 # Content of the ECO'd bank's views and files as the top's ECO reads them
 $(STAMPS)/bank_eco_content: $(BANK_ECO_VIEWS)/clb_bank.lef $(BANK_ECO_VIEWS)/clb_bank_slow.lib $(BANK_ECO_VIEWS)/clb_bank_fast.lib $(BANK_ECO)/clb_bank.v $(BANK_ECO)/clb_bank.spef stamp-always
@@ -58,5 +58,9 @@ $(TOP_ECO_FINAL)/clb_top.gds: $(TOP_ECO_FINAL)/clb_top.def $(STAMPS)/bank_eco_gd
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_ECO_LEFS)" -rd libraries="$(TOP_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_ECO)/clb_bank.gds) > $(TOP_ECO)/9_gds.log 2>&1 || { tail -20 $(TOP_ECO)/9_gds.log; exit 1; }
 	@grep -h "^gds: " $(TOP_ECO)/9_gds.log
 
-top-eco: $(TOP_ECO)/8_eco.odb
 top-eco-final: $(addprefix $(TOP_ECO_FINAL)/clb_top,.def .v .spef .gds)
+
+# Picture of the ECO'd top, scaled to 800 pixels tall
+top-eco-picture: $(TOP_ECO_FINAL)/clb_top.def $(BANK_ECO_VIEWS)/clb_bank.lef
+	QT_QPA_PLATFORM=offscreen PICTURE_MACROS=fakeram_256x128 PICTURE_LEFS=$(BANK_ECO_VIEWS)/clb_bank.lef PICTURE_DEF=$< PICTURE_RESOLUTION=0.13 PICTURE_PNG=$(TOP_ECO)/routed.png openroad -exit -no_init -no_splash flow/common/picture.tcl
+	magick $(TOP_ECO)/routed.png -resize x800 $(TOP_ECO)/routed.png
