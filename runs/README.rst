@@ -681,6 +681,17 @@ cells. A dash means that the stage did not produce the figure.
      - 73,004 placed
      - \-
      - `r16-eco.rst`_
+   * - T9
+     - both
+     - make signoff from a clean checkout of b54df23, the ECOs of release 1.1 (PASS at both levels)
+     - +23.9 bank, +5.5 top
+     - 0
+     - +8.7, +10.7
+     - \-
+     - 0
+     - 18,674 and 73,004 placed
+     - 2,629 and 12,969
+     - `r16-eco.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst

@@ -35,7 +35,9 @@ scan in               27.3           40.6     27.3           40.9
 scan out              17.4           43.9     17.4           43.9
 ===================== ============== ======== ============== ========
 
-B5 swapped 206 cells and added 3 buffers; the sign-off command gave
+B6's whole sign-off gave ``SIGNOFF PASS clb_bank: 30 passed``, with setup
++23.9 ps at the slow corner and hold +8.7 ps at the fast corner, against
+the second set. B5 swapped 206 cells and added 3 buffers; the sign-off command gave
 ``SIGNOFF PASS clb_bank: 30 passed`` with setup +39.5 ps, hold +8.1 ps
 (fast), IR drop 0.26% and the frozen check clean (logic, pins, outline and
 placement). B6 swapped 405 cells (7 taken back for hold) and added 38
@@ -121,3 +123,41 @@ the top alone on its extraction: setup +20.1 ps (slow), hold +11.1 ps
 set in every group at both corners and in both modes. What failed: the clock
 at the bank pins in 4 groups at the slow corner (up to 33.9 ps) and 13 at
 the fast one (up to 38.7 ps), and 3 and 7 in the shift mode.
+
+The sign-off command's slack and electrical checks on R23, with B6's views
+(``signoff run signoff/clb_top_eco.toml --only slack,electrical``), passed:
+setup +5.5 ps at the slow corner, hold +10.7 ps at the fast corner, and no
+pin over a slew, capacitance or fanout limit. The whole sign-off of both
+ECO configurations ran in ``make signoff`` (run T9).
+
+T9: make signoff from a clean checkout
+--------------------------------------
+
+``make signoff`` at commit b54df23 rebuilt release 1.0 from an empty build
+folder, with the content stamps in place of file dates, ran both ECOs and
+the sign-off command on the ECO configurations, and then the project's
+checks. Release 1.0's top came out byte for byte as T8's in its final DEF,
+and the ECO'd bank and top byte for byte as B6 and R23 in theirs. The
+sign-off command gave:
+
+============================ ============ ============
+figure                       clb_bank     clb_top
+============================ ============ ============
+verdict                      PASS, 30     PASS, 31
+setup, slow corner           +23.9 ps     +5.5 ps
+hold, fast corner            +8.7 ps      +10.7 ps
+static drop                  0.26%        1.22%
+power                        51.2 mW      319.0 mW
+cells added by the ECO       38           541
+cells resized                405          329
+cells moved or removed       0            0
+nets routed again            86           1,814
+============================ ============ ============
+
+Both frozen checks and the top's ECO targets (at most 1,000 cells added,
+none removed) passed. Of the project's checks, the abstract comparison,
+floorplan, SLVT share (0% and 2.85%), scan shift, bank budgets by pin group
+and four-state checks and every self-test passed. Flat timing failed on the
+clock at the bank pins alone, with R23's figures: 4, 13, 3 and 7 pin groups
+over 30 ps in the functional mode at the slow and fast corners and the
+shift mode at both.

@@ -11,7 +11,8 @@ in exactly two cycles.
 
 ![Routed top level](doc/top_routed.png)
 
-The picture shows the routed top level (layout R12, rebuilt by run T8): the
+The picture shows the routed top level after its ECO (layout R12 with the
+ECO of run R23, rebuilt by run T9, drawn by `make top-eco-picture`): the
 L2 strip at the north edge, bank row A, the central band with the eight tag
 SRAMs beside their banks, bank row B and the scheduler strip. Over the banks
 the top routes on M7 alone.
@@ -29,9 +30,14 @@ databases. `make` rebuilds release 1.0 from its unchanged scripts, and two
 scripted ECO stages change the routed bank and the routed top in place: the
 bank meets budgets by pin group, written once in
 `constraints/clb_bank_budgets.toml`, and the top's early port and bank-pin
-registers are delayed at their clock leaves. Every class of flat timing
-passes on the ECO'd layouts except the clock at the bank pins, so the design
-is not signed off. See Status below.
+registers are delayed at their clock leaves. Release 1.1 is commit
+`b54df23`: `make signoff` from a clean checkout of it (run T9) rebuilt
+release 1.0 byte for byte, applied both ECOs, and gave SIGNOFF PASS from
+the sign-off command on the ECO configurations of `clb_bank` and `clb_top`.
+Every project check passed there except flat timing, which fails on the
+clock at the bank pins alone, so the design is not signed off. See Status
+below. Later commits change only documents, the tools' README and a picture
+target.
 
 ## Targets and results
 
@@ -47,22 +53,22 @@ release 1.1 on it.
 | passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T8 |
 | coverage of lines and branches | 90% | 99.6% and 98.4% of the top | `make function-top` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top), survivors listed in runs/; 30 of 30, 20 of 20 (bank) | `make function-top`, `make function-bank` |
-| bank clock, slow corner, signed-off parasitics | 909 ps, budgets by pin group | setup +23.9 ps, hold +8.7 ps (fast); every pin group met, return data by +19.7 ps | run B6 (release 1.0: +27.1 ps on single budgets, run T8) |
+| bank clock, slow corner, signed-off parasitics | 909 ps, budgets by pin group | setup +23.9 ps, hold +8.7 ps (fast); every pin group met, return data by +19.7 ps | runs B6, T9 (release 1.0: +27.1 ps on single budgets, run T8) |
 | bank static IR drop | 0.5% | 0.26% | runs T8, B6 |
 | bank DRC, LVS, routing | clean | clean | runs T8, B6 |
-| top clock, slow corner, extracted parasitics | 909 ps | setup +9.9 ps; -94.6 ps on layout R11 (run T5) | runs T7, T8 (layout R12) |
+| top clock, slow corner, extracted parasitics | 909 ps | setup +5.5 ps, hold +10.7 ps (fast) in sign-off on the ECO'd layout; +9.9 ps at release 1.0 | runs R23, T9 (release 1.0: T8) |
 | top hold, both corners | 0 | flat timing +11.1 ps (fast), the passing-bus input closed | run R23 (release 1.0: -9.1 ps, run T8) |
-| top static IR drop | 1.5% | 1.21% VDD, 1.21% VSS; 1.56% and 1.74% on layout R11 (run T5) | runs T7, T8 |
-| top slew, capacitance, fanout | within limits | within limits; 630 test enable pins over the slew limit on layout R11 (run T5) | runs T7, T8 |
+| top static IR drop | 1.5% | 1.22% on the ECO'd layout; 1.56% and 1.74% on layout R11 (run T5) | runs T8, T9 |
+| top slew, capacitance, fanout | within limits | within limits; 630 test enable pins over the slew limit on layout R11 (run T5) | runs T8, R23 |
 | top DRC, LVS, routing | clean | clean (DRC on the 177 windows that the sign-off command draws) | runs T7, T8 |
 | top clock tree | gates within about 60 ps of their registers | registers at 539 ps (slow, mean, sign-off's extraction; 515 to 563 ps), gates at most 57.9 ps ahead at the tree stage | runs R12, T7 |
 | top hold cells | few on scan inputs | 6,338 after global route (1,286 on scan inputs), against 24,317 on layout R1 | runs R12, R1 |
 | flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +33.3 ps, top +7.7 ps (slow setup), hold +11.1 ps (fast); port spreads 19.2 and 26.5 ps against 30; clock at the bank pins up to 33.9 ps (slow) and 38.7 ps (fast) from the bank's mean against 30 (open) | run R23, `make flat-timing` |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
 | top size | 17,000 cells (estimate) | 38,800 cells after synthesis, 17,409 of them registers; 72,463 placed with tree, hold and repair cells | F1, R12 |
-| whole design | about 121,000 cells as placed | 147,007 placed (four banks of 18,636 and the top) | B2, R12 |
+| whole design | about 121,000 cells as placed | 147,700 placed after the ECOs (four banks of 18,674 and the top's 73,004); 147,007 at release 1.0 | B6, R23 |
 | bank utilization | 52% | 54.1% placed | P1, `make check-floorplan` |
-| SLVT share | at most 35% | 0% of the routed bank's 18,636 cells, 2.7% (1,929) of the routed top's 72,463 | `make check-vt`, runs B2, R12 |
+| SLVT share | at most 35% | 0% of the ECO'd bank's cells, 2.85% (2,083) of the ECO'd top's 73,004 | `make check-vt`, runs B6, R23 |
 | scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through, the top's ordered by clock leaf | run T8, its `make scan-shift-top` |
 | outline | twice as tall as wide | 208.24 x 416.61 um | F1 |
 
@@ -74,8 +80,9 @@ Closed: the specification, the interface, the design review table (with a
 third review of the clock tree and power grid), the protocol models, the full
 RTL of both levels (frozen), the testbench with mutants and coverage and a
 monitor that measures every bus's latency, the constraints of both modes, and
-the bank partition, which is signed off (`signoff run signoff/clb_bank.toml`
-gave SIGNOFF PASS in run B2 and again in run T8).
+the bank partition, which is signed off against its budgets by pin group
+(`signoff run signoff/clb_bank_eco.toml` gave SIGNOFF PASS in run B6; the
+released bank passed its single budgets in runs B2 and T8).
 
 The top has a designed clock tree (gate copies beside their registers, a
 bank branch sharing its trunk with the register tree, scan chains ordered by
@@ -91,12 +98,16 @@ capacitance within their limits, and DRC, LVS and routing clean. The
 project's floorplan, SLVT, scan shift and four-state checks passed in the
 same run.
 
-Release 1.1 changes both layouts by ECO (runs B6 and R23). The bank's
+Release 1.1 changes both layouts by ECO (runs B6 and R23, rebuilt by run
+T9). The bank's
 ECO swaps 405 cells of its late paths to LVT and buffers the encoder's share
 of 38 return data registers, keeping its abstract byte for byte and every
 cell in place; its sign-off configuration holds the budgets by pin group
-and gave SIGNOFF PASS (run B6). The top's ECO puts 31 delay buffers on clock
-leaves, mends hold and swaps 156 cells of late paths to SLVT. On the ECO'd
+and gave SIGNOFF PASS (runs B6 and T9). The top's ECO puts 31 delay buffers
+on clock leaves, mends hold and swaps 156 cells of late paths to SLVT; its
+sign-off configuration freezes pins, outline and logic and bounds the cells
+added (541 of at most 1,000) and removed (none), and gave SIGNOFF PASS with
+setup +5.5 ps, hold +10.7 ps and a static drop of 1.22% (run T9). On the ECO'd
 layouts the L2 and scheduler port spreads are 19.2 and 26.5 ps, the
 passing-bus hold miss and the L2 request setup miss are gone, and the top's
 delays outside every bank pin group fit their budgets at both corners and
