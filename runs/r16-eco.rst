@@ -161,3 +161,13 @@ and four-state checks and every self-test passed. Flat timing failed on the
 clock at the bank pins alone, with R23's figures: 4, 13, 3 and 7 pin groups
 over 30 ps in the functional mode at the slow and fast corners and the
 shift mode at both.
+
+After T9, in its build: ``make handoff`` wrote the 21 files of the ECO'd
+layouts (852,764,841 bytes, the manifest naming b54df23), and ``make
+ir-split`` split the top's drop at its worst nodes within the voltage file
+(VDD bank node +6.9%, VSS bank node -3.4%, the cell nodes -3.2% and -2.0%),
+where release 1.0's single path had read the VSS bank node 13.2% low; its
+self-tests refused the missing files, the cut current file and the current
+file without the bank node's pieces. ``make bus-repeaters`` on R23's layout
+followed every bus bit to its far end (bank return, four banks: 3,423
+repeaters and 681 logic cells over 1,092 bits), and its self-tests passed.
