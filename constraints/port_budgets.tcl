@@ -48,7 +48,8 @@ proc read_port_budgets {path mode} {
                 dict set entry modes [lmap item [split $items ,] {string trim $item " \""}]
             }
             input_ns - output_ns {
-                if {![regexp {^\[\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]$} $value -> least most]} {
+                if {![regexp {^\[\s*(-?[0-9.]+)\s*,\s*(-?[0-9.]+)\s*\]$} $value -> least most]
+                        || ![string is double -strict $least] || ![string is double -strict $most]} {
                     error "budgets: $path:$number: $key is not a pair of numbers"
                 }
                 dict set entry $key [list $least $most]
