@@ -30,9 +30,10 @@ flat-timing: $(FLAT_SCRIPT)
 	grep -hs . $(FLAT_BUILD)/func_slow.summary $(FLAT_BUILD)/func_fast.summary $(FLAT_BUILD)/shift_slow.summary $(FLAT_BUILD)/shift_fast.summary > $(FLAT_BUILD)/summary.txt || status=1; \
 	exit $$status
 
-# Three bad inputs that the check must refuse: the bank's parasitics without
-# the nets of its clock root, the top's constraints with clk cut to 600 ps, and
-# bank budgets that give return data 400 ps
+# Four bad inputs that the check must refuse: the bank's parasitics without
+# the nets of its clock root, the top's constraints with clk cut to 600 ps,
+# bank budgets that give return data 400 ps, and the top's constraints with
+# the port budgets of clk counted from its edge, without a reference pin
 flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	mkdir -p $(FLAT_SELFTEST)
 	python3 tests/cases/flat_timing_bad_inputs.py spef $(FLAT_BANK_SPEF) $(FLAT_SELFTEST)/clb_bank_cut.spef clkbuf_0_clk
@@ -55,3 +56,9 @@ flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	@grep "^FAIL u_bank[0-3] budget: output ret_data\* uses" $(FLAT_SELFTEST)/budgets.log || { \
 		echo "selftest: the budget file failed for another reason"; tail -20 $(FLAT_SELFTEST)/budgets.log; exit 1; }
 	@echo "selftest: return data at 400 ps was refused"
+	python3 tests/cases/flat_timing_bad_inputs.py edge constraints/clb_top.sdc $(FLAT_SELFTEST)/clb_top_edge.sdc clk
+	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/edge.log,FLAT_SDC=$(FLAT_SELFTEST)/clb_top_edge.sdc FLAT_OUT_DIR=$(FLAT_SELFTEST)/edge); then \
+		echo "selftest: port budgets from the edge of clk passed"; exit 1; fi
+	@grep "^FAIL reference clk: [0-9]* ports do not count their budgets from the top's reference pin (none)" $(FLAT_SELFTEST)/edge.log || { \
+		echo "selftest: the budgets from the edge of clk failed for another reason"; tail -20 $(FLAT_SELFTEST)/edge.log; exit 1; }
+	@echo "selftest: port budgets from the edge of clk were refused"

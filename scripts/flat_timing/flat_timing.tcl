@@ -171,11 +171,61 @@ if {[catch read_parasitics message]} {
     exit 1
 }
 
-# Read the mode's constraints with the clocks propagated, as after the tree.
+# Pick the reference of the top's port budgets from the top's own registers.
+# at_mean_arrival averages every register in the session, the banks'
+# included, while sign-off sees the banks as Liberty views and averages the
+# top's alone. Its pick over all registers is kept for the report. A
+# register's arrival is taken midway between its early and late arrival, as
+# at_mean_arrival takes it.
+set references {}
+proc midway {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+proc top_reference {clock} {
+    set words [at_mean_arrival $clock]
+    if {![dict exists $words -reference_pin]} {
+        fail "reference $clock: at_mean_arrival gave no reference pin"
+        return $words
+    }
+    set all {}
+    set top {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_property $pin instance] ref_name] in $::macro_masters} continue
+        set time [midway $pin]
+        lappend all $time
+        if {![regexp {^u_bank[0-3]/} [get_full_name $pin]]} {
+            lappend top [list $time [get_full_name $pin] $pin]
+        }
+    }
+    if {![llength $top]} {
+        fail "reference $clock: no register of $clock outside the banks"
+        return $words
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $top {lindex $entry 0}]] / [llength $top]}]
+    set all_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set ranked [lmap entry $top {list [expr {abs([lindex $entry 0] - $mean)}] {*}[lrange $entry 1 2]}]
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    dict set ::references $clock [list [get_full_name $nearest] $mean [llength $top] \
+        [get_full_name [dict get $words -reference_pin]] $all_mean [llength $all]]
+    return [list -clock $clock -reference_pin $nearest]
+}
+
+# Read the mode's constraints with the clocks propagated, as after the tree,
+# from a copy whose port budgets take their reference from top_reference.
 # The SDC's set_load comes after the parasitics, so the top's file is read
 # again to time the output ports with it.
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+if {![regsub -all {\[at_mean_arrival } $text {[top_reference } text]} {
+    fail "reference: $sdc takes no port budget from at_mean_arrival"
+}
+set top_sdc $out_dir/${mode}_${corner}.sdc
+set handle [open $top_sdc w]
+puts -nonewline $handle $text
+close $handle
+if {[catch {read_sdc $top_sdc} message]} {
     fail "constraints: $message"
     exit 1
 }
@@ -183,6 +233,43 @@ if {$top_parasitics} {
     read_spef $top_spef
 }
 note "parasitics and constraints read after [expr {[clock seconds] - $started}] s"
+
+# Report the reference of each clock's port budgets beside the SDC's own pick
+puts $report "\nReference of the port budgets: the register nearest the mean clock arrival (ps, midway between early and late) at the top's own registers, against all registers"
+puts $report [format "  %-9s %-58s %8s %6s   %-58s %8s %6s %10s" clock "top pin" mean count "all registers pin" mean count difference]
+set reference_lines {}
+dict for {clock reference} $references {
+    lassign $reference pin mean count all_pin all_mean all_count
+    set difference [expr {$mean - $all_mean}]
+    puts $report [format "  %-9s %-58s %8.1f %6d   %-58s %8.1f %6d %+10.1f" $clock $pin $mean $count $all_pin $all_mean $all_count $difference]
+    note [format "reference %s: %s, mean arrival %.1f ps at %d top registers, %+.1f ps from the mean of all %d registers (%.1f ps, %s)" $clock $pin $mean $count $difference $all_count $all_mean $all_pin]
+    lappend reference_lines [format "%s %s reference %s %s %.1f all %s %.1f %+.1f" $mode $corner $clock $pin $mean $all_pin $all_mean $difference]
+}
+
+# Check that every port budget counts from its clock's top reference
+set written_sdc $out_dir/${mode}_${corner}_written.sdc
+write_sdc -no_timestamp $written_sdc
+set handle [open $written_sdc]
+set delays 0
+set astray {}
+foreach line [split [read $handle] \n] {
+    if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* \[get_ports \{([^\}]+)\}\]$} $line -> clock port]} continue
+    incr delays
+    set pin ""
+    regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin
+    if {![dict exists $references $clock] || $pin ne [lindex [dict get $references $clock] 0]} {
+        dict set astray $clock $port 1
+    }
+}
+close $handle
+if {!$delays} {
+    fail "reference: no port delay in $written_sdc"
+}
+dict for {clock ports} $astray {
+    set pin [expr {[dict exists $references $clock] ? [lindex [dict get $references $clock] 0] : "none"}]
+    fail "reference $clock: [dict size $ports] ports do not count their budgets from the top's reference pin ($pin), first [lindex [dict keys $ports] 0]"
+}
+note "reference: $delays port delays checked in $written_sdc"
 
 # Count drivers without parasitics by instance. A driver whose net has no
 # load, such as an unused full-adder output, has nothing to annotate.
@@ -493,7 +580,7 @@ foreach bank $banks {
     # Average the bank's register arrivals, without its SRAMs, as the budgets do
     set registers {}
     foreach pin [get_pins -of_objects [get_cells $bank/*] -filter "is_register_clock == 1"] {
-        if {[get_property [get_property $pin instance] is_macro]} continue
+        if {[get_property [get_property $pin instance] ref_name] in $::macro_masters} continue
         lappend registers $pin
     }
     set late_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property $pin arrival_max_rise}]] / [llength $registers]}]
@@ -633,7 +720,7 @@ foreach side {setup hold} {
 
 # Write the summary and the verdict
 set summary_file [open $summary_path w]
-puts $summary_file [join $summary \n]
+puts $summary_file [join [concat $reference_lines $summary] \n]
 close $summary_file
 set elapsed [expr {[clock seconds] - $started}]
 puts $report "\n[llength $failures] failures, $elapsed s"

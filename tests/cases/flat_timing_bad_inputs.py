@@ -53,6 +53,18 @@ def cut_period(source, target, period):
     print(f"bad input: {target} clocks clk at {period} ps")
 
 
+def count_from_edge(source, target, clock):
+    """Copy an SDC whose port budgets of one clock count from its edge."""
+    with open(source) as handle:
+        text = handle.read()
+    text, count = re.subn(r"\[at_mean_arrival " + re.escape(clock) + r"\]", f"[list -clock {clock}]", text)
+    if not count:
+        sys.exit(f"{source}: no at_mean_arrival of {clock}")
+    with open(target, "w") as handle:
+        handle.write(text)
+    print(f"bad input: {target} counts the port budgets of {clock} from its edge")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -64,11 +76,17 @@ def main():
     sdc.add_argument("source")
     sdc.add_argument("target")
     sdc.add_argument("period")
+    edge = commands.add_parser("edge", help="count the port budgets of one clock from its edge")
+    edge.add_argument("source")
+    edge.add_argument("target")
+    edge.add_argument("clock")
     arguments = parser.parse_args()
     if arguments.command == "spef":
         drop_instance(arguments.source, arguments.target, arguments.instance)
-    else:
+    elif arguments.command == "sdc":
         cut_period(arguments.source, arguments.target, arguments.period)
+    else:
+        count_from_edge(arguments.source, arguments.target, arguments.clock)
 
 
 if __name__ == "__main__":
