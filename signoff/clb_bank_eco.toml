@@ -34,7 +34,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [frozen]
 start = "build/clb_bank/final/clb_bank.def"
 keep = ["logic", "pins", "outline", "placement"]
-reason = "the ECO changes the released routed bank in place, by threshold swaps and buffers on its late paths only, so that the top keeps its floorplan and the bank its pins and abstract"
+reason = "the ECO changes the released routed bank in place, by threshold swaps of its clock tree and late paths and buffers on its late paths only, so that the top keeps its floorplan and the bank its pins and abstract"
 
 # The bank's own bench checks ret_tag and cmd_credit at the bank's ports, where the top's bench cannot see them.
 [[extra_bench]]

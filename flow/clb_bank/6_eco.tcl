@@ -93,6 +93,37 @@ read_mode $eco_sdc $release_spef
 set release_func [report_group_slack release_func $eco_dir/6_eco_release_timing.rpt]
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 >> $eco_dir/6_eco_release_timing.rpt
 
+# Swap the clock tree's buffers and gates to LVT, the threshold of the top's
+# tree. RVT clock cells speed up more from the slow to the fast corner than
+# the top's LVT tree, so a top register at the bank pins drifted by 17 to 20
+# ps against the bank's registers between the two corners. The flavours share
+# a footprint, so the clock nets keep their wires.
+set clock_swaps [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(.+_ASAP7_75t_)R$} [$master getName] -> stem]} continue
+    set clock_output 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_output 1
+        }
+    }
+    if {!$clock_output} continue
+    set target [$db findMaster ${stem}L]
+    if {$target eq "NULL"} {
+        error "eco: no LVT master for the clock cell [$inst getName] ([$master getName])"
+    }
+    $inst swapMaster $target
+    dict set clock_swaps [$inst getName] [list [$master getName] [$target getName]]
+}
+puts [format "eco: %d clock cells swapped to LVT, worst setup %s ps, worst hold %s ps" \
+    [dict size $clock_swaps] [worst_slack -path_delay max -scenes slow] [worst_slack -path_delay min -scenes fast]]
+set swap_file [open $eco_dir/6_eco_clock_swaps.rpt w]
+dict for {name masters} $clock_swaps {
+    puts $swap_file "$name {*}$masters"
+}
+close $swap_file
+
 # Swap the RVT cells of every path under the setup target to LVT, worst paths
 # first, in rounds until no late path has an RVT cell left. The clock tree is
 # left alone. A swap stands only if the hold slack on every pin of the cell
