@@ -16,8 +16,8 @@ set bank_views $::env(ECO_BANK_VIEWS)
 read_liberty -corner slow $bank_views/clb_bank_slow.lib
 read_liberty -corner fast $bank_views/clb_bank_fast.lib
 
-# Read the released routed top and its constraints
-read_db $out_dir/6_eco.odb
+# Read the released routed top with its bank clock delays, and its constraints
+read_db $eco_dir/8_bank_clock.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 source $platform/setRC.tcl
@@ -46,26 +46,15 @@ remove_fillers
 global_route -start_incremental
 
 # Delay the early registers at the top's ports and at the bank pins, by a
-# buffer on each leaf in front of the registers that the plan names. The
-# masters go from fastest to slowest at a leaf's load. The windows keep 3 ps
-# inside the checks' 30 ps, and a buffer may use them.
+# buffer on each leaf in front of the registers that the plan names, whose
+# master leaves them deepest inside their windows at both corners. The
+# windows keep 3 ps inside the checks' 30 ps, and a buffer may use them.
 set windows [read_clock_plan $::env(ECO_CLOCK_PLAN)]
 set clock_masters {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
-set buffers [delay_clock_pins $windows $clock_masters]
-read_spef $eco_dir/start.spef
+set buffers [delay_clock_pins $windows $clock_masters $eco_dir/start.spef $eco_dir/clock_leaves.spef]
 
-# Delay the bank clock pins by the plan's amount, which the registers'
-# windows assume
-set bank_delay [string trim [read [set file [open $::env(ECO_BANK_DELAY)]]]]
-close $file
-if {![string is double -strict $bank_delay]} {
-    error "eco: cannot read the bank clock delay '$bank_delay'"
-}
-if {$bank_delay > 0} {
-    delay_bank_clocks $bank_delay {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
-}
 lassign [fit_clock_delays $buffers $windows $clock_masters 3.0] misses removed
-puts "eco: [expr {[llength $buffers] - $removed}] clock buffers for [dict size $windows] registers, $removed taken out, $misses outside their windows"
+puts "eco: [expr {[llength $buffers] - $removed}] clock buffers for [tcl::mathop::+ {*}[lmap entry $buffers {llength [lindex $entry 1]}]] registers, $removed taken out, $misses outside their windows"
 
 # Mend hold at the fast corner, with delay cells allowed and SLVT kept out
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -74,16 +63,26 @@ repair_timing -hold -hold_margin 4
 set_dont_use {HB*xp67_ASAP7_75t_*}
 report_worst_slack -min -digits 1
 
+# Mend the slew of nets whose driver the hold repair slowed down
+puts "eco: [mend_slew] drivers resized for slew"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -min -digits 1
+
 # Swap the cells of late paths to SLVT, the logic and buffers first, then the
 # registers and clock gates. Each flavour has the same layout cell for cell.
 report_worst_slack -max -digits 1
 puts "eco: [swap_late_cells 20 {(?:R|L)} SL] logic cells and buffers on late paths swapped to SLVT"
 puts "eco: [swap_late_registers 5 {(?:R|L)} SL] registers and gates on late paths swapped to SLVT"
+puts "eco: [swap_late_delay_cells 10 8] delay cells on late paths swapped to LVT"
 report_worst_slack -max -digits 1
 
-# Legalize the new and resized cells around the others, which stay put
+# Legalize the new cells and the cells resized to another width around the
+# others, which stay put
+set db [ord::get_db]
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [[$db findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -127,6 +126,7 @@ read_spef $eco_dir/routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: [swap_late_cells 5 {(?:R|L)} SL] more cells swapped to SLVT on the extraction"
+puts "eco: [swap_late_delay_cells 5 8] more delay cells swapped to LVT on the extraction"
 report_worst_slack -max -digits 1
 report_check_types -max_slew -max_capacitance -violators
 

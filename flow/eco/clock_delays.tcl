@@ -1,8 +1,10 @@
 # Clock delays at register leaves
 
-# Read clock windows: clock pin, late arrival, and the earliest and latest
-# arrival that the pin may take at the slow corner, in ps. Returns a
-# dictionary of pin name to its window.
+# Read clock windows: clock pin, then its late arrival and the earliest and
+# latest arrival that it may take at the slow corner, the same three at the
+# fast corner, in ps, and whether the ECO delays the pin or keeps it in place.
+# Returns a dictionary of pin name to its windows, slow then fast, and its
+# action.
 proc read_clock_plan {path} {
     set windows [dict create]
     set file [open $path]
@@ -10,25 +12,46 @@ proc read_clock_plan {path} {
     foreach line [split [read $file] "\n"] {
         incr number
         if {[string trim $line] eq ""} continue
-        if {[llength $line] != 4 || ![string is double -strict [lindex $line 1]]} {
+        if {[llength $line] != 8 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 6]]
+                || [lindex $line 7] ni {delay keep}} {
             close $file
             error "eco: $path:$number: cannot read '$line'"
         }
-        lassign $line name arrival low high
-        dict set windows $name [list $low $high]
+        lassign $line name arrival low high fast_arrival fast_low fast_high action
+        dict set windows $name [list $low $high $fast_low $fast_high $action]
     }
     close $file
     return $windows
 }
 
+# Late arrival of the rising clock at a pin at one corner, in ps. The pin's
+# own arrival property gives the worst over both corners.
+proc clock_arrival {pin corner} {
+    utl::redirectStringBegin
+    set status [catch {report_arrival -scene $corner -digits 2 $pin} message]
+    set text [utl::redirectStringEnd]
+    if {$status} {
+        error $message
+    }
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "eco: no rising clock arrival at [get_full_name $pin] at the $corner corner in '$text'"
+    }
+    return $late
+}
+
 # Delay the planned clock pins of each leaf net through one buffer placed
-# among them, then step the buffer through the masters, fastest first, until
-# every pin it clocks arrives inside its window. Returns the buffers added.
-proc delay_clock_pins {windows masters} {
+# among them. The leaf's driver loses those loads and speeds up, so a pin kept
+# on it that then arrives before its window at either corner moves onto the
+# buffer too. The split leaves' extracted wires still reach the pins that
+# left, so they are timed on estimates: the extraction given is read back
+# without them, from a copy written to the path given. Returns the buffers
+# added, each with the pins it clocks and the planned pins left on its leaf.
+proc delay_clock_pins {windows masters spef leaves_spef} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set leaves [dict create]
     dict for {name window} $windows {
+        if {[lindex $window 4] ne "delay"} continue
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             error "eco: no clock pin $name"
@@ -46,63 +69,109 @@ proc delay_clock_pins {windows masters} {
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
         }
+        set kept {}
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+            if {[dict exists $windows [get_full_name $pin]] && $pin ni $pins} {
+                lappend kept $pin
+            }
+        }
         set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
         set buffer [insert_buffer -load_pins $pins -buffer_cell [lindex $masters 0] -location $location -buffer_name eco_clock_$index -net_name eco_clock_$index]
         [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-        lappend buffers [list $buffer $pins]
+        lappend buffers [list $buffer $pins $kept]
     }
+    set list_path [file rootname $leaves_spef].nets
+    set file [open $list_path w]
+    puts $file [join [dict keys $leaves] "\n"]
+    close $file
+    puts [exec python3 flow/eco/spef_drop.py $spef $list_path $leaves_spef]
     estimate_parasitics -placement
-    return $buffers
+    read_spef $leaves_spef
+
+    # Move the kept pins that now arrive early onto their leaf's buffer
+    set moved 0
+    set result {}
+    foreach entry $buffers {
+        lassign $entry buffer pins kept
+        set output [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+        set still {}
+        foreach pin $kept {
+            lassign [dict get $windows [get_full_name $pin]] low high fast_low fast_high
+            if {[clock_arrival $pin slow] >= $low && [clock_arrival $pin fast] >= $fast_low} {
+                lappend still $pin
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            $iterm disconnect
+            $iterm connect $output
+            lappend pins $pin
+            incr moved
+        }
+        lappend result [list $buffer $pins $still]
+    }
+    if {$moved} {
+        estimate_parasitics -placement
+        read_spef $leaves_spef
+    }
+    puts "eco: $moved kept clock pins moved onto their leaf's new buffer"
+    return $result
 }
 
-# Step each buffer through the masters until its pins arrive inside their
-# windows, and report the ones that cannot. A buffer that clocks its pins past
-# their window even with the fastest master stays if it overshoots by no more
-# than the slack given, in ps, and is taken out otherwise. Returns the number
-# of buffers outside their windows and the number taken out.
+# Smallest margin, in ps, of a set of clock pins inside their windows at both
+# corners. Negative where a pin lies outside.
+proc window_margin {pins windows} {
+    set margin INF
+    foreach pin $pins {
+        lassign [dict get $windows [get_full_name $pin]] low high fast_low fast_high
+        set slow [clock_arrival $pin slow]
+        set fast [clock_arrival $pin fast]
+        foreach value [list [expr {$slow - $low}] [expr {$high - $slow}] [expr {$fast - $fast_low}] [expr {$fast_high - $fast}]] {
+            if {$margin eq "INF" || $value < $margin} {
+                set margin $value
+            }
+        }
+    }
+    return $margin
+}
+
+# Give each buffer the master that leaves its pins deepest inside their
+# windows at both corners, since routing moves an arrival by a few ps from
+# the estimate. A buffer whose best master leaves a pin outside stays if it
+# misses by no more than the slack given, in ps, and is taken out otherwise.
+# Pins kept on the leaf are reported where they lie outside. Returns the
+# number of buffers outside their windows and the number taken out.
 proc fit_clock_delays {buffers windows masters slack} {
     set misses 0
     set removed 0
+    set kept_outside 0
     foreach entry $buffers {
-        lassign $entry buffer pins
-        set low [tcl::mathfunc::max {*}[lmap pin $pins {lindex [dict get $windows [get_full_name $pin]] 0}]]
-        set high [tcl::mathfunc::min {*}[lmap pin $pins {lindex [dict get $windows [get_full_name $pin]] 1}]]
-        set fitted 0
+        lassign $entry buffer pins kept
+        set best {}
         foreach master $masters {
             replace_cell $buffer $master
-            set times [lmap pin $pins {get_property $pin arrival_max_rise}]
-            set earliest [tcl::mathfunc::min {*}$times]
-            set latest [tcl::mathfunc::max {*}$times]
-            if {$latest > $high} {
-                set fitted -1
-                break
-            }
-            if {$earliest >= $low} {
-                set fitted 1
-                break
+            set margin [window_margin $pins $windows]
+            if {![llength $best] || $margin > [lindex $best 0]} {
+                set best [list $margin $master]
             }
         }
-        if {$fitted == -1} {
-            set index [lsearch $masters $master]
-            if {$index > 0} {
-                replace_cell $buffer [lindex $masters [expr {$index - 1}]]
-            } elseif {$latest <= $high + $slack} {
-                incr misses
-                continue
-            } else {
-                set times [lmap pin $pins {get_property $pin arrival_max_rise}]
-                puts [format "eco: %s would clock %d pins at %.1f to %.1f ps, past %.1f ps, taken out" [get_full_name $buffer] [llength $pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $high]
-                remove_clock_buffer $buffer
-                incr removed
-                continue
-            }
+        lassign $best margin master
+        replace_cell $buffer $master
+        if {$margin < -$slack} {
+            puts [format "eco: %s would clock %d pins %.1f ps outside their windows, taken out" [get_full_name $buffer] [llength $pins] [expr {-$margin}]]
+            remove_clock_buffer $buffer
+            incr removed
+            continue
         }
-        if {$fitted != 1} {
+        if {$margin < 0} {
             incr misses
-            set times [lmap pin $pins {get_property $pin arrival_max_rise}]
-            puts [format "eco: %s clocks %d pins at %.1f to %.1f ps, window %.1f to %.1f ps" [get_full_name $buffer] [llength $pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $low $high]
+            puts [format "eco: %s (%s) clocks %d pins up to %.1f ps outside their windows" [get_full_name $buffer] $master [llength $pins] [expr {-$margin}]]
+        }
+        if {[llength $kept] && [window_margin $kept $windows] < 0} {
+            incr kept_outside
+            puts [format "eco: %s leaves pins on its leaf up to %.1f ps outside their windows" [get_full_name $buffer] [expr {-[window_margin $kept $windows]}]]
         }
     }
+    puts "eco: $kept_outside leaves with kept pins outside their windows"
     return [list $misses $removed]
 }
 
@@ -122,33 +191,39 @@ proc remove_clock_buffer {buffer} {
 }
 
 # Delay every bank's clock pin by the given amount at the slow corner,
-# through one buffer beside the pin whose master is stepped until the pin
-# arrives within 3 ps above its target. Returns the buffers added.
+# through one cell in front of the buffer that drives the pin, whose master is
+# stepped until the pin arrives within 3 ps above its target. The buffer keeps
+# the slew at the pin. Returns the cells added with the delay each adds at
+# both corners.
 proc delay_bank_clocks {delay masters} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set buffers {}
+    set added_cells {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::bank_master} continue
         set pin [get_pins [$inst getName]/clk]
-        set start [get_property $pin arrival_max_rise]
-        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set driver_input [get_pins [get_full_name [get_property $driver instance]]/A]
+        set slow_start [clock_arrival $pin slow]
+        set fast_start [clock_arrival $pin fast]
+        set box [[sta::sta_to_db_pin $driver_input] getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         set name eco_bank_clock_[$inst getName]
-        set buffer [insert_buffer -load_pins [list $pin] -buffer_cell [lindex $masters 0] -location $location -buffer_name $name -net_name $name]
+        set buffer [insert_buffer -load_pins [list $driver_input] -buffer_cell BUFx2_ASAP7_75t_L -location $location -buffer_name $name -net_name $name]
         [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
         set chosen [lindex $masters 0]
         foreach master $masters {
             replace_cell $buffer $master
-            set added [expr {[get_property $pin arrival_max_rise] - $start}]
+            set added [expr {[clock_arrival $pin slow] - $slow_start}]
             if {$added > $delay + 3} break
             set chosen $master
             if {$added >= $delay} break
         }
         replace_cell $buffer $chosen
-        set added [expr {[get_property $pin arrival_max_rise] - $start}]
-        puts [format "eco: %s clock pin %.1f ps later through %s (target %.1f ps)" [$inst getName] $added $chosen $delay]
-        lappend buffers $buffer
+        set slow_added [expr {[clock_arrival $pin slow] - $slow_start}]
+        set fast_added [expr {[clock_arrival $pin fast] - $fast_start}]
+        puts [format "eco: %s clock pin %.1f ps later at the slow corner and %.1f ps at the fast one through %s (target %.1f ps)" [$inst getName] $slow_added $fast_added $chosen $delay]
+        lappend added_cells [list $buffer $slow_added $fast_added]
     }
-    return $buffers
+    return $added_cells
 }

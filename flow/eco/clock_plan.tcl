@@ -94,7 +94,7 @@ set bank_means [dict create]
 foreach bank $banks {
     set times {}
     foreach pin [get_pins -of_objects [get_cells $bank/*] -filter "is_register_clock == 1"] {
-        if {[get_property [get_property $pin instance] is_macro]} continue
+        if {[get_property [get_property $pin instance] ref_name] in $::macro_masters} continue
         lappend times [get_property $pin arrival_max_rise]
     }
     dict set bank_means $bank [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
