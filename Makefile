@@ -74,15 +74,17 @@ check-vt-selftest:
 	@echo "selftest: the SLVT share over the limit was refused"
 
 # Whole sign-off of each level after its ECO, the bank first because the top
-# reads its views and its report
+# reads its views and its report. SIGNOFF_FLAGS=--release holds both to the
+# release bars.
 BANK_ECO_SIGNOFF ?= signoff/clb_bank_eco.toml
 TOP_ECO_SIGNOFF ?= signoff/clb_top_eco.toml
+SIGNOFF_FLAGS ?=
 
 signoff-bank: bank-eco-final
-	signoff run $(BANK_ECO_SIGNOFF) --out $(SIGNOFF_OUT)/clb_bank_eco
+	signoff run $(BANK_ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clb_bank_eco
 
 signoff-top: top-eco-final
-	signoff run $(TOP_ECO_SIGNOFF) --out $(SIGNOFF_OUT)/clb_top_eco
+	signoff run $(TOP_ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clb_top_eco
 
 # Every level from a clean checkout to GDS as released, the ECO of each on its
 # released layout, the sign-off command on both and the project's own checks

@@ -273,25 +273,29 @@ them. Runs B5, B6 and R16 to R23 are recorded in ``runs/``.
        the bank at both corners when its slow and fast offsets differ by more
        than the two windows allow.
      - high
-     - Not fixed. The clock plan intersects the windows of every bank and
-       port group that a register meets, and delays a register only where
-       the intersection exists at both corners. The top registers at the
-       bank pins are 20 to 50 ps later against the bank at the fast corner
-       than at the slow one, which an ECO of leaf buffers cannot change; the
-       item is open.
-     - flat timing, clock arrival across the bank pins; runs R17 to R23
+     - Fixed by the threshold of the bank's clock tree. Timed stage by stage
+       (run R24), the bank's RVT clock buffers and gates speed up from slow to
+       fast by a ratio of 0.50, the top's LVT tree by 0.56, and its long wires
+       not at all, so a top register drifted 17 to 46 ps later against the
+       bank from slow to fast. The bank ECO swaps its 300 clock cells to LVT,
+       which takes the drift to between -24 and +5 ps, and the top ECO delays
+       each bank clock pin by an SLVT delay cell to hold the slow corner as
+       released. The clock plan then finds a window at both corners for every
+       register.
+     - flat timing, clock arrival across the bank pins; ``make
+       clock-stages``; runs B7, R24 to R26
    * - V3
      - The specification gave 199 return queue registers with no window at
        both corners, which contradicts its own 20 to 50 ps, and did not give
        their offsets.
      - high
      - Measured against the mean of all the bank's registers (V5), every
-       register has a window at some bank clock delay, but 2,028 lie more
+       register had a window at some bank clock delay, but 2,028 lay more
        than 27 ps late at the fast corner with the banks' clocks as
-       released. Delaying every bank clock pin by 16 ps met the fast corner
-       in full and broke the slow one (run R21); 28 ps broke it further
-       (run R22). The release keeps the banks' clocks and the item is open.
-     - ``clock_windows.py --scan``, runs R20 to R23
+       released. Delaying the bank clock pins alone met the fast corner and
+       broke the slow one (runs R20 to R22). With the bank's clock tree in LVT
+       (V2) the scan of bank clock delays finds none late from 60 ps up.
+     - ``clock_windows.py --scan``, runs R20 to R26
    * - V4
      - The deepest return control end is a clock gate's enable. The 30 ps
        clock limit and the ECO's windows cover registers only, so a gate
@@ -350,3 +354,60 @@ them. Runs B5, B6 and R16 to R23 are recorded in ``runs/``.
      - The text names both; the budgets come from measured paths, which
        include those distances.
      - bank budgets document
+
+Clock tracking at the bank pins
+-------------------------------
+
+Release 1.1 left the clock at the bank pins open. The findings below concern
+it and the project's checks around it. Runs B7 and R24 to R26 are recorded
+in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H2
+     - The clock plan turned the fast corner's window into slow-corner
+       picoseconds by one ratio of a leaf buffer's delay (0.58), so a buffer
+       of another master or load could leave its registers outside the fast
+       window while the plan counted them inside.
+     - medium
+     - Fixed. The plan writes both corners' windows, and the ECO times every
+       leaf buffer at both corners and gives it the master that leaves its
+       registers deepest inside both. The bank clock delays are placed,
+       routed and extracted before the plan, so the plan times them as they
+       are.
+     - ``flow/eco/clock_delays.tcl``, flat timing, run R26
+   * - H3
+     - The bank budget check timed setup at the slow corner only, so a hold
+       budget that the bank cannot meet would pass it.
+     - medium
+     - Fixed. ``make bank-budget-groups`` judges every group at both corners,
+       in both modes, on both sides, and its self-test sees a 300 ps hold
+       requirement on the credit output refused.
+     - ``make bank-budget-groups-selftest``
+   * - H4
+     - Flat timing counted the top's port budgets from the mean over every
+       register of the flat design, the banks' included, while the sign-off
+       command counts them from the mean over the top's own registers.
+     - low
+     - Fixed. Flat timing picks the reference from the top's registers alone,
+       reports it beside the all-register mean, and fails when a port delay
+       counts from another. It still times its own extraction of the top,
+       whose clock arrivals lie 5 to 6 ps earlier than sign-off's, so its
+       pick can differ from sign-off's.
+     - ``make flat-timing-selftest``
+   * - G5
+     - ``pass_out[i]`` leaves the north edge at another x than ``pass_in[i]``
+       enters the south edge, so abutting channels do not meet bit for bit.
+     - low
+     - Not fixed. It needs the top laid out again, which the ECO of the
+       clock made unnecessary for the timing. The integration notes give the
+       pin map of both edges.
+     - pin map in the integration notes
+

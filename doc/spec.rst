@@ -802,6 +802,21 @@ one. The windows of 199 registers at the return queues therefore do not
 overlap at the two corners, and no delay in front of every bank's clock pin
 gives them one (run R19).
 
+Clock tracking at the bank pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the bank's clock tree is LVT, the threshold of the top's
+tree. The bank ECO swaps its 300 clock buffers and gates to their LVT twins
+in place, so a top register at a bank pin and the bank's registers speed up
+alike from the slow to the fast corner, except for the top's longer wires.
+The bank's registers are then clocked 63 ps earlier at the slow corner and
+22 ps at the fast one, and an SLVT HB4xp67 in front of each bank clock pin's
+driver adds 68 ps and 39 ps back. The delay is routed and extracted before
+the clock plan, which then finds a window at both corners for every top
+register at the bank pins (runs B7 and R24 to R26). A register is clocked
+within 27 ps of the bank's mean at both corners, and the leaf buffer in
+front of a delayed register is timed at both corners.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 

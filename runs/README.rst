@@ -692,6 +692,50 @@ cells. A dash means that the stage did not produce the figure.
      - 18,674 and 73,004 placed
      - 2,629 and 12,969
      - `r16-eco.rst`_
+   * - B7
+     - clb_bank
+     - ECO with the clock tree in LVT
+     - +36.5 (sign-off)
+     - 0
+     - +13.5 (sign-off, fast)
+     - \-
+     - 0
+     - 18,648 placed
+     - \-
+     - `r24-clock-tracking.rst`_
+   * - R24
+     - clb_top
+     - ECO on B7's views, bank clock delay placed with the ECO
+     - met (flat)
+     - 0
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r24-clock-tracking.rst`_
+   * - R25
+     - clb_top
+     - bank clock delay routed before the clock plan
+     - -6.7 (flat)
+     - -6.7
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r24-clock-tracking.rst`_
+   * - R26
+     - clb_top
+     - leaf delays fitted at both corners, split leaves on estimates
+     - +2.9 (sign-off slack), +0.7 (flat)
+     - 0
+     - +10.3 (sign-off, fast)
+     - \-
+     - 0
+     - 73,267 placed
+     - \-
+     - `r24-clock-tracking.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
@@ -705,6 +749,7 @@ cells. A dash means that the stage did not produce the figure.
 .. _r12-vt-and-straps.rst: r12-vt-and-straps.rst
 .. _r14-ports-and-budgets.rst: r14-ports-and-budgets.rst
 .. _r16-eco.rst: r16-eco.rst
+.. _r24-clock-tracking.rst: r24-clock-tracking.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.

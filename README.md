@@ -25,19 +25,19 @@ reason from a report, a review or a failing test.
 Release 1.0 is commit `fad356c`: `make signoff` from a clean checkout of it
 (run T8) gave SIGNOFF PASS from the sign-off command at `clb_bank` and at
 `clb_top`, while the project's own flat timing and bank budget checks
-failed. Release 1.1 closes what it can of those by ECO on the released
-databases. `make` rebuilds release 1.0 from its unchanged scripts, and two
-scripted ECO stages change the routed bank and the routed top in place: the
-bank meets budgets by pin group, written once in
-`constraints/clb_bank_budgets.toml`, and the top's early port and bank-pin
-registers are delayed at their clock leaves. Release 1.1 is commit
-`b54df23`: `make signoff` from a clean checkout of it (run T9) rebuilt
-release 1.0 byte for byte, applied both ECOs, and gave SIGNOFF PASS from
-the sign-off command on the ECO configurations of `clb_bank` and `clb_top`.
-Every project check passed there except flat timing, which fails on the
-clock at the bank pins alone, so the design is not signed off. See Status
-below. Later commits change only documents, the tools' README and a picture
-target.
+failed. Release 1.1 (commit `b54df23`, run T9) closed the bank budgets by
+ECO on the released databases and left one project check open, the clock
+at the bank pins. Release 1.2 closes it, again by ECO: `make` rebuilds
+release 1.0 from its unchanged scripts, and scripted ECO stages change the
+routed bank and the routed top in place. The bank's clock tree is swapped
+to LVT, the threshold of the top's tree, so that both sides of a bank pin
+speed up alike from the slow to the fast corner; a delay cell in front of
+each bank clock pin makes up the bank's faster tree; and the top's early
+registers at its ports and bank pins are delayed at their clock leaves,
+timed at both corners. On these layouts (runs B7 and R26) every project
+check passes, flat timing included, and the sign-off command's slack and
+electrical checks pass at the top. The whole sign-off from a clean checkout
+is run T10, recorded below once it has run.
 
 ## Targets and results
 
