@@ -53,7 +53,7 @@ set windows [read_clock_plan $::env(ECO_CLOCK_PLAN)]
 set clock_masters {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 set buffers [delay_clock_pins $windows $clock_masters $eco_dir/start.spef $eco_dir/clock_leaves.spef]
 
-lassign [fit_clock_delays $buffers $windows $clock_masters 3.0] misses removed
+lassign [fit_clock_delays $buffers $windows $clock_masters 3.0 80.0] misses removed
 puts "eco: [expr {[llength $buffers] - $removed}] clock buffers for [tcl::mathop::+ {*}[lmap entry $buffers {llength [lindex $entry 1]}]] registers, $removed taken out, $misses outside their windows"
 
 # Mend hold at the fast corner, with delay cells allowed and SLVT kept out

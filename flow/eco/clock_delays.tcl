@@ -136,11 +136,14 @@ proc window_margin {pins windows} {
 
 # Give each buffer the master that leaves its pins deepest inside their
 # windows at both corners, since routing moves an arrival by a few ps from
-# the estimate. A buffer whose best master leaves a pin outside stays if it
-# misses by no more than the slack given, in ps, and is taken out otherwise.
-# Pins kept on the leaf are reported where they lie outside. Returns the
-# number of buffers outside their windows and the number taken out.
-proc fit_clock_delays {buffers windows masters slack} {
+# the estimate, among the masters that keep the slew at its pins within the
+# limit given, in ps at the slow corner. The sign-off limit of 60 ps holds at
+# the typical corner, where a slew is about 0.65 of the slow corner's. A
+# buffer whose best master leaves a pin outside stays if it misses by no more
+# than the slack given, in ps, and is taken out otherwise. Pins kept on the
+# leaf are reported where they lie outside. Returns the number of buffers
+# outside their windows and the number taken out.
+proc fit_clock_delays {buffers windows masters slack slew_limit} {
     set misses 0
     set removed 0
     set kept_outside 0
@@ -149,6 +152,8 @@ proc fit_clock_delays {buffers windows masters slack} {
         set best {}
         foreach master $masters {
             replace_cell $buffer $master
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+            if {$slew > $slew_limit && $master ne [lindex $masters 0]} continue
             set margin [window_margin $pins $windows]
             if {![llength $best] || $margin > [lindex $best 0]} {
                 set best [list $margin $master]
