@@ -83,7 +83,7 @@ SIGNOFF_FLAGS ?=
 signoff-bank: bank-eco-final
 	signoff run $(BANK_ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clb_bank_eco
 
-signoff-top: top-eco-final
+signoff-top: top-eco-final $(TOP_FINAL)/clb_top.def
 	signoff run $(TOP_ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clb_top_eco
 
 # Every level from a clean checkout to GDS as released, the ECO of each on its
