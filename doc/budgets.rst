@@ -80,18 +80,20 @@ The data paths vary by placement (return data reads 439.3 ps outside
 further. A split by bank is not possible with one bank netlist, and a split
 by pin would fit the budgets to this layout.
 
-The bank meets every group with its own margin after its ECO (run B6), and
+The bank meets every group with its own margin after its ECO (run B7), and
 the top stays inside every group in all four placements. Both are checked:
 
 ======================= ============================================= ==================================
 check                   what it judges                                result
 ======================= ============================================= ==================================
-bank sign-off           the bank's setup and hold against the set,    run B6
+bank sign-off           the bank's setup and hold against the set,    run B7
                         both modes and all corners
-``make                  the worst setup path of each group of the     every group met, return data by
-bank-budget-groups``    ECO'd bank at the slow corner                 the least (run B6)
+``make                  the worst setup and hold path of each group   all 36 checks met, setup by
+bank-budget-groups``    of the ECO'd bank, both modes and corners     +30.1 ps (return data) and hold
+                                                                      by +11.8 ps (scan in) at the
+                                                                      least (run B7)
 ``make flat-timing``    the delay outside each group in all four      every group inside its budget
-                        placements, both modes and corners            (run R23)
+                        placements, both modes and corners            (run R26)
 ======================= ============================================= ==================================
 
 Largest delays outside

@@ -283,7 +283,7 @@ them. Runs B5, B6 and R16 to R23 are recorded in ``runs/``.
        released. The clock plan then finds a window at both corners for every
        register.
      - flat timing, clock arrival across the bank pins; ``make
-       clock-stages``; runs B7, R24 to R26
+       clock-stages``; runs B7, R24 to R27
    * - V3
      - The specification gave 199 return queue registers with no window at
        both corners, which contradicts its own 20 to 50 ps, and did not give
@@ -295,7 +295,7 @@ them. Runs B5, B6 and R16 to R23 are recorded in ``runs/``.
        released. Delaying the bank clock pins alone met the fast corner and
        broke the slow one (runs R20 to R22). With the bank's clock tree in LVT
        (V2) the scan of bank clock delays finds none late from 60 ps up.
-     - ``clock_windows.py --scan``, runs R20 to R26
+     - ``clock_windows.py --scan``, runs R20 to R27
    * - V4
      - The deepest return control end is a clock gate's enable. The 30 ps
        clock limit and the ECO's windows cover registers only, so a gate
@@ -359,7 +359,7 @@ Clock tracking at the bank pins
 -------------------------------
 
 Release 1.1 left the clock at the bank pins open. The findings below concern
-it and the project's checks around it. Runs B7 and R24 to R26 are recorded
+it and the project's checks around it. Runs B7 and R24 to R27 are recorded
 in ``runs/``.
 
 .. list-table::
@@ -382,7 +382,7 @@ in ``runs/``.
        registers deepest inside both. The bank clock delays are placed,
        routed and extracted before the plan, so the plan times them as they
        are.
-     - ``flow/eco/clock_delays.tcl``, flat timing, run R26
+     - ``flow/eco/clock_delays.tcl``, flat timing, runs R26 and R27
    * - H3
      - The bank budget check timed setup at the slow corner only, so a hold
        budget that the bank cannot meet would pass it.

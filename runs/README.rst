@@ -736,6 +736,39 @@ cells. A dash means that the stage did not produce the figure.
      - 73,267 placed
      - \-
      - `r24-clock-tracking.rst`_
+   * - T10
+     - both
+     - make signoff with the release bars from a clean checkout of a324378
+     - +36.5 bank, +2.9 top
+     - 0
+     - +13.5, +10.3
+     - \-
+     - 0
+     - 18,648 and 73,267 placed
+     - \-
+     - `r24-clock-tracking.rst`_
+   * - R27
+     - clb_top
+     - leaf delay buffers held to a slew limit
+     - +2.9 (sign-off slack), +1.4 (flat)
+     - 0
+     - +10.3 (sign-off, fast)
+     - \-
+     - 0
+     - 73,267 placed
+     - \-
+     - `r24-clock-tracking.rst`_
+   * - T11
+     - both
+     - make signoff with the release bars from a clean checkout of 3301468 (PASS at both levels)
+     - +36.5 bank, +2.9 top
+     - 0
+     - +13.5, +10.3
+     - \-
+     - 0
+     - 18,648 and 73,265 placed
+     - 2,627 and 12,986
+     - `r24-clock-tracking.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst

@@ -1,5 +1,5 @@
-B7 and R24 to R26: the clock at the bank pins tracked from corner to corner
-==========================================================================
+B7, R24 to R27 and T11: the clock at the bank pins tracked from corner to corner
+================================================================================
 
 Release 1.1 (run T9) left one project check open: top registers at the bank
 pins lay up to 33.9 ps (slow) and 38.7 ps (fast) from the bank's mean
@@ -164,5 +164,92 @@ bank's 1,922 top registers the offsets lie within -27.1 and +16.6 ps at the
 slow corner and -9.6 and +25.3 ps at the fast one, and the fast offset less
 the slow one runs from +5.0 to +30.4 ps (mean +19.8 ps).
 
-What was not checked here: the whole sign-off of R26 and ``make signoff``
-from a clean checkout are recorded with the release run.
+The sign-off command's slack and electrical checks on R26, with B7's views
+(``signoff run signoff/clb_top_eco.toml --only slack,electrical``), passed:
+setup +2.9 ps at the slow corner, hold +10.3 ps at the fast corner, and no
+pin over a slew, capacitance or fanout limit.
+
+T10: make signoff from a clean checkout
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit a324378, from an empty
+build folder, rebuilt release 1.0's bank byte for byte as T9 in its final
+DEF, and the ECO'd bank and top byte for byte as B7 and R26 in theirs. It
+took 111 minutes. The bank's sign-off under the release bars gave
+``SIGNOFF PASS clb_bank: 30 passed`` (setup +36.5 ps, hold +13.5 ps, drop
+0.26%, 51.2 mW). Every project check passed: the abstract comparison,
+floorplan, SLVT share (0% and 2.9%), scan shift of both levels, flat timing
+in both modes at both corners, the bank budgets by group, the four-state
+check and every self-test. The top's sign-off gave ``SIGNOFF FAIL clb_top:
+28 passed; failed: frozen, clocks, goals``:
+
+- frozen: the released top's final DEF, which the check compares with, was
+  not built, because the top ECO no longer reads the released top's final
+  netlist. The cell goals, which the frozen check measures, failed with it.
+- clocks: five register clock pins at 63.47 ps of slew at the typical
+  corner, against 60, all behind one leaf buffer, an HB1xp67 that the fit
+  had chosen for five registers.
+
+Everything else passed at the top: setup +2.9 ps, hold +10.3 ps, drop
+1.215%, 319.2 mW, DRC, LVS, routing, equivalence and the rest.
+
+R27: the leaf buffers held to a slew limit
+------------------------------------------
+
+The fit now leaves out a master that takes the slew at its pins over 80 ps
+at the slow corner, where a slew is about 1.55 times the typical corner's,
+and ``make signoff`` builds the released top's final DEF before the top's
+sign-off. One leaf buffer changed master (an HB1xp67 to a BUFx2). Flat
+timing passes in every class in both modes at both corners, with the clock
+at the bank pins within 27.1 ps (slow) and 25.3 ps (fast) and top setup
++1.4 ps. The sign-off command's slack and electrical checks passed with the
+same figures as R26.
+
+T11: make signoff of release 1.2 from a clean checkout
+------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit 3301468, from an empty
+build folder, took 99 minutes. It rebuilt release 1.0's bank and top byte
+for byte as T9 in their final DEFs, and the ECO'd bank and top byte for byte
+as B7 and R27. Under the release bars, the sign-off command gave:
+
+============================ ============ ============
+figure                       clb_bank     clb_top
+============================ ============ ============
+verdict                      PASS, 30     PASS, 31
+setup, slow corner           +36.5 ps     +2.9 ps
+hold, fast corner            +13.5 ps     +10.3 ps
+static drop                  0.27%        1.22%
+power                        51.2 mW      319.2 mW
+clock pin slew, typical      \-           52.7 ps
+cells added by the ECO       12           802
+cells resized                630          355
+cells moved or removed       0            1 moved
+nets routed again            27           3,087
+============================ ============ ============
+
+The top's moved cell is the driver that grew from INVx1 to INVx2 for slew.
+Both frozen checks and the top's ECO targets (at most 1,000 cells added,
+none removed) passed. Every project step passed: the abstract comparison,
+floorplan, SLVT share (0% and 2.9%), scan shift of both levels (8 and 40
+chains), flat timing in both modes at both corners, the bank budgets by
+group at both corners on both sides, the four-state check, and every
+self-test, the new ones included (a 300 ps hold budget on the credit output
+refused, a copy of the top's constraints without a reference pin refused).
+
+Before (T9, release 1.1) and after (T11, release 1.2):
+
+==================================== ================= =================
+figure                               release 1.1       release 1.2
+==================================== ================= =================
+clock at bank pins, slow             33.9 ps, 4 groups 27.1 ps
+clock at bank pins, fast             38.7 ps, 13       25.3 ps
+clock at bank pins, shift slow/fast  3 / 7 groups      0 / 0
+bank setup / hold, sign-off          +23.9 / +8.7 ps   +36.5 / +13.5 ps
+top setup / hold, sign-off           +5.5 / +10.7 ps   +2.9 / +10.3 ps
+top cells added by the ECO           541               802
+top SLVT share                       2.85%             2.9%
+==================================== ================= =================
+
+After T11, in its build, ``make handoff`` wrote the 21 files of the ECO'd
+layouts (852,888,444 bytes), with the manifest naming commit 3301468.

@@ -12,7 +12,7 @@ in exactly two cycles.
 ![Routed top level](doc/top_routed.png)
 
 The picture shows the routed top level after its ECO (layout R12 with the
-ECO of run R23, rebuilt by run T9, drawn by `make top-eco-picture`): the
+ECO of run R27, rebuilt by run T11, drawn by `make top-eco-picture`): the
 L2 strip at the north edge, bank row A, the central band with the eight tag
 SRAMs beside their banks, bank row B and the scheduler strip. Over the banks
 the top routes on M7 alone.
@@ -34,17 +34,25 @@ to LVT, the threshold of the top's tree, so that both sides of a bank pin
 speed up alike from the slow to the fast corner; a delay cell in front of
 each bank clock pin makes up the bank's faster tree; and the top's early
 registers at its ports and bank pins are delayed at their clock leaves,
-timed at both corners. On these layouts (runs B7 and R26) every project
-check passes, flat timing included, and the sign-off command's slack and
-electrical checks pass at the top. The whole sign-off from a clean checkout
-is run T10, recorded below once it has run.
+timed at both corners.
+
+Release 1.2 is commit `3301468`. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it (run T11) rebuilt the ECO'd layouts byte for
+byte as runs B7 and R27, gave SIGNOFF PASS from the sign-off command under
+the release bars at `clb_bank` and at `clb_top`, and passed every project
+check, flat timing included: the top's registers at the bank pins lie
+within 27.1 ps (slow) and 25.3 ps (fast) of the bank's mean register
+arrival, against 30 ps. `make handoff` in that build wrote the 21 files of
+the ECO'd layouts with a manifest naming the commit. The design is signed
+off. Later commits change only documents and the picture.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are described in
 [runs/](runs/README.rst). Run T8 is `make signoff` from a clean checkout of
-commit `fad356c` (layout R12, release 1.0). Runs B6 and R23 are the ECOs of
-release 1.1 on it.
+commit `fad356c` (layout R12, release 1.0). Runs B7 and R27 are the ECOs of
+release 1.2 on it, and run T11 is `make signoff` of release 1.2 from a
+clean checkout, which rebuilt them byte for byte.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -53,22 +61,22 @@ release 1.1 on it.
 | passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T8 |
 | coverage of lines and branches | 90% | 99.6% and 98.4% of the top | `make function-top` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top), survivors listed in runs/; 30 of 30, 20 of 20 (bank) | `make function-top`, `make function-bank` |
-| bank clock, slow corner, signed-off parasitics | 909 ps, budgets by pin group | setup +23.9 ps, hold +8.7 ps (fast); every pin group met, return data by +19.7 ps | runs B6, T9 (release 1.0: +27.1 ps on single budgets, run T8) |
-| bank static IR drop | 0.5% | 0.26% | runs T8, B6 |
-| bank DRC, LVS, routing | clean | clean | runs T8, B6 |
-| top clock, slow corner, extracted parasitics | 909 ps | setup +5.5 ps, hold +10.7 ps (fast) in sign-off on the ECO'd layout; +9.9 ps at release 1.0 | runs R23, T9 (release 1.0: T8) |
-| top hold, both corners | 0 | flat timing +11.1 ps (fast), the passing-bus input closed | run R23 (release 1.0: -9.1 ps, run T8) |
-| top static IR drop | 1.5% | 1.22% on the ECO'd layout; 1.56% and 1.74% on layout R11 (run T5) | runs T8, T9 |
-| top slew, capacitance, fanout | within limits | within limits; 630 test enable pins over the slew limit on layout R11 (run T5) | runs T8, R23 |
+| bank clock, slow corner, signed-off parasitics | 909 ps, budgets by pin group | setup +36.5 ps, hold +13.5 ps (fast); every pin group met at both corners in both modes, setup by +30.1 ps and hold by +11.8 ps at the least | runs B7, T11 (release 1.1: +23.9 ps, run T9) |
+| bank static IR drop | 0.5% | 0.26% | runs B7, T11 |
+| bank DRC, LVS, routing | clean | clean | runs B7, T11 |
+| top clock, slow corner, extracted parasitics | 909 ps | setup +2.9 ps, hold +10.3 ps (fast) in sign-off on the ECO'd layout | runs R27, T11 (release 1.1: +5.5 ps, run T9) |
+| top hold, both corners | 0 | flat timing +11.0 ps (fast) | run R27 (release 1.0: -9.1 ps, run T8) |
+| top static IR drop | 1.5% | 1.22% on the ECO'd layout; 1.56% and 1.74% on layout R11 (run T5) | runs T8, T11 |
+| top slew, capacitance, fanout | within limits | within limits, clock pins at most 52.7 ps at the typical corner against 60; five clock pins at 63.5 ps on layout R26 (run T10) | runs R27, T11 |
 | top DRC, LVS, routing | clean | clean (DRC on the 177 windows that the sign-off command draws) | runs T7, T8 |
 | top clock tree | gates within about 60 ps of their registers | registers at 539 ps (slow, mean, sign-off's extraction; 515 to 563 ps), gates at most 57.9 ps ahead at the tree stage | runs R12, T7 |
 | top hold cells | few on scan inputs | 6,338 after global route (1,286 on scan inputs), against 24,317 on layout R1 | runs R12, R1 |
-| flat timing, both levels | 909 ps | inside banks +35.6 ps, across boundaries +33.3 ps, top +7.7 ps (slow setup), hold +11.1 ps (fast); port spreads 19.2 and 26.5 ps against 30; clock at the bank pins up to 33.9 ps (slow) and 38.7 ps (fast) from the bank's mean against 30 (open) | run R23, `make flat-timing` |
+| flat timing, both levels | 909 ps | every class met in both modes at both corners: inside banks +44.8 ps, across boundaries +28.2 ps, top +1.4 ps (slow setup), hold +11.0 ps (fast); port spreads 17.9 and 26.5 ps against 30; clock at the bank pins within 27.1 ps (slow) and 25.3 ps (fast) of the bank's mean against 30 | run R27, `make flat-timing` (release 1.1: 33.9 and 38.7 ps, run R23) |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
 | top size | 17,000 cells (estimate) | 38,800 cells after synthesis, 17,409 of them registers; 72,463 placed with tree, hold and repair cells | F1, R12 |
-| whole design | about 121,000 cells as placed | 147,700 placed after the ECOs (four banks of 18,674 and the top's 73,004); 147,007 at release 1.0 | B6, R23 |
+| whole design | about 121,000 cells as placed | 147,857 placed after the ECOs (four banks of 18,648 and the top's 73,265); 147,007 at release 1.0 | B7, R27, T11 |
 | bank utilization | 52% | 54.1% placed | P1, `make check-floorplan` |
-| SLVT share | at most 35% | 0% of the ECO'd bank's cells, 2.85% (2,083) of the ECO'd top's 73,004 | `make check-vt`, runs B6, R23 |
+| SLVT share | at most 35% | 0% of the ECO'd bank's cells, 2.9% (2,096) of the ECO'd top's 73,265 | `make check-vt`, runs B7, R27, T11 |
 | scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through, the top's ordered by clock leaf | run T8, its `make scan-shift-top` |
 | outline | twice as tall as wide | 208.24 x 416.61 um | F1 |
 
@@ -81,8 +89,8 @@ third review of the clock tree and power grid), the protocol models, the full
 RTL of both levels (frozen), the testbench with mutants and coverage and a
 monitor that measures every bus's latency, the constraints of both modes, and
 the bank partition, which is signed off against its budgets by pin group
-(`signoff run signoff/clb_bank_eco.toml` gave SIGNOFF PASS in run B6; the
-released bank passed its single budgets in runs B2 and T8).
+(`signoff run signoff/clb_bank_eco.toml` gave SIGNOFF PASS in runs B7 and
+T11; the released bank passed its single budgets in runs B2 and T8).
 
 The top has a designed clock tree (gate copies beside their registers, a
 bank branch sharing its trunk with the register tree, scan chains ordered by
@@ -98,44 +106,65 @@ capacitance within their limits, and DRC, LVS and routing clean. The
 project's floorplan, SLVT, scan shift and four-state checks passed in the
 same run.
 
-Release 1.1 changes both layouts by ECO (runs B6 and R23, rebuilt by run
-T9). The bank's
-ECO swaps 405 cells of its late paths to LVT and buffers the encoder's share
-of 38 return data registers, keeping its abstract byte for byte and every
-cell in place; its sign-off configuration holds the budgets by pin group
-and gave SIGNOFF PASS (runs B6 and T9). The top's ECO puts 31 delay buffers
-on clock leaves, mends hold and swaps 156 cells of late paths to SLVT; its
-sign-off configuration freezes pins, outline and logic and bounds the cells
-added (541 of at most 1,000) and removed (none), and gave SIGNOFF PASS with
-setup +5.5 ps, hold +10.7 ps and a static drop of 1.22% (run T9). On the ECO'd
-layouts the L2 and scheduler port spreads are 19.2 and 26.5 ps, the
-passing-bus hold miss and the L2 request setup miss are gone, and the top's
-delays outside every bank pin group fit their budgets at both corners and
-in both modes.
+Release 1.2 changes both layouts by ECO (runs B7 and R27, rebuilt by run
+T11). The bank's ECO swaps its 300 clock buffers and gates to LVT and 330
+cells of its late paths to LVT, and buffers the encoder's share of 12
+return data registers, keeping its abstract byte for byte and every cell in
+place; its sign-off configuration holds the budgets by pin group and gave
+SIGNOFF PASS. The top's ECO first puts an SLVT delay cell in front of each
+bank clock pin's driver and routes it, then delays 698 early registers at
+their clock leaves behind 159 buffers, each timed at both corners, mends
+hold and slew, and swaps 166 cells of late paths to SLVT; its sign-off
+configuration freezes pins, outline and logic and bounds the cells added
+and removed. Under the release bars, the sign-off command gave SIGNOFF PASS
+at both levels (run T11): at the bank setup +36.5 ps, hold +13.5 ps, a
+static drop of 0.27%, 12 cells added, 630 resized and none moved; at the top
+setup +2.9 ps at the slow corner, hold +10.3 ps at the fast corner, a static
+drop of 1.22%, 319.2 mW, clock pin slew at most 52.7 ps, 802 cells added
+(at most 1,000), none removed, 355 resized and one moved (the driver that
+grew for slew). On the ECO'd layouts every class of the project's flat
+timing passes in both modes at both corners, the clock at the bank pins
+included: the top's registers lie within 27.1 ps (slow) and 25.3 ps (fast)
+of the bank's mean, against 30 ps.
 
-Open, and listed in signoff/pending with the attempts made on it:
+The stage-by-stage timing of the clock paths (`make clock-stages`, the
+record of runs B7 to R27) showed where release 1.1's gap came from: the
+bank's RVT clock cells sped up from the slow to the fast corner by a ratio
+of 0.50, the top's LVT tree by 0.56 and its 30 ps of extra wire not at all,
+so a top register drifted 17 to 46 ps later against the bank between the
+corners.
 
-| item | best figure | cause |
-| --- | --- | --- |
-| flat timing: clock at the bank pins | top registers up to 33.9 ps (slow, 4 pin groups) and 38.7 ps (fast, 13 groups) from the bank's mean register arrival against 30 (run R23) | the bank's clock path scales from slow to fast more than the top's tree, so a top register is 20 to 50 ps later against the bank at the fast corner than at the slow one; delaying the bank clock pins met the fast corner in full and lost the slow one (R20 to R22); closing it needs the top's tree rebuilt |
+The sign-off pending list is empty, so there is no signoff/pending file. The passing bus's bit order differs
+between its south and north edges (doc/integration.rst), so abutting
+channels do not meet bit for bit; a floorplan that orders them bit for bit
+placed at -161.9 ps (trial PM1) and was not taken further, and closing it
+needs the top laid out again.
 
-The passing bus's bit order differs between its south and north edges
-(doc/integration.rst), so abutting channels do not meet bit for bit; a
-floorplan that orders them bit for bit placed at -161.9 ps (trial PM1) and
-was not taken further. The design is not signed off while the project's own
-flat timing check fails, and `signoff run --release` was not run.
+Known weaknesses of the project's own scripts and flow:
 
-Known weaknesses of the project's own scripts and flow: the clock plan
-scales the fast corner's window by one ratio of a buffer's delay (0.58,
-measured on run R16) rather than timing each buffer at both corners; a
-delay buffer's least delay (about 15 ps) leaves registers that need less
-without one; flat timing reads the top's port budgets from the mean over
-all registers of the flat design, banks included, while the top's own
-sign-off takes the mean over the top's, so the two can differ at a port;
-the clock limit at the bank pins covers registers, not clock gates, whose
-leads the budget check counts as data (design review, finding V4); the bank
-budget check times the slow corner only; and the drop split rests on its own
-solve of the strap grid, because the analysis writes no grid node voltages.
+- The top's setup margin in sign-off is +2.9 ps at the slow corner.
+- Flat timing times its own extraction of the top, whose clock arrivals lie
+  5 to 6 ps earlier than sign-off's, so its pick of the top's reference
+  register can differ from sign-off's, which moved the passing bus's setup
+  by up to 20 ps in a trial.
+- The clock plan keeps 3 ps of the 30 ps allowance for routing, and two
+  leaves kept registers up to 0.4 ps outside its 27 ps window (inside 30).
+  The bank clock delay cell is a weak driver, so a few microns of output
+  wire moved its delay by 6 ps at one bank; the plan times it routed.
+- A delay buffer's least delay (about 15 ps) leaves registers that need
+  less without one.
+- The clock limit at the bank pins covers registers, not clock gates, whose
+  leads the budget check counts as data (design review, finding V4).
+- The bank budget check times the bank's own extraction, not sign-off's,
+  sets the budgets from the file without checking that the constraints set
+  the same, leaves `scan_en` out by name, has two groups in the shift mode,
+  shows only the worst path of each group, and has no self-test of an input
+  hold budget. The budget reader accepts a negative greatest delay and does
+  not check that the least is below the greatest.
+- The slew repair after hold repair upsizes a driver only within its family
+  and threshold.
+- The drop split rests on its own solve of the strap grid, because the
+  analysis writes no grid node voltages.
 
 ## Using the repository
 
@@ -156,11 +185,15 @@ project's own checks on the ECO'd layouts: the abstract left as released,
 the floorplan and SLVT checks, the scan shift simulation through every
 chain, flat timing across both levels in both modes at the slow and fast
 corners, the bank's slack against its budgets by pin group, and the
-four-state check, each with its self-test. A stage runs again only when the
-content of its inputs changes, not their dates. Other targets: `make
+four-state check, each with its self-test. `make signoff
+SIGNOFF_FLAGS=--release` holds both levels to the sign-off command's release
+bars, as run T11 did. A stage runs again only when the content of its inputs
+changes, not their dates. Other targets: `make
 bank-final`, `make bank-views` and `make top-final` (release 1.0's
 layouts), `make bank-eco-final` and `make top-eco-final` (the ECOs),
-`make flat-timing`, `make bank-budget-groups`, `make ir-split` (the drop of
+`make flat-timing`, `make bank-budget-groups`, `make clock-stages` (the
+clock paths at every bank pin group, stage by stage at both corners), `make
+ir-split` (the drop of
 the top's sign-off run split by layer, with `make ir-split-selftest`),
 `make bus-repeaters` (the repeaters of each bus from end to far end, with
 `make bus-repeaters-selftest`) and `make model` (the protocol models,
