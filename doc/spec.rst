@@ -813,7 +813,7 @@ The bank's registers are then clocked 63 ps earlier at the slow corner and
 22 ps at the fast one, and an SLVT HB4xp67 in front of each bank clock pin's
 driver adds 68 ps and 39 ps back. The delay is routed and extracted before
 the clock plan, which then finds a window at both corners for every top
-register at the bank pins (runs B7 and R24 to R26). A register is clocked
+register at the bank pins (runs B7 and R24 to R27). A register is clocked
 within 27 ps of the bank's mean at both corners, and the leaf buffer in
 front of a delayed register is timed at both corners.
 
