@@ -117,8 +117,10 @@ The bench prints each as a FIGURE line (``l2_request_cycles``,
 top, so the sign-off command's runs of the bench, which may not reach inside
 the design, do not record them. The first two must equal the read-hit
 pipeline of the specification (edges 0 to 5 and 9 to 12) in every sample of
-the uncontended run, or the run fails. The fill took 36 cycles in the same
-run when it queued behind other fills. The figures are from ``tb/run.sh
+the uncontended run, or the run fails. The miss row counts, like the hit
+latency, from the edge that accepts the request on ``l2_req`` to the edge that
+loads the ``sch_miss`` port register. The fill took 36 cycles in the same run
+when it queued behind other fills. The figures are from ``tb/run.sh
 verilator`` at commit ``34e078f``.
 
 One L2 request endpoint misses setup by 0.2 ps at the slow corner, and one

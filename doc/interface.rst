@@ -68,8 +68,9 @@ port                dir   meaning
 ``l2_rsp_data``     out   the 32 bytes of the sector
 =================== ===== ===================================================
 
-Every read gets exactly one response. Responses to different sectors may come
-in any order. Responses to one sector come in request order. The response
+Every read gets exactly one response. The L2 must take responses without
+waiting for ``l2_req_ready``. Responses to different sectors may come in any
+order. Responses to one sector come in request order. The response
 payload is stable while ``l2_rsp_valid`` is high and ``l2_rsp_ready`` low.
 
 Scheduler
@@ -96,8 +97,9 @@ port                        dir   meaning
 All three are valid/ready handshakes with the rules of ``l2_req``. The
 scheduler must answer every miss with exactly one fill that carries the miss's
 tag and address, in any order and after any delay. It must write every
-eviction to DRAM, and it must serve a miss after any eviction of the same
-sector that it accepted earlier. Evictions are whole sectors, and they leave
+eviction to DRAM and take it without waiting for a fill to be accepted on
+``sch_fill``. It must serve a miss after any eviction of the same sector that
+it accepted earlier. Evictions are whole sectors, and they leave
 in the order in which their victims were chosen. A fill whose tag
 and address match no outstanding miss is accepted and dropped.
 
@@ -118,11 +120,12 @@ AXI4-Lite
 ---------
 
 The slave runs on ``axil_clk`` and follows AXI4-Lite with 8-bit addresses and
-32-bit data. ``s_axil_awaddr``, ``s_axil_araddr`` and the channels' valid,
-ready, data, strobe and response signals have their usual meaning. Write
-address and write data are accepted together, one write at a time, and a
-write's response follows the write's effect on the registers. Reads are served
-one at a time. Every response is OKAY.
+32-bit data. Address bits 1 and 0 are ignored. ``s_axil_awaddr``,
+``s_axil_araddr`` and the channels' valid, ready, data, strobe and response
+signals have their usual meaning. Write address and write data are accepted
+together, one write at a time, and a write's response follows the write's
+effect on the registers. Reads are served one at a time. Every response is
+OKAY.
 
 ====== ================ ==== ==============================================================================================
 offset register         kind bits
@@ -142,9 +145,11 @@ After ``rst_n`` the buffer is disabled and every counter is 0.
 
 Writing ``ENABLE`` with a new value starts a mode change. Writing ``FLUSH``
 with 1 starts a flush, and writing it with 0 has no effect. While a flush or a
-mode change runs, ``STATUS.BUSY`` is 1 and ``l2_req_ready`` is 0. A further
-write of ``ENABLE`` during that time is carried out when the running operation
-ends. The register port reads and writes normally meanwhile.
+mode change runs, ``STATUS.BUSY`` is 1 and ``l2_req_ready`` is 0. Further
+writes of ``ENABLE`` during that time are carried out when the running
+operation ends, and the mode then follows the last value written. A write that
+starts a flush and sets ``ENABLE`` in disabled mode runs the flush first and
+then the mode change. The register port reads and writes normally meanwhile.
 
 Timing of the register crossing. ``axil_clk`` and ``clk`` are synchronous. A
 register write is applied in the ``clk`` domain two ``clk`` cycles after the
@@ -186,16 +191,20 @@ cleared, ``l2_req_ready``, ``sch_fill_ready``, ``l2_rsp_valid``,
 at the first ``axil_clk`` edge that sees the ``clk`` domain in reset, up to
 three ``clk`` cycles later. A register access accepted before that completes
 with OKAY. Its write is dropped, and its read returns the reset value or the
-value before the reset. The first access
-after the walk ends is served normally. A fill of a miss sent before the reset
-is accepted and dropped when it comes. The scheduler must not hold a fill
-across four ``rst_n`` pulses, because the 2-bit generation then repeats and a
-fill of the same sector from before the first pulse would be taken. Offering
-every fill within 768 cycles of its miss meets this, because three complete
-tag walks take at least 771 cycles.
+value before the reset. The AXI4-Lite readies stay 0 until the walk ends.
+With R the first ``clk`` edge that samples ``rst_n`` high, ``sch_fill_ready``
+takes a fill from edge R+258, ``l2_req_ready`` a request from edge R+259, and
+the AXI4-Lite port a transfer from the first ``axil_clk`` edge at or after
+R+259. The first access after the walk ends is served normally. A fill of a
+miss sent before the reset is accepted and dropped when it comes. The
+scheduler must not hold a fill across four ``rst_n`` pulses, because the 2-bit
+generation then repeats and a fill of the same sector from before the first
+pulse would be taken. Offering every fill within 768 cycles of its miss meets
+this, because three complete tag walks take at least 771 cycles.
 
 ``axil_rst_n`` alone. The AXI4-Lite channels return to idle, and a transfer in
-flight is dropped without a response. The registers, the counters and all
+flight is dropped without a response. A write that was accepted still takes
+effect, and only its response is lost. The registers, the counters and all
 ``clk`` traffic are unaffected. While ``axil_rst_n`` is low the AXI4-Lite
 readies and valids are 0, and the first transfer after it rises is served
 normally.
@@ -207,7 +216,9 @@ The hit latency is counted in ``clk`` edges from the edge that accepts the
 request on ``l2_req`` to the edge that loads the response port register, so the
 response is first seen valid one edge later. Without contention a read hit
 takes 12 edges with ``DECODE_WORDS`` = 8 and 13 otherwise. The specification's
-limit is 13. Read hits spread across the four banks are answered at one sector
+limit is 13. Without contention a read miss's response is loaded into the
+response port register 6 edges after the edge that accepts its fill on
+``sch_fill``. Read hits spread across the four banks are answered at one sector
 per cycle while ``l2_rsp_ready`` stays high.
 
 Bank partition
@@ -235,7 +246,7 @@ port                width dir   meaning
 ``cmd_mask``        32    in    merge: the byte mask
 ``cmd_credit``      1     out   one command left the queue
 ``ret_valid``       1     out   a result is present
-``ret_kind``        2     out   0 read data, 1 merge done, 2 merge grow, 3 write done
+``ret_kind``        2     out   0 read data (read or evict read), 1 merge done, 2 merge grow, 3 write done
 ``ret_tag``         10    out   the command's tag
 ``ret_len``         3     out   new length minus one after a merge, else 0
 ``ret_data``        256   out   the decoded sector of a read, the merged sector of a merge, the sector of a write
@@ -244,5 +255,7 @@ port                width dir   meaning
 Commands are executed in arrival order. A read or evict read returns the
 decoded sector. A merge returns *merge done* after rewriting the sector in place
 when its new length is not longer, or *merge grow* with the merged sector and
-an unchanged frame. A write encodes the sector, which must have the length that
-``cmd_len`` gives, and rewrites the frame with the sector at ``cmd_start``.
+an unchanged frame. The rewrite in place writes only the segments of the new
+length, and the rest of the frame keeps its contents. A write encodes the
+sector, which must have the length that ``cmd_len`` gives, and rewrites the
+frame with the sector at ``cmd_start``.

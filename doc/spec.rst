@@ -155,14 +155,15 @@ one job at a time, in this order of priority:
 
 A placement job classifies the sector with the size classifier, which uses the
 same rules as the bank's encoder, and reads the tag row. It then searches the
-frame for a free slot and a free run of ``L`` segments, lowest start first. If
-there is none, it evicts the first valid slot at or after the bank's
-round-robin pointer, moves the pointer past it, and searches again. A clean
-victim is only invalidated. A dirty victim is first read back through the bank
-into a reserved eviction buffer entry (``alloc`` waits for a free one). The bank
-write command then places the sector, and the tag row write ends the job. The
-bank executes its commands in order, so an evict read that is sent before the
-write always reads the victim's old data.
+frame for the lowest-numbered free slot and the free run of ``L`` segments with
+the lowest start. If there is none, it evicts the first valid slot at or after
+the bank's round-robin pointer, moves the pointer past it, and searches again.
+Every bank's pointer is 0 after ``rst_n``. A clean victim is only
+invalidated. A dirty victim is first read back through the bank into a reserved
+eviction buffer entry (``alloc`` waits for a free one). The bank write command
+then places the sector, and the tag row write ends the job. The bank executes
+its commands in order, so an evict read that is sent before the write always
+reads the victim's old data.
 
 ``alloc`` reaches the tag SRAMs and the banks through the tag pipeline. Its
 operation takes the slot of edge 2, and the tag stage holds its request for
@@ -298,8 +299,8 @@ The state machine of flush and mode changes lives in ``alloc``. From normal
 operation it drains, walks and waits for the eviction buffer to empty for a
 flush or a cleared enable, and drains and waits for the eviction buffer for a
 set enable. A flush requested during a flush is absorbed. One requested during
-an enable drain runs afterwards. ``CTRL.FLUSH`` reads 1 only for a flush that
-software requested.
+the drain of a set enable runs afterwards. ``CTRL.FLUSH`` reads 1 only for a
+flush that software requested.
 
 Clearing the enable runs a flush and then switches to disabled mode. Setting
 the enable holds ``l2_req_ready`` low from the register write until accepted
@@ -367,10 +368,11 @@ Bank pipeline
 
 A command that reaches an idle bank with an empty queue goes straight to the
 data SRAM address pins and is read at edge 6. Otherwise it waits in the
-four-entry command queue, and ``cmd_credit`` pulses in the cycle after the
-command starts. Reads start one per cycle with ``DECODE_WORDS`` = 8, and every
-second cycle at 4. A merge or a write is a read-modify-write that keeps the
-bank busy for 8 cycles (10 below 8 words a cycle):
+four-entry command queue. For every command, ``cmd_credit`` is 1 for the one
+cycle after the edge at which the data SRAMs read the command's frame. Reads
+start one per cycle with ``DECODE_WORDS`` = 8, and every second cycle at 4. A
+merge or a write is a read-modify-write that keeps the bank busy for 8 cycles
+(10 below 8 words a cycle):
 
 ==== ========================================================
 edge step of a merge or write
@@ -384,6 +386,8 @@ edge step of a merge or write
 12   repacking
 13   rotation up to the start segment, splice into the frame, SRAM write and result
 ==== ========================================================
+
+Below 8 words a cycle, the result leaves two edges later, at edge 15.
 
 A write is executed as a merge in which every byte is new, so the bank always
 writes its own encoding over ``cmd_len + 1`` segments. The top's size
