@@ -71,7 +71,8 @@
    "+test=reset_edges",
    "+test=modes",
    "+test=registers",
-   "+test=ordering"
+   "+test=ordering",
+   "+test=directed"
   ],
   "timescale": "1ps/1ps"
  },

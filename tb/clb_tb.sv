@@ -243,6 +243,17 @@ module clb_tb;
     accept_event_t accept_log [$];
     int request_gap_percent = 0;
 
+    // Reads whose ids may repeat, matched by sector order and data
+    typedef struct {
+      bit [7:0] id;
+      sector_data_t expected;
+      int accept_cycle;
+    } shared_read_t;
+
+    bit shared_ids = 1'b0;
+    shared_read_t shared_reads [sector_t][$];
+    int shared_reads_open = 0;
+
     // Scheduler model
     typedef struct {
       bit [5:0] tag;
@@ -839,6 +850,10 @@ module clb_tb;
         reference_memory[request.sector] = merge_bytes(reference_memory[request.sector], request.data, request.mask);
         versions[request.sector].push_back(reference_memory[request.sector]);
         writes_accepted++;
+      end else if (shared_ids) begin
+        shared_reads[request.sector].push_back('{request.id, reference_memory[request.sector], cycle});
+        shared_reads_open++;
+        reads_accepted++;
       end else begin
         outstanding_reads[request.id] = '{request.sector, reference_memory[request.sector], cycle};
         read_order[request.sector].push_back(request.id);
@@ -862,6 +877,10 @@ module clb_tb;
       id = l2_rsp_id;
       if (trace)
         note($sformatf("l2_rsp id %0d", id));
+      if (shared_ids) begin
+        take_shared_response(id[7:0], l2_rsp_data);
+        return;
+      end
       if (!outstanding_reads.exists(id)) begin
         report_error($sformatf("response with id %0d, which no outstanding read has", id));
         return;
@@ -887,6 +906,39 @@ module clb_tb;
       id_busy[id] = 1'b0;
     endtask
 
+    // Match a response to the oldest open read of its sector
+    // Ids may repeat, so the data tells two reads of one sector apart. A response that only a later read of its
+    // sector explains has overtaken the earlier ones.
+    function void take_shared_response(bit [7:0] id, sector_data_t data);
+      foreach (shared_reads[sector])
+        if (shared_reads[sector].size() > 0 && shared_reads[sector][0].id == id && shared_reads[sector][0].expected == data) begin
+          void'(shared_reads[sector].pop_front());
+          shared_reads_open--;
+          return;
+        end
+
+      // Find the later read it answers
+      foreach (shared_reads[sector])
+        for (int k = 1; k < shared_reads[sector].size(); k++)
+          if (shared_reads[sector][k].id == id && shared_reads[sector][k].expected == data) begin
+            report_error($sformatf("response id %0d answers the read of sector %s accepted at cycle %0d, ahead of its read accepted at cycle %0d (id %0d)",
+              id, sector_name(sector), shared_reads[sector][k].accept_cycle, shared_reads[sector][0].accept_cycle, shared_reads[sector][0].id));
+            shared_reads[sector].delete(k);
+            shared_reads_open--;
+            return;
+          end
+
+      // Report data that no read explains
+      foreach (shared_reads[sector])
+        if (shared_reads[sector].size() > 0 && shared_reads[sector][0].id == id) begin
+          report_error($sformatf("read id %0d of sector %s returned %h, expected %h", id, sector_name(sector), data, shared_reads[sector][0].expected));
+          void'(shared_reads[sector].pop_front());
+          shared_reads_open--;
+          return;
+        end
+      report_error($sformatf("response with id %0d, which no outstanding read has", id));
+    endfunction
+
     // Drop what rst_n drops
     task apply_core_reset();
       fill_t kept [$];
@@ -899,6 +951,8 @@ module clb_tb;
         id_busy[id] = 1'b0;
       outstanding_reads.delete();
       read_order.delete();
+      shared_reads.delete();
+      shared_reads_open = 0;
       if (!stale_keep)
         fills_pending.delete();
       reference_memory = scheduler_memory;
@@ -1149,7 +1203,7 @@ module clb_tb;
         queue_background_request();
 
       // Track quiet ports
-      if (request_queue.size() > 0 || request_presented || outstanding_reads.num() > 0 || fills_waiting() ||
+      if (request_queue.size() > 0 || request_presented || outstanding_reads.num() > 0 || shared_reads_open > 0 || fills_waiting() ||
           sch_miss_valid !== 1'b0 || sch_evict_valid !== 1'b0 || l2_rsp_valid !== 1'b0 || !ports_open)
         quiet_cycles = 0;
       else
@@ -1192,6 +1246,14 @@ module clb_tb;
       request_queue.push_back(request);
     endtask
 
+    // Queue a read with a chosen id, which may repeat
+    task push_shared_read(sector_t sector, bit [7:0] id);
+      request_t request;
+      request = random_request(sector, 1'b0, test_rand(), test_rand());
+      request.id = id;
+      request_queue.push_back(request);
+    endtask
+
     task push_write(sector_t sector, sector_data_t data, bit [31:0] mask);
       request_t request;
       request.write = 1'b1;
@@ -1228,7 +1290,7 @@ module clb_tb;
     task wait_responses(int limit = 20000);
       int start;
       start = cycle;
-      while (request_queue.size() > 0 || request_presented || outstanding_reads.num() > 0) begin
+      while (request_queue.size() > 0 || request_presented || outstanding_reads.num() > 0 || shared_reads_open > 0) begin
         step();
         check_timeout(start, limit, "response to every read");
       end
@@ -1502,10 +1564,18 @@ module clb_tb;
     function int buses_expected();
       if (test_name == "workload")
         return (1 << BUSES) - 1 - (1 << BUS_SCH_EVICT);
+      // Leave the directed order and register runs unmeasured
+      if (test_name == "directed" || test_name == "order_fill" || test_name == "order_hit" || test_name == "flush_absorbed" ||
+          test_name == "register_reset")
+        return 0;
       return (1 << BUSES) - 1;
     endfunction
 
     task report_bus_latencies();
+      if (buses_expected() == 0) begin
+        note("bus latencies not reported: this run holds responses and fills on purpose");
+        return;
+      end
       if (!bus_monitor_bound) begin
         if ($test$plusargs("bus_monitor"))
           report_error("bus latencies asked for with +bus_monitor, but the bus monitor is not built in");
@@ -3426,6 +3496,368 @@ module clb_tb;
       final_compare("ordering");
     endtask
 
+    // Report one directed case or run
+    task end_case(string name, int errors_before);
+      if (error_count == errors_before)
+        note($sformatf("%s: passed", name));
+      else
+        note($sformatf("%s: FAILED with %0d errors", name, error_count - errors_before));
+    endtask
+
+    // Wait for the queued requests, without failing the run
+    task wait_accepted_within(int limit);
+      int start;
+      start = cycle;
+      while ((request_queue.size() > 0 || request_presented) && cycle - start < limit)
+        step();
+    endtask
+
+    // Run order_fill
+
+    // A read miss of sector S queues behind four fill responses while L2 holds l2_rsp_ready low, and a write and
+    // a second read of S with the same id follow it. The second read can hit only once the fill is installed, and
+    // its data then waits in a bank response queue, which must not let it leave ahead of the first read's response
+    // from the fill.
+    task run_order_fill();
+      sector_t sector;
+      sector_t others [4];
+      sector_data_t data;
+      int errors_before;
+      string name;
+
+      bring_up(1'b1);
+      set_quiet_ports();
+      shared_ids = 1'b1;
+
+      // Move S through the four banks
+      for (int bank = 0; bank < 4; bank++) begin
+        name = $sformatf("order_fill, sector in bank %0d", bank);
+        start_case(name);
+        errors_before = error_count;
+        sector = sector_at(bank, 60 + bank, 24'h3B000 + 16 * bank);
+        for (int i = 0; i < 4; i++)
+          others[i] = sector_at(i, 70 + 4 * bank + i, 24'h3B100 + 16 * bank + i);
+        do
+          data = random_sector(test_rand(), 30);
+        while (merge_bytes(projected_data(sector), data, 32'h0000_FFFF) == projected_data(sector));
+
+        // Hold responses, then queue four misses, a miss of S, a write of S and a read of S
+        response_hold = 1'b1;
+        step(2);
+        for (int i = 0; i < 4; i++)
+          push_shared_read(others[i], 8'h10 + i);
+        push_shared_read(sector, 8'h21);
+        push_write(sector, data, 32'h0000_FFFF);
+        push_shared_read(sector, 8'h21);
+        step(400);
+
+        // Release responses and compare the order
+        response_hold = 1'b0;
+        wait_responses(2000);
+        wait_quiet();
+        if (misses_of(sector) != 1)
+          report_error($sformatf("%s: sector fetched %0d times, the write and second read should hit", name, misses_of(sector)));
+        end_case({"case ", name}, errors_before);
+      end
+      check_counter_totals("order_fill");
+    endtask
+
+    // Run order_hit
+
+    // A read hit of sector S waits in its bank response queue behind four other hits while L2 holds l2_rsp_ready
+    // low. A write hit makes S dirty, then S leaves the buffer, and a read of S with the same id misses and is
+    // answered from its fill.
+    task order_hit_case(int variant);
+      sector_t sector;
+      sector_t raw_sector;
+      sector_t others [4];
+      sector_data_t data;
+      int start;
+      int errors_before;
+      string name;
+
+      case (variant)
+        0: name = "order_hit, sector evicted by a raw write miss in its set";
+        1: name = "order_hit, sector evicted by a software flush";
+        default: name = "order_hit, sector evicted by clearing ENABLE";
+      endcase
+      start_case(name);
+      errors_before = error_count;
+      sector = sector_at(1, 80 + variant, 24'h3C000 + 16 * variant);
+      raw_sector = sector_at(1, 80 + variant, 24'h3C008 + 16 * variant);
+      for (int i = 0; i < 4; i++)
+        others[i] = sector_at(i, 90 + 4 * variant + i, 24'h3C100 + 16 * variant + i);
+
+      // Install S in one segment and four sectors in other sets
+      preload_sector(sector, '0);
+      push_shared_read(sector, 8'h21);
+      for (int i = 0; i < 4; i++)
+        push_shared_read(others[i], 8'h10 + i);
+      wait_responses(2000);
+      wait_quiet();
+      clear_logs();
+
+      // Hold responses, then queue four hits, a hit of S and a one-byte write of S
+      response_hold = 1'b1;
+      step(2);
+      start = cycle;
+      for (int i = 0; i < 4; i++)
+        push_shared_read(others[i], 8'h10 + i);
+      push_shared_read(sector, 8'h21);
+      data = '0;
+      data[7:0] = 8'h01 + test_range(0, 126);
+      push_write(sector, data, 32'h0000_00FF);
+      while (cycle < start + 45)
+        step();
+
+      // Move S out of the buffer
+      case (variant)
+        0: begin
+          data = random_sector(test_rand(), 100);
+          if (sector_segments(data) != SEGMENTS)
+            fatal_error("bench: the raw write does not need all eight segments");
+          push_write(raw_sector, data, 32'hFFFF_FFFF);
+          while (cycle < start + 345)
+            step();
+        end
+        1: axil_write(REG_CTRL, 32'h3);
+        default: begin
+          axil_write(REG_CTRL, 32'h0);
+          enable_requested = 1'b0;
+        end
+      endcase
+
+      // Read S again, then release responses
+      push_shared_read(sector, 8'h21);
+      wait_accepted_within(20000);
+      step(300);
+      response_hold = 1'b0;
+      wait_responses(2000);
+      wait_quiet();
+      if (evictions_of(sector) != 1 || misses_of(sector) != 1)
+        report_error($sformatf("%s: sector evicted %0d times and fetched %0d times, expected once each", name, evictions_of(sector), misses_of(sector)));
+      end_case({"case ", name}, errors_before);
+    endtask
+
+    task run_order_hit();
+      bring_up(1'b1);
+      set_quiet_ports();
+      shared_ids = 1'b1;
+      for (int variant = 0; variant < 3; variant++)
+        order_hit_case(variant);
+      check_counter_totals("order_hit");
+    endtask
+
+    // Run flush_absorbed
+
+    task run_flush_absorbed();
+      sector_t dirty [64];
+      bit [31:0] ctrl;
+      bit [31:0] status;
+      int log_start;
+      int start;
+      int left;
+      int errors_before;
+      bit flush_fell_early;
+      bit busy_fell_early;
+      string name;
+
+      bring_up(1'b1);
+      set_quiet_ports();
+      model_enabled = 1'b1;
+      name = "flush_absorbed, FLUSH written during the flush of an enable clear";
+      start_case(name);
+      errors_before = error_count;
+
+      // Dirty 64 sectors, one a set, spread over the frames
+      for (int i = 0; i < 64; i++) begin
+        dirty[i] = sector_at(i % 4, (8 * i + 3) % 512, 24'h3D000 + i);
+        issue_write(dirty[i], random_sector(test_rand(), 30), 32'hFFFF_FFFF);
+      end
+      wait_quiet();
+      log_start = evict_log.size();
+
+      // Clear ENABLE, then request a flush 200 cycles later
+      axil_write(REG_CTRL, 32'h0);
+      enable_requested = 1'b0;
+      start = cycle;
+      step(200);
+      axil_write(REG_CTRL, 32'h2);
+      axil_read(REG_CTRL, ctrl);
+      axil_read(REG_STATUS, status);
+      left = 64 - (evict_log.size() - log_start);
+      note($sformatf("%s: CTRL %h and STATUS %h right after the request, %0d dirty sectors still to leave", name, ctrl, status, left));
+      if (left == 0)
+        report_error($sformatf("%s: every dirty sector left before the request, so the case tests nothing", name));
+      if (ctrl[1:0] !== 2'b10)
+        report_error($sformatf("%s: CTRL reads %h with %0d dirty sectors still to leave, expected FLUSH 1 and ENABLE 0", name, ctrl, left));
+      if (status[1] !== 1'b1)
+        report_error($sformatf("%s: STATUS reads %h with %0d dirty sectors still to leave, expected BUSY", name, status, left));
+
+      // Poll both registers until the buffer is disabled
+      // Each register is judged against the evictions seen when its read response arrives, because the value is
+      // sampled before that.
+      flush_fell_early = 1'b0;
+      busy_fell_early = 1'b0;
+      forever begin
+        axil_read(REG_CTRL, ctrl);
+        left = 64 - (evict_log.size() - log_start);
+        if (!ctrl[1] && left > 0 && !flush_fell_early) begin
+          flush_fell_early = 1'b1;
+          report_error($sformatf("%s: CTRL.FLUSH reads 0 with %0d dirty sectors still to leave", name, left));
+        end
+        axil_read(REG_STATUS, status);
+        left = 64 - (evict_log.size() - log_start);
+        if (!status[1] && left > 0 && !busy_fell_early) begin
+          busy_fell_early = 1'b1;
+          report_error($sformatf("%s: STATUS reads %h with %0d dirty sectors still to leave", name, status, left));
+        end
+        if (status[1:0] == 2'b00)
+          break;
+        check_timeout(start, 25000, "disabled mode after clearing ENABLE");
+      end
+      note($sformatf("%s: disabled %0d cycles after clearing ENABLE", name, cycle - start));
+      expect_register(REG_CTRL, 32'h0, 32'h3, "CTRL after the mode change");
+
+      // Compare the evictions and DRAM
+      model_flush();
+      model_enabled = 1'b0;
+      wait_quiet();
+      check_victims(name, log_start, 1'b0);
+      final_compare(name);
+      end_case({"case ", name}, errors_before);
+    endtask
+
+    // Run register_reset
+
+    function string edge_name(int edge_cycle, int reset_edge);
+      if (edge_cycle >= reset_edge)
+        return $sformatf("E0+%0d", edge_cycle - reset_edge);
+      return $sformatf("E0-%0d", reset_edge - edge_cycle);
+    endfunction
+
+    // Offer one register access around a core reset
+    // E0 is the first clk edge that samples rst_n low and A0 the first axil_clk edge at or after it. The slave
+    // first sees the access at A0, or one axil_clk cycle earlier when early is set, so that its ready may be loaded
+    // at the last axil_clk edge before A0. No handshake may follow A0 until the tag walk has ended.
+    task register_reset_case(bit write, bit aligned, int low_cycles, bit early);
+      int serial;
+      int offer_edge;
+      int reset_edge;
+      int first_axil_edge;
+      int taken;
+      int start;
+      int errors_before;
+      bit enabled_before;
+      bit [31:0] value;
+      string name;
+
+      name = $sformatf("register_reset, %0s, E0 %0s, rst_n low %0s, access seen %0s",
+        write ? "write of CTRL = 1" : "read of CTRL", aligned ? "on an axil_clk edge" : "between axil_clk edges",
+        low_cycles == 1 ? "1 cycle" : $sformatf("%0d cycles", low_cycles), early ? "one axil_clk cycle before A0" : "first at A0");
+      start_case(name);
+      errors_before = error_count;
+      enabled_before = enable_requested;
+
+      // Queue the access just before an axil_clk edge, which drives it
+      while (axil_clk !== 1'b0)
+        step();
+      offer_edge = cycle + 1;
+      axil_issue(write, REG_CTRL, 32'h1, 4'hF, 0, 0, serial);
+
+      // Place E0 against the offer
+      step((aligned ? 1 : 0) + (early ? 2 : 0));
+      drive_rst_n = 1'b0;
+      reset_edge = cycle + 2;
+      first_axil_edge = aligned ? reset_edge : reset_edge + 1;
+      if ((axil_clk === 1'b1) != aligned)
+        fatal_error("bench: E0 is not where the case puts it");
+      step(low_cycles);
+      drive_rst_n = 1'b1;
+      wait_ports_open();
+      axil_wait(serial, value);
+      if (reset_start_cycle != reset_edge)
+        report_error($sformatf("%s: bench placed E0 at %0d, rst_n was sampled low first at %0d", name, reset_edge, reset_start_cycle));
+
+      // Check the handshake edge
+      taken = axil_address_cycle[serial];
+      note($sformatf("%s: offered from %s, taken at %s, ports open at %s",
+        name, edge_name(offer_edge + 1, reset_edge), edge_name(taken, reset_edge), edge_name(ports_open_cycle, reset_edge)));
+      if (taken > first_axil_edge && taken < ports_open_cycle)
+        report_error($sformatf("%s: AXI4-Lite %0s taken at %s, after A0 (%s) and before the tag walk ended (%s)",
+          name, write ? "write" : "read", edge_name(taken, reset_edge), edge_name(first_axil_edge, reset_edge), edge_name(ports_open_cycle, reset_edge)));
+      if (taken > ports_open_cycle + 4)
+        report_error($sformatf("%s: access taken %0d edges after the ports opened", name, taken - ports_open_cycle));
+
+      // Check the outcome
+      // A write taken at A0 is dropped and one taken after the walk is applied. Nothing is expected of a transfer
+      // taken in between, which is already an error.
+      if (write) begin
+        axil_read(REG_CTRL, value);
+        if (taken >= ports_open_cycle && value[1:0] !== 2'b01)
+          report_error($sformatf("%s: CTRL reads %h after a write taken after the walk, expected 1", name, value));
+        if (taken <= first_axil_edge && value[1:0] !== 2'b00)
+          report_error($sformatf("%s: CTRL reads %h after a write taken at A0, expected it dropped", name, value));
+        enable_requested = value[0];
+        if (value[0]) begin
+          start = cycle;
+          forever begin
+            axil_read(REG_STATUS, value);
+            if (value[1:0] == 2'b01)
+              break;
+            check_timeout(start, 2000, "STATUS.ENABLED after the write");
+          end
+        end
+      end else begin
+        if (taken >= ports_open_cycle && value[1:0] !== 2'b00)
+          report_error($sformatf("%s: CTRL reads %h after the walk, expected the reset value", name, value));
+        if (taken <= first_axil_edge && value[1:0] !== 2'b00 && value[1:0] !== {1'b0, enabled_before})
+          report_error($sformatf("%s: CTRL reads %h when taken at A0, expected the reset value or the value before rst_n", name, value));
+        enable_requested = 1'b0;
+      end
+      end_case({"case ", name}, errors_before);
+    endtask
+
+    task run_register_reset();
+      bring_up(1'b0);
+      set_quiet_ports();
+      enable_requested = 1'b0;
+
+      // Sweep the reset against a write, then a read that finds the write's effect
+      for (int aligned = 1; aligned >= 0; aligned--)
+        for (int low = 1; low <= 4; low++) begin
+          register_reset_case(1'b1, aligned, low, 1'b0);
+          register_reset_case(1'b0, aligned, low, 1'b0);
+        end
+
+      // Offer at the last axil_clk edge before A0
+      for (int aligned = 1; aligned >= 0; aligned--) begin
+        register_reset_case(1'b1, aligned, 1, 1'b1);
+        register_reset_case(1'b0, aligned, 1, 1'b1);
+      end
+    endtask
+
+    // Run directed
+    // The sign-off bench takes twelve runs at most, so the four directed runs share one. Each starts from its own
+    // power-up reset.
+    task run_directed();
+      int errors_before;
+      errors_before = error_count;
+      run_order_fill();
+      end_case("directed run order_fill", errors_before);
+      shared_ids = 1'b0;
+      errors_before = error_count;
+      run_order_hit();
+      end_case("directed run order_hit", errors_before);
+      shared_ids = 1'b0;
+      errors_before = error_count;
+      run_flush_absorbed();
+      end_case("directed run flush_absorbed", errors_before);
+      errors_before = error_count;
+      run_register_reset();
+      end_case("directed run register_reset", errors_before);
+    endtask
+
     // Select and start the run
     task run();
       if (!$value$plusargs("test=%s", test_name))
@@ -3446,6 +3878,11 @@ module clb_tb;
         "modes": max_cycles = 320000;
         "registers": max_cycles = 60000;
         "ordering": max_cycles = 150000;
+        "order_fill": max_cycles = 10000;
+        "order_hit": max_cycles = 50000;
+        "flush_absorbed": max_cycles = 30000;
+        "register_reset": max_cycles = 20000;
+        "directed": max_cycles = 110000;
         default: max_cycles = 1000;
       endcase
       clock_random = mix64(64'hC1B0_0000 + run_seed);
@@ -3469,6 +3906,11 @@ module clb_tb;
         "modes": run_modes();
         "registers": run_registers();
         "ordering": run_ordering();
+        "order_fill": run_order_fill();
+        "order_hit": run_order_hit();
+        "flush_absorbed": run_flush_absorbed();
+        "register_reset": run_register_reset();
+        "directed": run_directed();
         default: fatal_error($sformatf("unknown run %s", test_name));
       endcase
       finish_run();
