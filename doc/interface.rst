@@ -187,11 +187,13 @@ Resets in mid-traffic
 access of the ``clk`` domain in flight is dropped, and all dirty data is lost.
 While ``rst_n`` is low, and for 256 cycles after it rises while the tag rows are
 cleared, ``l2_req_ready``, ``sch_fill_ready``, ``l2_rsp_valid``,
-``sch_miss_valid`` and ``sch_evict_valid`` are 0. The AXI4-Lite readies follow
-at the first ``axil_clk`` edge that sees the ``clk`` domain in reset, up to
-three ``clk`` cycles later. A register access accepted before that completes
-with OKAY. Its write is dropped, and its read returns the reset value or the
-value before the reset. The AXI4-Lite readies stay 0 until the walk ends.
+``sch_miss_valid`` and ``sch_evict_valid`` are 0. The AXI4-Lite readies fall
+at the first ``axil_clk`` edge at or after the first ``clk`` edge that samples
+``rst_n`` low, which is that ``clk`` edge or the next, and stay 0 until the
+walk ends. An access can still be taken at that ``axil_clk`` edge, because its
+ready was loaded before. It completes with OKAY, its write is dropped, and its
+read returns 0, the reset value of every register. A read taken earlier whose
+response is still pending returns the value before the reset.
 With R the first ``clk`` edge that samples ``rst_n`` high, ``sch_fill_ready``
 takes a fill from edge R+258, ``l2_req_ready`` a request from edge R+259, and
 the AXI4-Lite port a transfer from the first ``axil_clk`` edge at or after

@@ -133,12 +133,15 @@ is the entry's and ``sch_fill_addr`` is the entry's sector. Any other fill is
 accepted and dropped. The address check stops a fill of another sector, and the
 generation stops a fill of the same sector from before a reset. The generation
 is two bits wide, so it works only while the scheduler holds no fill across
-four resets of ``rst_n``, which the interface requires. For a read, the fill data answers L2 at once through the fill response
-register, which has priority over the banks at the response port. For a write,
+four resets of ``rst_n``, which the interface requires. For a read, the fill data answers L2 through the fill response
+register, which has priority over the banks at the response port. It is pushed
+there as soon as the read hits that were in flight to the sector's bank at the
+match have left that bank's response queue (see Ordering). For a write,
 ``fill_merge`` merges the write data into the fill by byte mask. With the buffer
 enabled, the (merged) sector then becomes a fill job for ``alloc``, dirty if it
-came from a write, and the miss entry retires at the job's tag row write. With
-the buffer disabled nothing is allocated. A read's entry retires when its
+came from a write, and the miss entry retires at the job's tag row write. A
+read's fill job starts only once its response is in the fill response register.
+With the buffer disabled nothing is allocated. A read's entry retires when its
 response is queued, and a write's merged sector goes to the eviction buffer and
 leaves on ``sch_evict``. The entry retires when the eviction buffer takes it.
 
@@ -214,6 +217,21 @@ stay in the eviction buffer (four entries) from its evict read until the
 ``sch_evict`` handshake, and the tag stage holds that sector until then. The
 scheduler must therefore serve a miss after any eviction of the same sector
 that it accepted earlier.
+
+The tag stage holds no request against an older read of its sector whose data
+still waits in a response queue, so the response path keeps the order of one
+sector's responses. The read hits of one bank leave its response queue in
+order. ``tag_pipe`` counts the read hits in flight to each bank, from the bank
+command to the pop of the response queue. When ``fill_merge`` matches a read's
+fill, it copies the count of the sector's bank, counts the copy down at that
+bank's pops and pushes the fill response only when the copy is zero. Every
+older read of the sector issued its bank command before the miss left, and the
+miss entry holds later requests to the sector at the tag stage, so the copy
+covers every older read of the sector. Hits issued after the match are not
+counted, so the wait ends. The copy and its zero flag are registers, so the
+wait adds no cycle when no hit is in flight. A read's fill job starts only once
+its response is in the fill response register, because the job's tag row write
+retires the miss entry, after which a later read of the sector can hit.
 
 Queues and credits
 ~~~~~~~~~~~~~~~~~~
@@ -298,9 +316,10 @@ handshake, and ``l2_req_ready`` returns.
 The state machine of flush and mode changes lives in ``alloc``. From normal
 operation it drains, walks and waits for the eviction buffer to empty for a
 flush or a cleared enable, and drains and waits for the eviction buffer for a
-set enable. A flush requested during a flush is absorbed. One requested during
-the drain of a set enable runs afterwards. ``CTRL.FLUSH`` reads 1 only for a
-flush that software requested.
+set enable. A flush requested during a flush, the flush of a cleared enable
+included, is absorbed. One requested during the drain of a set enable runs
+afterwards. ``CTRL.FLUSH`` reads 1 only for a flush that software requested,
+from the request until the end of the flush that runs or absorbs it.
 
 Clearing the enable runs a flush and then switches to disabled mode. Setting
 the enable holds ``l2_req_ready`` low from the register write until accepted
@@ -314,9 +333,10 @@ Reset
 ``rst_n`` and ``axil_rst_n`` are synchronous and active low. ``rst_n`` alone
 drops the miss table, the locks, ``alloc``'s job, the queues and all work in
 flight in the top and the banks, so dirty data is lost. It clears the enable,
-the flush and the counters. Every ready and valid stays low while ``rst_n`` is
-low and during the walk that follows it, which writes zeros to the 256 rows of
-all eight tag SRAMs in parallel. A new ``rst_n`` during the walk restarts it.
+the flush and the counters. Every ready and valid of the L2 and scheduler
+ports stays low while ``rst_n`` is low and during the walk that follows it,
+which writes zeros to the 256 rows of all eight tag SRAMs in parallel. A new
+``rst_n`` during the walk restarts it.
 When the walk completes, the 2-bit generation advances and the ports open. The
 generation has no reset of its own, so its value after power-up is arbitrary.
 A four-state simulation therefore starts it unknown, and misses cannot be
@@ -326,7 +346,12 @@ start of the design, or give the register a start value in the simulator.
 The reset port drives one register at the top, whose copy resets every unit
 and the banks, and one register in each port unit, which masks that unit's
 readies and valids, so the ports close at the first edge that samples
-``rst_n`` low. The reset pin sits at the south end of its span on the west
+``rst_n`` low. The AXI4-Lite readies are ``axil_clk`` registers. Their loads
+are gated by the reset port itself, by the top's reset register and by the
+walk flag, so they take no transfer after the first ``axil_clk`` edge at or
+after that edge until the walk ends (the outcome of an access taken at that
+``axil_clk`` edge is in the interface document, section Resets in
+mid-traffic). The reset pin sits at the south end of its span on the west
 edge, and the south strip's copy stands beside it, because the pin's 500 ps
 budget leaves too little for the wire to the strip.
 

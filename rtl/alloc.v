@@ -589,13 +589,20 @@ module alloc (
           end
         end
 
+        // Record a flush requested from the drain to the end, also during
+        // the flush of a cleared enable. It is absorbed, because no request
+        // enters meanwhile and the walk writes back every dirty sector.
         MODE_DRAIN: begin
+          if (flush_start)
+            flush_explicit <= 1'b1;
           if (walk_begin)
             mode_state <= MODE_WALK;
         end
 
         MODE_WALK: begin
           settle <= 2'd0;
+          if (flush_start)
+            flush_explicit <= 1'b1;
           if (walk_finished & (job_state == JOB_IDLE))
             mode_state <= MODE_END;
         end
@@ -606,6 +613,8 @@ module alloc (
             enabled_q <= enabled_q & ~switch_off;
             flush_explicit <= 1'b0;
             switch_off <= 1'b0;
+          end else if (flush_start) begin
+            flush_explicit <= 1'b1;
           end
         end
 

@@ -93,11 +93,11 @@ module axil_regs (
   end
 
   // Apply writes in the clk domain
-  // The strobe lasts two clk cycles, so only its rising edge is applied. A
-  // write is dropped while regs_open is low, because the readies follow
-  // regs_open an axil_clk edge late and can still take one just after rst_n.
-  // write_seen is set in reset so that a strobe spanning its end is not
-  // applied late.
+  // The strobe lasts two clk cycles, so only its rising edge is applied. No
+  // strobe is applied while regs_open is low, and write_seen is set in reset
+  // so that a strobe spanning its end is not applied late. A write taken at
+  // the axil_clk edge that closes the readies after rst_n is therefore
+  // dropped.
   assign write_apply = write_strobe & ~write_seen & regs_open;
 
   always @(posedge clk) begin

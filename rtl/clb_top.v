@@ -59,8 +59,10 @@ module clb_top (
 
   // Register the core reset
   // The port units mask their readies and valids with copies of their own,
-  // one in each strip, so the reset port feeds three flops and no mask
-  // crosses a bank row.
+  // so the ports close at the first edge that samples rst_n low. The register
+  // port's readies are axil_clk registers, so it is closed by the reset port
+  // itself and held closed by this register until the walk flag rises, which
+  // covers an rst_n that is low only at a clk edge between two axil_clk edges.
   reg core_reset_n;
 
   always @(posedge clk)
@@ -170,6 +172,7 @@ module clb_top (
   wire [3:0]    evict_entry_valid;
   wire [139:0]  evict_entry_addr;
   wire [3:0]    rsp_release;
+  wire [11:0]   hits_in_flight;
   wire [3:0]    cmd_valid;
   wire [7:0]    cmd_op;
   wire [39:0]   cmd_tag;
@@ -236,6 +239,7 @@ module clb_top (
     .evict_entry_valid(evict_entry_valid),
     .evict_entry_addr (evict_entry_addr),
     .rsp_release      (rsp_release),
+    .hits_in_flight   (hits_in_flight),
     .cmd_valid        (cmd_valid),
     .cmd_op           (cmd_op),
     .cmd_tag          (cmd_tag),
@@ -454,6 +458,8 @@ module clb_top (
     .fill_rsp_id        (fill_rsp_id),
     .fill_rsp_data      (fill_rsp_data),
     .fill_rsp_space     (fill_rsp_space),
+    .hits_in_flight     (hits_in_flight),
+    .rsp_release        (rsp_release),
     .fill_job_valid     (fill_job_valid),
     .fill_job_entry     (fill_job_entry),
     .fill_job_addr      (fill_job_addr),
@@ -597,7 +603,7 @@ module clb_top (
     .s_axil_rready    (s_axil_rready),
     .s_axil_rdata     (s_axil_rdata),
     .s_axil_rresp     (s_axil_rresp),
-    .regs_open        (~walk_active),
+    .regs_open        (rst_n & core_reset_n & ~walk_active),
     .ctrl_enable      (ctrl_enable),
     .flush_start      (flush_start),
     .flush_active     (flush_active),

@@ -27,6 +27,8 @@ module fill_merge (
   output wire [7:0]   fill_rsp_id,
   output wire [255:0] fill_rsp_data,
   input  wire         fill_rsp_space,
+  input  wire [11:0]  hits_in_flight,
+  input  wire [3:0]   rsp_release,
 
   output wire         fill_job_valid,
   output wire [3:0]   fill_job_entry,
@@ -62,6 +64,8 @@ module fill_merge (
   reg [7:0]   id;
   reg [3:0]   entry;
   reg [34:0]  job_addr;
+  reg [2:0]   older_hits;
+  reg         older_clear;
 
   wire [255:0] merged;
 
@@ -70,9 +74,14 @@ module fill_merge (
   wire matched = (state == STATE_RESULT) & match_done & match_hit;
   wire merge = matched & match_write;
   wire dropped = (state == STATE_RESULT) & ~(match_done & match_hit);
-  wire rsp_push = (state == STATE_READY) & rsp_pending & fill_rsp_space;
+  wire rsp_push = (state == STATE_READY) & rsp_pending & fill_rsp_space & older_clear;
   wire direct_push = (state == STATE_READY) & direct_pending & evict_direct_space;
   wire job_done = (state == STATE_READY) & job_pending & fill_job_done;
+
+  // Offer the job only once the read's response has gone, because the job's
+  // tag row write retires the miss entry, after which a later read of the
+  // sector can hit and overtake a response still waiting here.
+  wire job_offer = (state == STATE_READY) & job_pending & (~rsp_pending | rsp_push);
 
   wire pending_left = (rsp_pending & ~rsp_push) | (job_pending & ~job_done) | (direct_pending & ~direct_push);
   wire finished = (state == STATE_READY) & ~pending_left;
@@ -171,6 +180,24 @@ module fill_merge (
     end
   end
 
+  // Count down the read hits issued before the match
+  // Every older read of the sector passed the tag stage ahead of its miss, so
+  // its bank command issued before the fill came, and the miss entry holds
+  // later requests to the sector at the tag stage. The hits in flight to the
+  // sector's bank at the match therefore include every older read of it. The
+  // bank answers in order and its queue pops in order, so the response goes
+  // after that many pops of the bank. Hits issued after the match are not
+  // counted, so the wait always ends.
+  wire [1:0] bank = fill_addr_q[1:0];
+  wire       bank_pop = rsp_release[bank];
+  wire [2:0] older_next = (state == STATE_MATCH) ? hits_in_flight[3*bank +: 3] - {2'd0, bank_pop}
+                                                 : older_hits - {2'd0, bank_pop & (older_hits != 3'd0)};
+
+  always @(posedge clk) begin
+    older_hits <= older_next;
+    older_clear <= (older_next == 3'd0);
+  end
+
   // Classify the sector for alloc
   size_classifier u_classifier (
     .clk              (clk),
@@ -186,7 +213,7 @@ module fill_merge (
   assign fill_rsp_push = rsp_push;
   assign fill_rsp_id = id;
   assign fill_rsp_data = fill_data_q;
-  assign fill_job_valid = (state == STATE_READY) & job_pending;
+  assign fill_job_valid = job_offer;
   assign fill_job_entry = entry;
   assign fill_job_addr = job_addr;
   assign fill_job_data = fill_data_q;

@@ -55,6 +55,7 @@ module tag_pipe (
   input  wire [139:0]  evict_entry_addr,
 
   input  wire [3:0]    rsp_release,
+  output wire [11:0]   hits_in_flight,
 
   output wire [3:0]    cmd_valid,
   output wire [7:0]    cmd_op,
@@ -161,6 +162,7 @@ module tag_pipe (
   reg [2:0]  buffer_count;
   reg [3:0]  lock_q;
   reg [35:0] lock_frame_q;
+  reg [11:0] hit_count;
 
   // Flags of the counts, registered beside them
   reg [3:0] cmd_three;
@@ -461,11 +463,17 @@ module tag_pipe (
 
   wire [11:0] cmd_next;
   wire [11:0] rsp_next;
+  wire [11:0] hit_next;
+
+  // A read hit is in flight from its bank command until its response leaves
+  // the bank's queue
+  wire [3:0] read_issue = (s4_request & s4_hit & ~s4_write) ? (4'd1 << s4_bank) : 4'd0;
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_credit
       assign cmd_next[3*b +: 3] = cmd_count[3*b +: 3] + {2'd0, cmd_credit[b]} + {2'd0, miss_bank[b]} - {2'd0, take_cmd[b]};
       assign rsp_next[3*b +: 3] = rsp_count[3*b +: 3] + {2'd0, miss_bank[b] & ~s4_write} + {2'd0, rsp_release[b]} - {2'd0, take_rsp[b]};
+      assign hit_next[3*b +: 3] = hit_count[3*b +: 3] + {2'd0, read_issue[b]} - {2'd0, rsp_release[b]};
     end
   endgenerate
 
@@ -478,6 +486,7 @@ module tag_pipe (
     if (!rst_n) begin
       cmd_count <= {4{3'd4}};
       rsp_count <= {4{3'd4}};
+      hit_count <= 12'd0;
       entry_count <= 5'd16;
       buffer_count <= 3'd4;
       cmd_three <= 4'hf;
@@ -493,6 +502,7 @@ module tag_pipe (
     end else begin
       cmd_count <= cmd_next;
       rsp_count <= rsp_next;
+      hit_count <= hit_next;
       entry_count <= entry_next;
       buffer_count <= buffer_next;
       for (k = 0; k < 4; k = k + 1) begin
@@ -534,6 +544,7 @@ module tag_pipe (
   assign insert_addr = s4_sector;
   assign insert_data = s4_data;
   assign insert_mask = s4_mask;
+  assign hits_in_flight = hit_count;
   assign cmd_valid = cmd_valid_q;
   assign lock_valid = lock_q;
   assign lock_frame = lock_frame_q;
