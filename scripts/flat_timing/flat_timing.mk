@@ -4,14 +4,14 @@ FLAT_BUILD := build/flat
 FLAT_SCRIPT := scripts/flat_timing/flat_timing.tcl
 FLAT_SELFTEST := $(FLAT_BUILD)/selftest
 
-# One session: $(call flat_session,MODE,CORNER,LOG[,VARIABLES]). Settings
-# from the caller's environment are cleared, so that a session always times
-# the ECO'd layouts unless the fourth argument names other files.
+# One session: $(call flat_session,MODE,CORNER,LOG[,VARIABLES[,SCRIPT]]).
+# Settings from the caller's environment are cleared, so that a session always
+# times the ECO'd layouts unless the fourth argument names other files.
 FLAT_BANK_SPEF := $(BANK_ECO)/clb_bank.spef
 FLAT_CLEARED := FLAT_DEVELOPMENT= FLAT_SDC= FLAT_BUDGETS= \
 	FLAT_TOP_NETLIST=$(TOP_ECO_FINAL)/clb_top.v FLAT_TOP_SPEF=$(TOP_ECO_FINAL)/clb_top.spef \
 	FLAT_BANK_NETLIST=$(BANK_ECO)/clb_bank.v FLAT_BANK_SPEF=$(FLAT_BANK_SPEF)
-flat_session = $(FLAT_CLEARED) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT_DIR=$(FLAT_BUILD) $(4) $(PLACE_ROUTE) -exit -no_splash $(FLAT_SCRIPT) > $(3) 2>&1
+flat_session = $(FLAT_CLEARED) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT_DIR=$(FLAT_BUILD) $(4) $(PLACE_ROUTE) -exit -no_splash $(or $(5),$(FLAT_SCRIPT)) > $(3) 2>&1
 
 .PHONY: flat-timing flat-timing-selftest
 
@@ -30,10 +30,13 @@ flat-timing: $(FLAT_SCRIPT)
 	grep -hs . $(FLAT_BUILD)/func_slow.summary $(FLAT_BUILD)/func_fast.summary $(FLAT_BUILD)/shift_slow.summary $(FLAT_BUILD)/shift_fast.summary > $(FLAT_BUILD)/summary.txt || status=1; \
 	exit $$status
 
-# Four bad inputs that the check must refuse: the bank's parasitics without
+# Six bad inputs that the check must refuse: the bank's parasitics without
 # the nets of its clock root, the top's constraints with clk cut to 600 ps,
-# bank budgets that give return data 400 ps, and the top's constraints with
-# the port budgets of clk counted from its edge, without a reference pin
+# bank budgets that give return data 400 ps, the top's constraints with the
+# port budgets of clk counted from its edge, without a reference pin, the
+# top's constraints without the 10% derate of the tag SRAMs, and the script
+# without its 10% derate of the bank SRAMs. The session on the short period
+# must pass the derate check, which every session on good constraints does.
 flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	mkdir -p $(FLAT_SELFTEST)
 	python3 tests/cases/flat_timing_bad_inputs.py spef $(FLAT_BANK_SPEF) $(FLAT_SELFTEST)/clb_bank_cut.spef clkbuf_0_clk
@@ -48,6 +51,8 @@ flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	@grep "^FAIL \(bank\|crossing\|top\) setup: worst slack" $(FLAT_SELFTEST)/sdc.log || { \
 		echo "selftest: the short period failed for another reason"; tail -20 $(FLAT_SELFTEST)/sdc.log; exit 1; }
 	@echo "selftest: the short period was refused"
+	@grep "^flat: derate: 32 fakeram_256x64, [0-9]* fakeram_256x128 at 10% late and early$$" $(FLAT_SELFTEST)/sdc.log || { \
+		echo "selftest: the top's own constraints failed the derate check"; exit 1; }
 	sed '/^name = "ret_data\*"/,/^output_ns/s/^output_ns = \[0.0, [0-9.]*\]/output_ns = [0.0, 0.4]/' constraints/clb_bank_budgets.toml > $(FLAT_SELFTEST)/budgets.toml
 	@if cmp -s constraints/clb_bank_budgets.toml $(FLAT_SELFTEST)/budgets.toml; then \
 		echo "selftest: the edit left the budget file unchanged"; exit 1; fi
@@ -62,6 +67,22 @@ flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	@grep "^FAIL reference clk: [0-9]* ports do not count their budgets from the top's reference pin (none)" $(FLAT_SELFTEST)/edge.log || { \
 		echo "selftest: the budgets from the edge of clk failed for another reason"; tail -20 $(FLAT_SELFTEST)/edge.log; exit 1; }
 	@echo "selftest: port budgets from the edge of clk were refused"
+	sed '/^set_timing_derate .*fakeram_256x128/d' constraints/clb_top.sdc > $(FLAT_SELFTEST)/clb_top_tag_5.sdc
+	@if cmp -s constraints/clb_top.sdc $(FLAT_SELFTEST)/clb_top_tag_5.sdc; then \
+		echo "selftest: the edit left the top's constraints unchanged"; exit 1; fi
+	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/tag_derate.log,FLAT_SDC=$(FLAT_SELFTEST)/clb_top_tag_5.sdc FLAT_OUT_DIR=$(FLAT_SELFTEST)/tag_derate); then \
+		echo "selftest: tag SRAMs at 5% passed"; exit 1; fi
+	@grep "^FAIL derate: [0-9]* instances with a typical view only lack 10% of derate, first .* (fakeram_256x128) late 1.050 early 0.950$$" $(FLAT_SELFTEST)/tag_derate.log || { \
+		echo "selftest: the tag SRAMs at 5% failed for another reason"; tail -20 $(FLAT_SELFTEST)/tag_derate.log; exit 1; }
+	@echo "selftest: tag SRAMs at 5% were refused"
+	sed '/^set_timing_derate .*fakeram_256x64/d' $(FLAT_SCRIPT) > $(FLAT_SELFTEST)/flat_timing_bank_5.tcl
+	@if cmp -s $(FLAT_SCRIPT) $(FLAT_SELFTEST)/flat_timing_bank_5.tcl; then \
+		echo "selftest: the edit left the script unchanged"; exit 1; fi
+	@if $(call flat_session,func,fast,$(FLAT_SELFTEST)/bank_derate.log,FLAT_OUT_DIR=$(FLAT_SELFTEST)/bank_derate,$(FLAT_SELFTEST)/flat_timing_bank_5.tcl); then \
+		echo "selftest: bank SRAMs at 5% passed"; exit 1; fi
+	@grep "^FAIL derate: 32 instances with a typical view only lack 10% of derate, first u_bank[0-3]/.* (fakeram_256x64) late 1.050 early 0.950$$" $(FLAT_SELFTEST)/bank_derate.log || { \
+		echo "selftest: the bank SRAMs at 5% failed for another reason"; tail -20 $(FLAT_SELFTEST)/bank_derate.log; exit 1; }
+	@echo "selftest: bank SRAMs at 5% were refused"
 
 # The clock at the bank pins at the tree stage, before routing: flat timing of
 # the tree's netlist on the parasitics estimated from its placement, in both

@@ -137,6 +137,7 @@ set macro_masters {fakeram_256x64 fakeram_256x128}
 set kit_corner [dict get {slow SS fast FF} $corner]
 set kit_flavours {R L SL}
 source flow/common/read_kit.tcl
+source flow/common/spef_checks.tcl
 
 # Link the top with the bank netlist under all four instances. The link keeps
 # one module for each instance and names the copies after them.
@@ -161,13 +162,15 @@ note "linked $instances instances"
 proc read_parasitics {} {
     if {$::top_parasitics} {
         read_spef $::top_spef
+        check_spef_nets $::top_spef
     }
     foreach bank $::banks {
         read_spef -path $bank $::bank_spef
+        check_spef_nets $::bank_spef $bank
     }
 }
 if {[catch read_parasitics message]} {
-    fail "parasitics: $message"
+    fail [expr {[string match "parasitics: *" $message] ? $message : "parasitics: $message"}]
     exit 1
 }
 
@@ -229,10 +232,84 @@ if {[catch {read_sdc $top_sdc} message]} {
     fail "constraints: $message"
     exit 1
 }
+
+# Derate the banks' data SRAMs as the bank's constraints do, since their
+# views are typical only and the top's constraints name only the tag SRAMs
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
 if {$top_parasitics} {
-    read_spef $top_spef
+    if {[catch {read_spef $top_spef; check_spef_nets $top_spef} message]} {
+        fail [expr {[string match "parasitics: *" $message] ? $message : "parasitics: $message"}]
+        exit 1
+    }
 }
 note "parasitics and constraints read after [expr {[clock seconds] - $started}] s"
+
+# Check the derate on every macro instance. The kit's macro views are typical
+# only, so each clock-to-output delay must carry 10%, late and early. It is
+# measured on one output pin, as the arrival there less the arrival at the
+# clock pin, against the arc's own delay. Every slack below rests on the
+# derates, so the session stops on a fault here.
+set derated {}
+set underated {}
+set failures_before [llength $failures]
+foreach master $macro_masters {
+    set cells [get_cells -hierarchical -quiet -filter "ref_name == $master"]
+    if {![llength $cells]} {
+        fail "derate: no instance of $master"
+        continue
+    }
+    dict set derated $master 0
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+        set output [lindex [get_pins -quiet -of_objects $cell -filter "direction == output"] 0]
+        set edge [expr {[llength $clock_pin] == 1 && $output ne "" ? [get_timing_edges -from $clock_pin -to $output] : ""}]
+        if {[llength $edge] != 1} {
+            fail "derate: $name has no clock-to-output arc to measure"
+            continue
+        }
+        set factors {}
+        foreach {side delay} {late max early min} {
+            foreach transition {rise fall} {
+                set arc [get_property $edge delay_${delay}_$transition]
+                set launch [get_property $clock_pin arrival_${delay}_rise]
+                set arrival [get_property $output arrival_${delay}_$transition]
+                if {![string is double -strict $arc] || $arc <= 0 || ![string is double -strict $launch] || ![string is double -strict $arrival]} {
+                    fail "derate: [get_full_name $output] of $name is not timed ($side $transition: arc '$arc', arrivals '$launch' and '$arrival')"
+                    continue
+                }
+                dict lappend factors $side [expr {($arrival - $launch) / $arc}]
+            }
+        }
+        if {![dict exists $factors late] || ![dict exists $factors early]} continue
+        set late [tcl::mathfunc::min {*}[dict get $factors late]]
+        set early [tcl::mathfunc::max {*}[dict get $factors early]]
+        if {$late < 1.0999 || $early > 0.9001} {
+            lappend underated [format "%s (%s) late %.3f early %.3f" $name $master $late $early]
+        } else {
+            dict incr derated $master
+        }
+    }
+}
+puts $report "\nDerate of the macros, which have typical views only: 1.10 late and 0.90 early on the clock-to-output delay"
+dict for {master count} $derated {
+    puts $report [format "  %-16s %4d instances at 10%%" $master $count]
+}
+foreach line $underated {
+    puts $report "  under 10%: $line"
+}
+if {[llength $underated]} {
+    foreach line [lrange $underated 0 9] {
+        puts "  under 10%: $line"
+    }
+    fail "derate: [llength $underated] instances with a typical view only lack 10% of derate, first [lindex $underated 0]"
+}
+if {[llength $failures] > $failures_before} {
+    exit 1
+}
+note "derate: [join [lmap {master count} $derated {string cat "$count $master"}] {, }] at 10% late and early"
 
 # Report the reference of each clock's port budgets beside the SDC's own pick
 puts $report "\nReference of the port budgets: the register nearest the mean clock arrival (ps, midway between early and late) at the top's own registers, against all registers"
