@@ -96,7 +96,8 @@ signoff-top: top-eco-final $(TOP_FINAL)/clb_top.def
 # target fails if any step failed.
 SIGNOFF_STEPS := signoff-top bank-eco-lef-check check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
 	scan-shift-bank scan-shift-top scan-shift-selftest tree-clock-check tree-clock-check-selftest flat-timing flat-timing-selftest \
-	bank-budget-groups bank-budget-groups-selftest pin-map-compare pin-map-compare-selftest four-state four-state-selftest
+	bank-budget-groups bank-budget-groups-selftest pin-map-compare pin-map-compare-selftest four-state four-state-selftest \
+	handoff-spef-selftest
 
 signoff:
 	@failed=""; \

@@ -5,14 +5,14 @@ HANDOFF_CORNERS := slow fast typical
 BANK_HANDOFF := $(HANDOFF)/clb_bank
 TOP_HANDOFF := $(HANDOFF)/clb_top
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest handoff-spef-selftest
 
 # Top abstract and timing views of the final top, one session a corner, each
 # against the bank's view of its own corner
 TOP_VIEWS := $(HANDOFF)/clb_top_views
 $(eval $(call content_stamp,top_views,constraints/clb_top.sdc flow/handoff/top_views.tcl $(TOP_SCRIPTS)))
-TOP_VIEW_INPUTS := $(TOP_ECO)/8_eco.odb $(TOP_ECO_FINAL)/clb_top.spef $(STAMPS)/top_views
-TOP_VIEW_VARIABLES = VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) VIEW_DB=$(TOP_ECO)/8_eco.odb VIEW_SPEF=$(TOP_ECO_FINAL)/clb_top.spef VIEW_BANK_LIB=$(BANK_ECO_VIEWS)/clb_bank_slow.lib
+TOP_VIEW_INPUTS := $(TOP_ECO_FINAL)/clb_top.odb $(TOP_ECO_FINAL)/clb_top.spef $(STAMPS)/top_views
+TOP_VIEW_VARIABLES = VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) VIEW_DB=$(TOP_ECO_FINAL)/clb_top.odb VIEW_SPEF=$(TOP_ECO_FINAL)/clb_top.spef VIEW_BANK_LIB=$(BANK_ECO_VIEWS)/clb_bank_slow.lib
 
 $(TOP_VIEWS)/clb_top.lef $(TOP_VIEWS)/clb_top_slow.lib &: $(TOP_VIEW_INPUTS) $(BANK_ECO_VIEWS)/clb_bank_slow.lib
 	mkdir -p $(TOP_VIEWS)
@@ -52,9 +52,9 @@ $(BANK_HANDOFF)/clb_bank.odb: $(BANK_ECO)/6_eco.odb
 	$(handoff_copy)
 
 # The same for the top
-TOP_FROM_FINAL := $(addprefix $(TOP_HANDOFF)/clb_top,.gds .v .spef)
+TOP_FROM_FINAL := $(addprefix $(TOP_HANDOFF)/clb_top,.gds .v .spef .odb)
 TOP_FROM_VIEWS := $(addprefix $(TOP_HANDOFF)/clb_top,.lef $(HANDOFF_CORNERS:%=_%.lib))
-TOP_HANDOFF_FILES := $(TOP_FROM_FINAL) $(TOP_FROM_VIEWS) $(addprefix $(TOP_HANDOFF)/clb_top,_func.sdc _shift.sdc .odb)
+TOP_HANDOFF_FILES := $(TOP_FROM_FINAL) $(TOP_FROM_VIEWS) $(addprefix $(TOP_HANDOFF)/clb_top,_func.sdc _shift.sdc)
 
 $(TOP_FROM_FINAL): $(TOP_HANDOFF)/%: $(TOP_ECO_FINAL)/%
 	$(handoff_copy)
@@ -66,9 +66,6 @@ $(TOP_HANDOFF)/clb_top_func.sdc: constraints/clb_top.sdc
 	$(handoff_copy)
 
 $(TOP_HANDOFF)/clb_top_shift.sdc: constraints/clb_top_shift.sdc
-	$(handoff_copy)
-
-$(TOP_HANDOFF)/clb_top.odb: $(TOP_ECO)/8_eco.odb
 	$(handoff_copy)
 
 # Every file with its size and commit. The manifest is written afresh on each
@@ -94,3 +91,31 @@ handoff-selftest: flow/handoff/manifest.py
 		echo "selftest: a refused handoff left a manifest"; exit 1; fi
 	python3 flow/handoff/manifest.py --corners slow $(HANDOFF_SELFTEST)/MANIFEST.tsv $(HANDOFF_SELFTEST)/block.lef
 	@echo "selftest: the missing and the empty file were refused"
+
+# The fast view of the final top on two bad SPEFs, which must stop it: one
+# that gives the bank clock root its name from before the finish's renaming,
+# and one without that net's parasitics. The same session on the SPEF as
+# written must pass.
+SPEF_SELFTEST := $(HANDOFF)/spef_selftest
+spef_selftest_view = LAYOUT_HOOKS=tools/layout_hooks.tcl $(call TOP_VIEW_VARIABLES,fast) VIEW_DIR=$(SPEF_SELFTEST)/$(1) VIEW_SPEF=$(2) \
+	$(PLACE_ROUTE) -exit -no_splash flow/handoff/top_views.tcl > $(SPEF_SELFTEST)/$(1).log 2>&1
+
+handoff-spef-selftest: $(TOP_VIEW_INPUTS) $(BANK_ECO_VIEWS)/clb_bank_fast.lib flow/handoff/bad_spef.py
+	rm -rf $(SPEF_SELFTEST)
+	mkdir -p $(SPEF_SELFTEST)
+	python3 flow/handoff/bad_spef.py rename $(TOP_ECO_FINAL)/clb_top.spef $(SPEF_SELFTEST)/renamed.spef bank_clock_root_net bank_clock_root
+	@if $(call spef_selftest_view,renamed,$(SPEF_SELFTEST)/renamed.spef); then \
+		echo "selftest: a SPEF with a renamed net passed"; exit 1; fi
+	@grep "parasitics: nets of $(SPEF_SELFTEST)/renamed.spef not in the design: 1 of [0-9]*, first bank_clock_root$$" $(SPEF_SELFTEST)/renamed.log || { \
+		echo "selftest: the renamed net failed for another reason"; tail -20 $(SPEF_SELFTEST)/renamed.log; exit 1; }
+	@echo "selftest: the renamed net was refused"
+	python3 flow/handoff/bad_spef.py drop $(TOP_ECO_FINAL)/clb_top.spef $(SPEF_SELFTEST)/dropped.spef bank_clock_root_net
+	@if $(call spef_selftest_view,dropped,$(SPEF_SELFTEST)/dropped.spef); then \
+		echo "selftest: a SPEF without a routed net passed"; exit 1; fi
+	@grep "parasitics: routed nets without full parasitics: 1, first unannotated bank_clock_root_net$$" $(SPEF_SELFTEST)/dropped.log || { \
+		echo "selftest: the dropped net failed for another reason"; tail -20 $(SPEF_SELFTEST)/dropped.log; exit 1; }
+	@echo "selftest: the net without parasitics was refused"
+	@$(call spef_selftest_view,good,$(TOP_ECO_FINAL)/clb_top.spef) || { \
+		echo "selftest: the SPEF as written failed"; tail -20 $(SPEF_SELFTEST)/good.log; exit 1; }
+	@grep "^check: all [0-9]* nets of .* found in the design$$\|^check: every routed net annotated" $(SPEF_SELFTEST)/good.log
+	@echo "selftest: the SPEF as written passed"

@@ -41,9 +41,9 @@ $(eval $(call content_stamp,top_eco_stage,constraints/clb_top.sdc flow/clb_top/8
 $(TOP_ECO)/8_eco.odb: $(TOP_BUILD)/6_eco.odb $(TOP_ECO)/clock_windows.txt $(STAMPS)/bank_eco_content $(STAMPS)/top_eco_stage
 	$(call layout_stage,flow/clb_top/8_eco.tcl,$(TOP_ECO)/8_eco.log,$(TOP_ECO_VARIABLES))
 
-# Final layout, netlist and parasitics of the ECO'd top
+# Final database, layout, netlist and parasitics of the ECO'd top
 $(eval $(call content_stamp,top_eco_finish,constraints/clb_top.sdc flow/clb_top/9_eco_finish.tcl $(TOP_SCRIPTS)))
-$(TOP_ECO_FINAL)/clb_top.def $(TOP_ECO_FINAL)/clb_top.v $(TOP_ECO_FINAL)/clb_top.spef &: $(TOP_ECO)/8_eco.odb $(STAMPS)/top_eco_finish
+$(TOP_ECO_FINAL)/clb_top.odb $(TOP_ECO_FINAL)/clb_top.def $(TOP_ECO_FINAL)/clb_top.v $(TOP_ECO_FINAL)/clb_top.spef &: $(TOP_ECO)/8_eco.odb $(STAMPS)/top_eco_finish
 	$(call layout_stage,flow/clb_top/9_eco_finish.tcl,$(TOP_ECO)/9_finish.log,$(TOP_ECO_VARIABLES))
 
 # GDS of the ECO'd top with the ECO'd bank merged into its four instances
@@ -54,7 +54,7 @@ $(TOP_ECO_FINAL)/clb_top.gds: $(TOP_ECO_FINAL)/clb_top.def $(STAMPS)/bank_eco_gd
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_ECO_LEFS)" -rd libraries="$(TOP_CELL_GDS)" -rd empty="fakeram_256x128 clb_bank" -rd blocks=$(abspath $(BANK_ECO)/clb_bank.gds) > $(TOP_ECO)/9_gds.log 2>&1 || { tail -20 $(TOP_ECO)/9_gds.log; exit 1; }
 	@grep -h "^gds: " $(TOP_ECO)/9_gds.log
 
-top-eco-final: $(addprefix $(TOP_ECO_FINAL)/clb_top,.def .v .spef .gds)
+top-eco-final: $(addprefix $(TOP_ECO_FINAL)/clb_top,.odb .def .v .spef .gds)
 
 # Picture of the ECO'd top, scaled to 800 pixels tall
 top-eco-picture: $(TOP_ECO_FINAL)/clb_top.def $(BANK_ECO_VIEWS)/clb_bank.lef

@@ -4,6 +4,7 @@ source flow/clb_bank/config.tcl
 source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/stage_timing.tcl
+source flow/common/spef_checks.tcl
 
 # Read the routed bank and constraints
 read_db $out_dir/4_route.odb
@@ -31,6 +32,7 @@ if {$violations} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/clb_bank.spef
 read_spef $final_dir/clb_bank.spef
+check_spef_nets $final_dir/clb_bank.spef
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 report_stage_timing finish $out_dir/5_finish_timing.rpt

@@ -4,6 +4,7 @@ source flow/clb_bank/config.tcl
 source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/route_checks.tcl
+source flow/common/spef_checks.tcl
 
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
@@ -77,12 +78,14 @@ proc report_group_slack {tag report} {
 # is taken out, either one read over the other times its own mode alone.
 proc read_mode {sdc spef} {
     read_spef $spef
+    check_spef_nets $spef
     if {[llength [get_clocks -quiet clk]]} {
         delete_clock [get_clocks clk]
     }
     read_constraints $sdc
     check_constraints
     read_spef $spef
+    check_spef_nets $spef
 }
 
 # Report the released bank against the budgets by pin group in both modes

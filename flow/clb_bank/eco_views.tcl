@@ -8,6 +8,7 @@ set kit_corner [dict get {slow SS fast FF typical TT} $view_corner]
 set kit_flavours {R L SL}
 source flow/common/read_kit.tcl
 source flow/common/checks.tcl
+source flow/common/spef_checks.tcl
 
 # Read the ECO'd bank with its tree
 set eco_dir $out_dir/eco
@@ -46,8 +47,10 @@ close $sdc_file
 # the register that sign-off takes, and again after them for the loads
 set spef $eco_dir/clb_bank.spef
 read_spef $spef
+check_spef_nets $spef
 read_constraints $view_sdc
 read_spef $spef
+check_spef_nets $spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_latency -digits 1

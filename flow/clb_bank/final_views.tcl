@@ -7,6 +7,7 @@ set view_corner $::env(VIEW_CORNER)
 set kit_corner [dict get {slow SS fast FF typical TT} $view_corner]
 source flow/common/read_kit.tcl
 source flow/common/checks.tcl
+source flow/common/spef_checks.tcl
 
 # Read the routed bank with its tree
 read_db $out_dir/4_route.odb
@@ -32,6 +33,7 @@ read_constraints $view_sdc
 
 # Read the extracted wires
 read_spef $out_dir/final/clb_bank.spef
+check_spef_nets $out_dir/final/clb_bank.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_latency -digits 1

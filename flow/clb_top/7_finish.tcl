@@ -5,6 +5,7 @@ set kit_flavours {R L SL}
 source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/stage_timing.tcl
+source flow/common/spef_checks.tcl
 
 # Read the bank's timing views, one for each corner
 read_liberty -corner slow $bank_lib
@@ -50,6 +51,7 @@ if {$violations} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/clb_top.spef
 read_spef $final_dir/clb_top.spef
+check_spef_nets $final_dir/clb_top.spef
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 report_stage_timing finish $out_dir/6_finish_timing.rpt

@@ -5,6 +5,7 @@ set kit_flavours {R L SL}
 source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/stage_timing.tcl
+source flow/common/spef_checks.tcl
 set eco_dir $out_dir/eco
 
 # Read the bank's ECO timing views, one for each corner
@@ -29,9 +30,12 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed nets renamed apart from cells"
 
-# Write the final layout and netlist ahead of extraction
+# Write the final database, layout and netlist ahead of extraction. The
+# hand-off views are timed from this database, whose net names are those of
+# the SPEF.
 set final_dir $eco_dir/final
 file mkdir $final_dir
+write_db $final_dir/clb_top.odb
 write_def $final_dir/clb_top.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $final_dir/clb_top.v
 
@@ -48,6 +52,8 @@ if {$violations} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/clb_top.spef
 read_spef $final_dir/clb_top.spef
+check_spef_nets $final_dir/clb_top.spef
+check_routed_parasitics
 report_clock_skew -digits 1
 report_stage_timing finish $eco_dir/9_finish_timing.rpt
 report_design_area

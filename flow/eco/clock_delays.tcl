@@ -87,6 +87,7 @@ proc delay_clock_pins {windows masters spef leaves_spef} {
     puts [exec python3 flow/eco/spef_drop.py $spef $list_path $leaves_spef]
     estimate_parasitics -placement
     read_spef $leaves_spef
+    check_spef_nets $leaves_spef
 
     # Move the kept pins that now arrive early onto their leaf's buffer
     set moved 0
@@ -112,6 +113,7 @@ proc delay_clock_pins {windows masters spef leaves_spef} {
     if {$moved} {
         estimate_parasitics -placement
         read_spef $leaves_spef
+        check_spef_nets $leaves_spef
     }
     puts "eco: $moved kept clock pins moved onto their leaf's new buffer"
     return $result

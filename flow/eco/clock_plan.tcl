@@ -19,18 +19,22 @@ set macro_masters {fakeram_256x64 fakeram_256x128}
 set kit_corner [dict get {slow SS fast FF} $corner]
 set kit_flavours {R L SL}
 source flow/common/read_kit.tcl
+source flow/common/spef_checks.tcl
 read_verilog $bank_netlist
 read_verilog $top_netlist
 link_design -hier clb_top
 
 # Read the parasitics and the functional constraints
 read_spef $top_spef
+check_spef_nets $top_spef
 foreach bank $banks {
     read_spef -path $bank $bank_spef
+    check_spef_nets $bank_spef $bank
 }
 set ::clock_tree_built 1
 read_sdc constraints/clb_top.sdc
 read_spef $top_spef
+check_spef_nets $top_spef
 
 # Find the clock pin of a register
 proc clock_pin_of {pin} {

@@ -8,6 +8,7 @@ set kit_corner [dict get {slow SS fast FF typical TT} $view_corner]
 set kit_flavours {R L SL}
 source flow/common/read_kit.tcl
 source flow/common/checks.tcl
+source flow/common/spef_checks.tcl
 
 # Read the bank's view of the same corner. A handoff of the ECO'd layouts
 # names the bank's views, the database and the parasitics.
@@ -16,13 +17,10 @@ if {[info exists ::env(VIEW_BANK_LIB)]} {
 }
 read_liberty [string map [list _slow.lib _$view_corner.lib] $bank_lib]
 
-# Read the final top with its trees
-set view_db $out_dir/6_eco.odb
-set view_spef $out_dir/final/clb_top.spef
-if {[info exists ::env(VIEW_DB)]} {
-    set view_db $::env(VIEW_DB)
-    set view_spef $::env(VIEW_SPEF)
-}
+# Read the final top with its trees. The database must be the one that the
+# finish wrote, whose net names the SPEF carries.
+set view_db $::env(VIEW_DB)
+set view_spef $::env(VIEW_SPEF)
 read_db $view_db
 set ::clock_tree_built 1
 set view_dir $::env(VIEW_DIR)
@@ -48,6 +46,8 @@ read_constraints $view_sdc
 # analysis, scan_en paths are timed at the functional period, so the slack
 # below is far worse than the finish stage's and is no sign-off figure.
 read_spef $view_spef
+check_spef_nets $view_spef
+check_routed_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_latency -digits 1

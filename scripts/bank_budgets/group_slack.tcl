@@ -3,6 +3,7 @@
 source flow/clb_bank/config.tcl
 source flow/common/read_corners.tcl
 source flow/common/checks.tcl
+source flow/common/spef_checks.tcl
 source constraints/port_budgets.tcl
 
 # Read the settings
@@ -68,12 +69,14 @@ proc port_budget {entries port direction} {
 # loads that the constraints set.
 proc read_mode {sdc spef} {
     read_spef $spef
+    check_spef_nets $spef
     if {[llength [get_clocks -quiet clk]]} {
         delete_clock [get_clocks clk]
     }
     read_constraints $sdc
     check_constraints
     read_spef $spef
+    check_spef_nets $spef
 }
 
 # Read the routed bank
