@@ -6,6 +6,7 @@ source flow/common/read_corners.tcl
 source flow/common/checks.tcl
 source flow/common/register_vt.tcl
 source flow/common/route_checks.tcl
+source flow/common/spef_checks.tcl
 source flow/eco/clock_delays.tcl
 source flow/eco/late_cells.tcl
 set eco_dir $out_dir/eco
@@ -27,6 +28,7 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* $slvt_cells
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set_placement_padding -masters $gate_master -left 1 -right 1
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Time the released wires. The timer keeps its estimates until an extraction
 # is read back, so the extraction goes through a file.
@@ -34,6 +36,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/start.spef
 estimate_parasitics -placement
 read_spef $eco_dir/start.spef
+check_spef_nets $eco_dir/start.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -57,10 +60,14 @@ set buffers [delay_clock_pins $windows $clock_masters $eco_dir/start.spef $eco_d
 lassign [fit_clock_delays $buffers $windows $clock_masters 3.0 80.0] misses removed
 puts "eco: [expr {[llength $buffers] - $removed}] clock buffers for [tcl::mathop::+ {*}[lmap entry $buffers {llength [lindex $entry 1]}]] registers, $removed taken out, $misses outside their windows"
 
-# Mend hold at the fast corner, with delay cells allowed and SLVT kept out
+# Mend hold at the fast corner, with delay cells allowed and SLVT kept out.
+# Unbounded, the repair went on far past the margin: 1,438 buffers for 17
+# endpoints within 4 ps, on a layout whose worst hold slack was +0.6 ps. A
+# bound of 0.3% of the cells left such a layout above the margin with about
+# 240.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin 4 -max_buffer_percent 0.3
 set_dont_use {HB*xp67_ASAP7_75t_*}
 report_worst_slack -min -digits 1
 
@@ -94,11 +101,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Route the nets of every cell added, resized or moved
+# Route the nets of every cell added, resized or moved. A threshold swap in
+# place keeps the cell's layout, so its wires stay.
 set touched 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name]} {
+        set was [dict get $before $name]
+        if {$was eq $now} continue
+        if {[regsub {_ASAP7_75t_(R|L|SL)$} [lindex $was 0] {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $now 0] {}]
+                && [lrange $was 1 2] eq [lrange $now 1 2]} {
+            incr swapped
+            continue
+        }
+    }
     incr touched
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -109,21 +127,31 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: $touched cells added, resized or moved"
+puts "eco: $touched cells added, resized or moved, $swapped swapped in place"
 set congestion_report $eco_dir/8_eco_congestion.rpt
 file delete -force $congestion_report
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 detailed_route -output_drc $eco_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $filler_masters
 global_connect
 check_placement -verbose
 check_supplies
 write_db $eco_dir/8_eco_routed.odb
 
+# The extraction refuses a layout with shorts, so check the route first
+set check_report $eco_dir/8_eco_check.rpt
+set violations [reroute_violations $check_report 3]
+puts "eco: $violations violations in the check of the routed layout"
+if {$violations} {
+    write_db $eco_dir/8_eco.odb
+    error "eco: $violations violations left after routing"
+}
+
 # Time the new extraction and swap what still misses. Swaps need no new wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/routed.spef
 read_spef $eco_dir/routed.spef
+check_spef_nets $eco_dir/routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: [swap_late_cells 5 {(?:R|L)} SL] more cells swapped to SLVT on the extraction"
@@ -144,31 +172,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "eco: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
-# Check the whole layout afresh and route the nets of any violation again, at
-# most twice
-set check_report $eco_dir/8_eco_check.rpt
-detailed_route -check_only -output_drc $check_report
-set violations [count_violations $check_report]
-for {set round 1} {$violations && $round <= 2} {incr round} {
-    set nets [violation_nets $check_report]
-    puts "eco: $violations violations in the check, routing [llength $nets] nets again"
-    remove_fillers
-    global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-    detailed_route -output_drc $eco_dir/8_eco_drc.rpt -droute_end_iter 8 -verbose 1
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-    global_connect
-    detailed_route -check_only -output_drc $check_report
-    set violations [count_violations $check_report]
-}
+# Check the whole layout afresh after the swaps and route the nets of any
+# violation again
+set violations [reroute_violations $check_report 2]
 puts "eco: $violations violations in the check of the whole layout"
 
 # Save the layout, then stop on any violation
