@@ -534,3 +534,111 @@ and the bus plan, working the cases named in each row.
        is signed off.
      - bus plan
 
+
+Response order, the absorbed flush and the register port at reset
+-----------------------------------------------------------------
+
+Directed cases found four faults of the top's RTL after release 1.2: K1 to
+K4. Their mends change the response path and the ordering rules, so they
+were read against the requirements and the specification, working the cases
+named in each row (K5 to K9). The bench's new run ``directed`` fails on the
+RTL before the mends and passes after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Four fill responses back up behind a low ``l2_rsp_ready``. A read of
+       S misses, a write and a second read of S follow. The fill job's tag
+       row write retires the miss entry while the first read's response
+       still waits in ``fill_merge``, the second read hits, and its data
+       reaches the response register first.
+     - high
+     - Fixed. A read's fill job starts only once its response is in the
+       fill response register.
+     - ``directed/order_fill`` (S in each bank)
+   * - K2
+     - A read hit of S waits in its bank's response queue, S leaves the
+       buffer (an eviction, a flush or an enable clear), and a later read
+       of S misses. Its fill response goes ahead of every queue.
+     - high
+     - Fixed. ``tag_pipe`` counts each bank's read hits in flight, from the
+       bank command to the queue pop. The fill response waits until the
+       hits in flight to the sector's bank at the fill's match have left.
+       The count and its flag are registers, so nothing is added when no
+       hit is in flight.
+     - ``directed/order_hit`` (three ways out)
+   * - K3
+     - A flush requested during the flush of an enable clear is absorbed,
+       but ``CTRL.FLUSH`` reads 0 while dirty sectors still leave.
+     - medium
+     - Fixed. ``alloc`` records the request in the drain, walk and end of a
+       flush.
+     - ``directed/flush_absorbed``
+   * - K4
+     - The AXI4-Lite readies follow ``rst_n`` through the core reset
+       register and the walk flag, so a write is taken two edges after
+       ``rst_n`` is sampled low, answered OKAY and lost.
+     - medium
+     - Fixed. The readies' loads are also gated by the ``rst_n`` port and
+       the core reset register. One ``axil_clk`` edge remains, whose write
+       is dropped and whose read returns 0 (interface, section Resets in
+       mid-traffic).
+     - ``directed/register_reset``
+   * - K5
+     - The ``rst_n`` port now reaches the AXI4-Lite ready registers, 116 to
+       143 um from the reset pin, and through ``write_apply`` the clk
+       domain's control registers. A path of this kind was the worst setup
+       endpoint of run R14e.
+     - medium
+     - None in the RTL. On run N32's finish stage the paths from ``rst_n``
+       to the two readies had +164.0 and +165.9 ps of slack.
+     - slack at sign-off
+   * - K6
+     - The pipeline model keeps the response queues as a count and has no
+       fill response register, so it cannot show K1 or K2, nor the new
+       wait's freedom from deadlock.
+     - medium
+     - Open. Listed in the protocol models' document, section What the
+       models leave out.
+     - not covered
+   * - K7
+     - The random and ordering runs pass on the RTL before the mends, so
+       only the directed cases catch K1 and K2.
+     - low
+     - Open. A random mix that holds ``l2_rsp_ready`` low in bursts would
+       catch both; one such mix, run outside the repository's bench,
+       failed 8 of 8 seeds before the mends and passed 72 of 72 after.
+     - not covered
+   * - K8
+     - ``fill_job_valid`` now passes through the response push, whose terms
+       come from the return arbiter in the corridor, into ``alloc``'s job
+       start.
+     - low
+     - None needed if the layout meets timing. Failing that, the job can be
+       offered from the pushed response alone, one cycle later, with the
+       response latency unchanged.
+     - slack at sign-off
+   * - K9
+     - The interface says that a read taken at the last ``axil_clk`` edge
+       after ``rst_n`` returns 0, but the bench accepts 0 or the value
+       before the reset, and reads with the buffer disabled and the
+       counters at 0.
+     - low
+     - Open. A case with the buffer enabled and the counters above 0
+       returned 0 at both alignments, outside the repository's bench.
+     - not covered
+
+Cases worked that found no fault: two misses of one sector in both modes, a
+write miss followed by a read, dropped fills, ``rst_n`` between a hit and a
+fill, hits of other sectors in the same bank (the fill waits longer, and
+the wait ends), the count's width against the four response credits of a
+bank, a queue pop in the cycle of the match, a flush requested in the last
+cycle of a flush, twice during a walk and during the drain of a set enable,
+and the port's reopening at the first ``axil_clk`` edge at or after R+259.

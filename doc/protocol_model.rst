@@ -275,6 +275,10 @@ What the models leave out
   mode change, and the counters.
 * The rule that a waiting fill gets the turn after each merge job. Starvation
   and cycles of states that never drain are not checked.
+* The fill response register and the order of one sector's responses. The
+  pipeline model's response queues are a count that empties every cycle, so
+  neither the order of a fill response against an older hit nor the wait for
+  the hits in flight to the sector's bank is modelled.
 * The scheduler's bound as a number of cycles. The message model keeps it as
   an order of events: a fill that has seen three completed walks is delivered
   before the next ``rst_n``.
