@@ -9,6 +9,7 @@ source flow/common/route_checks.tcl
 source flow/common/spef_checks.tcl
 source flow/eco/clock_delays.tcl
 source flow/eco/late_cells.tcl
+source flow/eco/reroute.tcl
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
 
