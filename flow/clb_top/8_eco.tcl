@@ -43,10 +43,7 @@ report_worst_slack -min -digits 1
 
 # Note each cell's master and place, so that the nets of every cell that the
 # ECO adds, resizes or moves get routed afresh
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_places]
 remove_fillers
 global_route -start_incremental
 
@@ -86,48 +83,10 @@ puts "eco: [swap_late_delay_cells 10 8] delay cells on late paths swapped to LVT
 report_worst_slack -max -digits 1
 
 # Legalize the new cells and the cells resized to another width around the
-# others, which stay put
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [[$db findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Route the nets of every cell added, resized or moved. A threshold swap in
-# place keeps the cell's layout, so its wires stay.
-set touched 0
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name]} {
-        set was [dict get $before $name]
-        if {$was eq $now} continue
-        if {[regsub {_ASAP7_75t_(R|L|SL)$} [lindex $was 0] {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $now 0] {}]
-                && [lrange $was 1 2] eq [lrange $now 1 2]} {
-            incr swapped
-            continue
-        }
-    }
-    incr touched
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
+# others, which stay put, and route the nets of every cell added, resized or
+# moved
+legalize_changes $before
+lassign [destroy_changed_wires $before] touched swapped
 puts "eco: $touched cells added, resized or moved, $swapped swapped in place"
 set congestion_report $eco_dir/8_eco_congestion.rpt
 file delete -force $congestion_report
@@ -159,6 +118,35 @@ puts "eco: [swap_late_cells 5 {(?:R|L)} SL] more cells swapped to SLVT on the ex
 puts "eco: [swap_late_delay_cells 5 8] more delay cells swapped to LVT on the extraction"
 report_worst_slack -max -digits 1
 report_check_types -max_slew -max_capacitance -violators
+
+# Mend the slew of nets that the route around violations lengthened, on the
+# extraction, and route the resized drivers and the cells they displaced
+for {set round 1} {[llength [slew_violators]] && $round <= 2} {incr round} {
+    set before [cell_places]
+    remove_fillers
+    global_route -start_incremental
+    puts "eco: [mend_slew] drivers resized for slew on the extraction"
+    legalize_changes $before
+    lassign [destroy_changed_wires $before] touched swapped
+    puts "eco: $touched cells resized or moved for slew"
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $eco_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    filler_placement $filler_masters
+    global_connect
+    set violations [reroute_violations $check_report 3]
+    puts "eco: $violations violations in the check after the slew mend"
+    if {$violations} {
+        write_db $eco_dir/8_eco.odb
+        error "eco: $violations violations left after the slew mend"
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $eco_dir/routed.spef
+    read_spef $eco_dir/routed.spef
+    check_spef_nets $eco_dir/routed.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
 
 # Count SLVT cells
 set slvt 0

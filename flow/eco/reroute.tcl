@@ -1,4 +1,64 @@
-# Routing again around violations
+# Routing again around violations and changed cells
+
+# Note each cell's master and place
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+# Legalize the cells added or resized to another width since the places
+# noted, around all others, which stay put
+proc legalize_changes {before} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [[$db findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Destroy the wires of every net of a cell added, resized or moved since the
+# places noted, and return the counts of those cells and of the cells only
+# swapped to another threshold in place, which keep their layout and wires
+proc destroy_changed_wires {before} {
+    set touched 0
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name]} {
+            set was [dict get $before $name]
+            if {$was eq $now} continue
+            if {[regsub {_ASAP7_75t_(R|L|SL)$} [lindex $was 0] {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $now 0] {}]
+                    && [lrange $was 1 2] eq [lrange $now 1 2]} {
+                incr swapped
+                continue
+            }
+        }
+        incr touched
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    return [list $touched $swapped]
+}
 
 # List the areas of the violations in a report of the detailed router, each
 # grown by a margin in um
