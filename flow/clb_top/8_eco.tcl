@@ -119,34 +119,11 @@ puts "eco: [swap_late_delay_cells 5 8] more delay cells swapped to LVT on the ex
 report_worst_slack -max -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# Mend the slew of nets that the route around violations lengthened, on the
-# extraction, and route the resized drivers and the cells they displaced
-for {set round 1} {[llength [slew_violators]] && $round <= 2} {incr round} {
-    set before [cell_places]
-    remove_fillers
-    global_route -start_incremental
-    puts "eco: [mend_slew] drivers resized for slew on the extraction"
-    legalize_changes $before
-    lassign [destroy_changed_wires $before] touched swapped
-    puts "eco: $touched cells resized or moved for slew"
-    global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $eco_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    filler_placement $filler_masters
-    global_connect
-    set violations [reroute_violations $check_report 3]
-    puts "eco: $violations violations in the check after the slew mend"
-    if {$violations} {
-        write_db $eco_dir/8_eco.odb
-        error "eco: $violations violations left after the slew mend"
-    }
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $eco_dir/routed.spef
-    read_spef $eco_dir/routed.spef
-    check_spef_nets $eco_dir/routed.spef
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_check_types -max_slew -max_capacitance -violators
-}
+# Swap the drivers of pins over their slew limit to SLVT in place, on the
+# extraction. Resized drivers in the knot at the passing bus's north station
+# were left open by the router, so no wire is changed here.
+puts "eco: [swap_slew_drivers SL] drivers of pins over their slew limit swapped to SLVT"
+report_check_types -max_slew -max_capacitance -violators
 
 # Count SLVT cells
 set slvt 0

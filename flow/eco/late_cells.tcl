@@ -122,3 +122,29 @@ proc mend_slew {} {
     }
     return $resized
 }
+
+# Swap the driver of each net with a pin over its slew limit to the given
+# flavour of its master, in place, and return the number swapped
+proc swap_slew_drivers {to} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    set swapped 0
+    foreach name [lsort -unique $drivers] {
+        set master [get_property [get_cells $name] ref_name]
+        set flavour [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_$to]
+        if {$flavour eq $master || ![llength [get_lib_cells -quiet */$flavour]]} continue
+        replace_cell [get_cells $name] $flavour
+        puts "eco: $name swapped from $master to $flavour for slew"
+        incr swapped
+    }
+    return $swapped
+}
