@@ -449,8 +449,9 @@ and the bus plan, working the cases named in each row.
        670 violations at the channel's mouths and did not converge (N26, N27,
        N29) while hold was repaired on the global routes; without that repair
        it reached none in 22 iterations (N31), and the flow now leaves hold
-       to the ECO stage after routing. Open: no layout of this flow has been
-       taken through the ECO and sign-off stages.
+       to the ECO stage after routing. Run T13 took the flow through the ECO
+       and sign-off stages with the mended RTL: sign-off failed only on
+       seven bank input slews, so no layout of this flow is released.
      - runs N26, N27 and N31, ``make top-paths``, the bench
    * - I2
      - The tree balanced the banks against all the top's registers at the

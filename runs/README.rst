@@ -902,6 +902,40 @@ cells. A dash means that the stage did not produce the figure.
      - \-
      - `n1-top-placement.rst`_
 
+   * - D1
+     - clb_top
+     - ECO after routing (failed in extraction), RTL and flow of T12
+     - -17.7 (router's extraction, finish stage)
+     - -48.4
+     - +1.6 (fast)
+     - 0
+     - 2 shorts
+     - 70,157
+     - \-
+     - `t13-mended-top.rst`_
+   * - N32
+     - clb_top
+     - ECO after routing, mended RTL (commit c21b3b5)
+     - +11.5 (router's extraction, after the ECO)
+     - 0
+     - -0.4 (fast)
+     - 0
+     - 0
+     - 72,606
+     - \-
+     - `t13-mended-top.rst`_
+   * - T13
+     - clb_top
+     - sign-off (FAIL on electrical), mended RTL, commit 97e6b87
+     - +23.6 (sign-off)
+     - 0
+     - +7.4 (fast, sign-off)
+     - 0
+     - 0
+     - 72,606
+     - 13,183
+     - `t13-mended-top.rst`_
+
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
 .. _p2-top-placement.rst: p2-top-placement.rst
@@ -916,6 +950,7 @@ cells. A dash means that the stage did not produce the figure.
 .. _r16-eco.rst: r16-eco.rst
 .. _r24-clock-tracking.rst: r24-clock-tracking.rst
 .. _n1-top-placement.rst: n1-top-placement.rst
+.. _t13-mended-top.rst: t13-mended-top.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.

@@ -20,10 +20,18 @@ the top routes on M7 alone.
 The RTL was frozen at commit `71a335b`, with the outline: a die of 208.24 x
 416.61 um (86,755 um2), twice as tall as wide, holding four bank partitions
 of 96.12 x 115.02 um at 52% starting utilization. Later RTL changes need a
-reason from a report, a review or a failing test. The one change since
-(commit `076faea`) gives the miss table's hazard probe its own copy of the
-valid bits, for the top's placement (design review, finding I1); the bank's
-RTL is unchanged.
+reason from a report, a review or a failing test. Two changes have been
+made since, both in the top's RTL alone. Commit `076faea` gives the miss
+table's hazard probe its own copy of the valid bits, for the top's placement
+(design review, finding I1). Commit `c21b3b5` mends four faults that
+directed cases found (design review, findings K1 to K4): one sector's
+responses now leave in acceptance order behind a backed-up fill response
+and behind an older hit waiting in its bank's response queue, `CTRL.FLUSH`
+reads 1 for a flush absorbed by the flush of an enable clear, and the
+AXI4-Lite port takes no transfer after the first `axil_clk` edge at or
+after the first `clk` edge that samples `rst_n` low. The bench run
+`+test=directed` fails on the RTL before that commit and passes after it.
+The bank's RTL is unchanged.
 
 Release 1.0 is commit `fad356c`: `make signoff` from a clean checkout of it
 (run T8) gave SIGNOFF PASS from the sign-off command at `clb_bank` and at
@@ -48,15 +56,18 @@ commit. To build it, check out that commit and run `make signoff
 SIGNOFF_FLAGS=--release` and then `make handoff`. The figures below are
 release 1.2's unless a row says otherwise.
 
-Release 1.3, the top laid out again with the passing bus bit for bit, is in
-progress on `main` and is not signed off. Its flow places both passing-bus
-pin orders with positive slack and no gcell edge over capacity at global
-route after the tree. With hold left to the stage after routing, the
-detailed router closed the straight layout with no violation (run N31,
-section Status). Run T12, `make signoff` from a clean clone of commit
-0127501, repeated N31's route and finished the top at -17.7 ps of setup and
-+1.6 ps of fast hold by the router's extraction; it was stopped in the fixes
-after routing, so `make signoff` on `main` is untried past that stage.
+Release 1.3, the top laid out again with the passing bus bit for bit and
+with the mended RTL, is on `main` and is not signed off. Run T13 built it
+with `make signoff SIGNOFF_FLAGS=--release`: the bank as released gave
+SIGNOFF PASS (30 checks, the lock among them), and the top passed 30 of the
+sign-off command's checks and failed one, `electrical`: seven bank command
+inputs stay over their 320 ps slew limit at the slow corner (worst
+`u_bank1/cmd_data[127]` at 457.1 ps), because the ECO's reroute around a
+knot of violations at the passing bus's north station left their nets with
+long detours. The project's flat timing and tree clock checks also miss
+(section Status). Release 1.2 does not have the RTL mends of commit
+`c21b3b5`, so its response order, `CTRL.FLUSH` and register port at reset
+carry the faults of findings K1 to K4.
 
 ## Targets and results
 
@@ -83,7 +94,9 @@ clean checkout, which rebuilt them byte for byte.
 | top DRC, LVS, routing | clean | clean (DRC on the 177 windows that the sign-off command draws) | runs T7, T8 |
 | top clock tree | gates within about 60 ps of their registers | registers at 539 ps (slow, mean, sign-off's extraction; 515 to 563 ps), gates at most 57.9 ps ahead at the tree stage | runs R12, T7 |
 | top hold cells | few on scan inputs | 6,338 after global route (1,286 on scan inputs), against 24,317 on layout R1 | runs R12, R1 |
-| flat timing, both levels | 909 ps | every class met in both modes at both corners: inside banks +44.8 ps, across boundaries +28.2 ps, top +1.4 ps (slow setup), hold +11.0 ps (fast); port spreads 17.9 and 26.5 ps against 30; clock at the bank pins within 27.1 ps (slow) and 25.3 ps (fast) of the bank's mean against 30 | run R27, `make flat-timing` (release 1.1: 33.9 and 38.7 ps, run R23) |
+| flat timing, both levels | 909 ps | every class met in both modes at both corners: inside banks +44.8 ps, across boundaries +28.2 ps, top +1.4 ps (slow setup), hold +11.0 ps (fast); port spreads 17.9 and 26.5 ps against 30; clock at the bank pins within 27.1 ps (slow) and 25.3 ps (fast) of the bank's mean against 30 | run R27, `make flat-timing` (release 1.1: 33.9 and 38.7 ps, run R23); these figures time the bank SRAMs at 5% derate, not 10%, and were not measured again |
+| flat timing, release 1.3, 10% on every SRAM | 909 ps, 30 ps at ports and bank pins | every slack class met in both modes at both corners: inside banks +44.8 ps, across boundaries +46.7 ps, top +13.1 ps (slow setup), hold +13.4, +31.1 and +7.0 ps (fast); missed: clock at the bank pins up to 35.5 ps, passing port spread 37.9 ps, bank budgets (457.3 of 440 ps, 354.1 of 350 ps, -6.4 ps shortest outside delay) | run T13, signoff/pending |
+| top sign-off, release 1.3 | SIGNOFF PASS | FAIL on `electrical` alone: seven bank command inputs over their 320 ps slew limit (worst 457.1 ps, slow); setup +23.6 ps, hold +7.4 ps (fast), drop 1.36%, 320.05 mW, 547 cells added | run T13 |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
 | top size | 17,000 cells (estimate) | 38,800 cells after synthesis, 17,409 of them registers; 72,463 placed with tree, hold and repair cells | F1, R12 |
 | whole design | about 121,000 cells as placed | 147,857 placed after the ECOs (four banks of 18,648 and the top's 73,265); 147,007 at release 1.0 | B7, R27, T11 |
@@ -148,7 +161,8 @@ of 0.50, the top's LVT tree by 0.56 and its 30 ps of extra wire not at all,
 so a top register drifted 17 to 46 ps later against the bank between the
 corners.
 
-The sign-off pending list is empty, so there is no signoff/pending file.
+The sign-off pending list (signoff/pending) holds the project's own flat
+timing and tree clock checks on release 1.3's layout.
 Release 1.2's passing bus leaves its bits in another order on the north edge
 than on the south edge (doc/integration.rst), so abutting channels do not
 meet bit for bit (design review, finding G5).
@@ -183,23 +197,29 @@ runs N1 to N31 (runs/n1-top-placement.rst):
   run N26 every bank pin group lay within 28.6 ps (slow) and 28.3 ps (fast),
   in the functional mode.
 
-Open in release 1.3: no layout of the new flow has been signed off. With
-hold repaired on the global routes, the detailed router did not close the
-new layout: N26 stayed between 432 and 669 violations for ten iterations, at
-the mouths of the channel between the bank columns at the band's edges, and
-was stopped; the same scripts with release 1.2's bus order (N27), the global
-router's capacity cut at the mouths (N28, which then overflowed) and the
-placer kept off the mouths' first rows (N29) did not close either. N31 left
-out only that hold repair (3,680 hold cells from the tree stage, against
-7,560) and routed with no violation after 22 iterations, at -55.9 ps of
-setup on the global routes. The flow now repairs hold first on the routed
-layout's extraction, in the ECO stage. Run T12 repeated that from a clean
-clone (3,819 hold cells after the ECO stage, changed nets routed clean,
--17.7 ps setup and +1.6 ps fast hold by the router's extraction at the
-finish stage) and was stopped in the fixes after routing, so the top's
-figures after those fixes, release 1.2's bus order on this flow,
-the top's power on the workload and its sign-off figures have not been
-measured. Findings G5 and I1 stay open for a released layout.
+Open in release 1.3. Run T13 is `make signoff SIGNOFF_FLAGS=--release` in
+a clean clone of commit `d8c7652` under the workspace, brought to commit
+`97e6b87` by two commits that change only the ECO stage's scripts, so that
+make redid the ECO stage and all after it (runs/t13-mended-top.rst). It laid
+out the mended RTL with the hold repair left to the stage after routing:
+placed at +8.9 ps, no gcell edge over capacity, detailed route clean after
+45 iterations, and the fixes after routing (303 clock buffers for 1,407
+registers, 244 hold buffers, 68 SLVT swaps) routed clean after one round of
+rerouting the neighbours of 36 violations. The sign-off command then gave
+at `clb_top` setup +23.6 ps at the slow corner, hold +7.4 ps at the fast
+corner, a static drop of 1.36%, 320.05 mW, clock pin slew at most 55.1 ps,
+547 cells added (at most 1,000), none removed, 115 resized and 9 moved, and
+DRC, LVS and routing clean, but failed `electrical` on seven bank command
+inputs over their slew limit (12 before the ECO stage swapped their drivers
+to SLVT in place). Flat timing, with 10% derate on every SRAM, passed every
+slack class in both modes at both corners (top setup +13.1 ps, hold +7.0
+ps) and missed the clock at the bank pins (up to 35.5 ps against 30), the
+passing bus's port register spread (37.9 ps against 30) and three bank
+budgets, and the tree clock check missed at the fast corner (up to 34.4
+ps); signoff/pending lists them. The scan shift, floorplan, SLVT, bank
+budget group, pin map (544 of 544 bit for bit on the final DEF) and
+four-state checks passed. The hand-off views of release 1.3 were not
+written. Findings G5 and I1 stay open for a released layout.
 
 Known weaknesses of the project's own scripts and flow:
 
@@ -240,14 +260,16 @@ holds the placed bank to its floorplan and scan targets.
 
 `make signoff` builds every level from a clean checkout to GDS: the bank as
 released and its ECO, and the top laid out again on the ECO'd bank's views
-with its fixes after routing (release 1.3's flow, untried past routing,
-section Status). It then runs the sign-off command on signoff/clb_bank_eco.toml
+with its fixes after routing (release 1.3's flow, run T13, section Status). It then runs the sign-off command on signoff/clb_bank_eco.toml
 and signoff/clb_top_eco.toml, and the project's own checks: the abstract left
 as released, the floorplan and SLVT checks, the scan shift simulation through
 every chain, the clock at the bank pins on the tree before routing
 (`make tree-clock-check`), flat timing across both levels in both modes at
-the slow and fast corners, the bank's slack against its budgets by pin group,
-the passing bus bit for bit (`make pin-map-compare`) and the four-state check,
+the slow and fast corners with 10% derate on every instance that has only a
+typical view, the bank's slack against its budgets by pin group,
+the passing bus bit for bit (`make pin-map-compare`), the four-state check
+and the SPEF name check of the top's view session (`make
+handoff-spef-selftest`),
 each with its self-test. `make signoff SIGNOFF_FLAGS=--release` holds both
 levels to the sign-off command's release bars. A stage runs again only when
 the content of its inputs changes, not their dates. Release 1.2 is built
