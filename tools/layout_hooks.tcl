@@ -12,3 +12,10 @@ set accepted_setup_lines {
 # slow ones. laypnr passes the arc by with STA-1122, which would stop the
 # constraint check of the first read_sdc that times the design at both corners.
 suppress_message STA 1122
+
+# Hold a net's wires to a length in um: laypnr's set_net_routing -max_length
+# routes such a net first and keeps it within the length where it can, and
+# warns (DRT-9860) for those it cannot keep.
+proc hold_net_length {net length} {
+    set_net_routing -max_length $length $net
+}
