@@ -41,6 +41,9 @@ check_spef_nets $eco_dir/start.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Hold the nets into the banks to their routed length, a tenth and 5 um on top
+puts "eco: [hold_bank_input_lengths 0.1 5.0] nets into the banks held to their length"
+
 # Note each cell's master and place, so that the nets of every cell that the
 # ECO adds, resizes or moves get routed afresh
 set before [cell_places]
@@ -55,7 +58,7 @@ set windows [read_clock_plan $::env(ECO_CLOCK_PLAN)]
 set clock_masters {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 set buffers [delay_clock_pins $windows $clock_masters $eco_dir/start.spef $eco_dir/clock_leaves.spef]
 
-lassign [fit_clock_delays $buffers $windows $clock_masters 3.0 80.0] misses removed
+lassign [fit_clock_delays $buffers $windows $clock_masters 3.0 80.0 $eco_dir/clock_leaves.spef] misses removed
 puts "eco: [expr {[llength $buffers] - $removed}] clock buffers for [tcl::mathop::+ {*}[lmap entry $buffers {llength [lindex $entry 1]}]] registers, $removed taken out, $misses outside their windows"
 
 # Mend hold at the fast corner, with delay cells allowed and SLVT kept out.

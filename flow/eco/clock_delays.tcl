@@ -142,27 +142,58 @@ proc window_margin {pins windows} {
 # limit given, in ps at the slow corner. The sign-off limit of 60 ps holds at
 # the typical corner, where a slew is about 0.65 of the slow corner's. A
 # buffer whose best master leaves a pin outside stays if it misses by no more
-# than the slack given, in ps, and is taken out otherwise. Pins kept on the
-# leaf are reported where they lie outside. Returns the number of buffers
-# outside their windows and the number taken out.
-proc fit_clock_delays {buffers windows masters slack slew_limit} {
+# than the slack given, in ps, and is taken out otherwise. A pin kept on the
+# leaf that arrives before its window once the buffer has its master moves
+# onto the buffer, which is then fitted again: the leaf's driver speeds up as
+# its loads leave, and routed leaves put such pins up to 9 ps before their
+# windows. Pins kept on the leaf are reported where they still lie outside.
+# The extraction given is read back after each move. Returns the number of
+# buffers outside their windows and the number taken out.
+proc fit_clock_delays {buffers windows masters slack slew_limit leaves_spef} {
+    set block [ord::get_db_block]
     set misses 0
     set removed 0
     set kept_outside 0
+    set moved 0
     foreach entry $buffers {
         lassign $entry buffer pins kept
-        set best {}
-        foreach master $masters {
-            replace_cell $buffer $master
-            set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-            if {$slew > $slew_limit && $master ne [lindex $masters 0]} continue
-            set margin [window_margin $pins $windows]
-            if {![llength $best] || $margin > [lindex $best 0]} {
-                set best [list $margin $master]
+        for {set round 0} {$round < 3} {incr round} {
+            set best {}
+            foreach master $masters {
+                replace_cell $buffer $master
+                set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+                if {$slew > $slew_limit && $master ne [lindex $masters 0]} continue
+                set margin [window_margin $pins $windows]
+                if {![llength $best] || $margin > [lindex $best 0]} {
+                    set best [list $margin $master]
+                }
             }
+            lassign $best margin master
+            replace_cell $buffer $master
+            set early {}
+            set still {}
+            foreach pin $kept {
+                lassign [dict get $windows [get_full_name $pin]] low high fast_low fast_high
+                if {[clock_arrival $pin slow] < $low || [clock_arrival $pin fast] < $fast_low} {
+                    lappend early $pin
+                } else {
+                    lappend still $pin
+                }
+            }
+            if {![llength $early] || $round == 2} break
+            set output [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+            foreach pin $early {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $output
+                lappend pins $pin
+                incr moved
+            }
+            set kept $still
+            estimate_parasitics -placement
+            read_spef $leaves_spef
+            check_spef_nets $leaves_spef
         }
-        lassign $best margin master
-        replace_cell $buffer $master
         if {$margin < -$slack} {
             puts [format "eco: %s would clock %d pins %.1f ps outside their windows, taken out" [get_full_name $buffer] [llength $pins] [expr {-$margin}]]
             remove_clock_buffer $buffer
@@ -178,6 +209,7 @@ proc fit_clock_delays {buffers windows masters slack slew_limit} {
             puts [format "eco: %s leaves pins on its leaf up to %.1f ps outside their windows" [get_full_name $buffer] [expr {-[window_margin $kept $windows]}]]
         }
     }
+    puts "eco: $moved early kept clock pins moved onto their leaf's buffer after fitting"
     puts "eco: $kept_outside leaves with kept pins outside their windows"
     return [list $misses $removed]
 }

@@ -80,7 +80,10 @@ proc bound {name low high} {
 }
 
 # Bound the port registers of the L2 and scheduler groups to one window below
-# the group's latest register
+# the group's latest register. The passing bus group is left out: its early
+# registers stand in the knot of the north station, where delay buffers left
+# the route of the fixes after routing with 792 and 970 violations (runs E1
+# and E2), against 42 without them (run E3).
 foreach {group pattern} {l2 l2_* sch sch_*} {
     set pins [end_registers [get_ports -filter "direction == input" $pattern] [get_ports -filter "direction == output" $pattern]]
     set times [lmap pin [dict values $pins] {get_property $pin arrival_max_rise}]

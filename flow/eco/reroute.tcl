@@ -78,7 +78,12 @@ proc violation_boxes {report margin} {
 # the nets of every violation and every net of the cells within 2 um of one,
 # and return the violations left. The nets keep their global routes: routed
 # afresh by the global router, a knot of 36 violations at the passing bus's
-# north station grew to over 1,000.
+# north station grew to over 1,000. Banks are no such cells: a knot beside a
+# bank's edge took all the bank's nets with it, and the router brought its
+# command inputs back with detours of up to 240 um, over their slew limit.
+# Each net is held to its length before the round, a tenth and 5 um on top:
+# without that, nets through the knot came back up to 106 um longer, over
+# their slew limit, and the slow corner lost 28 ps.
 proc reroute_violations {report rounds} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -91,6 +96,7 @@ proc reroute_violations {report rounds} {
         }
         set boxes [violation_boxes $report 2.0]
         foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
             set box [$inst getBBox]
             set x1 [expr {[$box xMin] / double($dbu)}]
             set y1 [expr {[$box yMin] / double($dbu)}]
@@ -116,6 +122,7 @@ proc reroute_violations {report rounds} {
             if {$net eq "NULL" || [$net isSpecial]} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} {
+                hold_length $name [expr {[$wire getLength] / double($dbu)}] 0.1 5.0
                 odb::dbWire_destroy $wire
             }
         }
@@ -126,4 +133,41 @@ proc reroute_violations {report rounds} {
         set violations [count_violations $report]
     }
     return $violations
+}
+
+# Hold a net to the length given in um, with the share and the microns given
+# on top, through the router's hook
+proc hold_length {name length share extra} {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+        error "eco: net $name matches [llength $net] nets of the timer"
+    }
+    hold_net_length $net [format %.1f [expr {$length * (1.0 + $share) + $extra}]]
+}
+
+# Hold each net into a bank's input to its routed length, with the share and
+# the microns given on top, so that no route of the stage takes it round a
+# knot. Rerouted round one at the passing bus's north station, such nets came
+# back up to 240 um longer, over the bank pins' slew limit. Returns the
+# number of nets held.
+proc hold_bank_input_lengths {share extra} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set into 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+                set into 1
+                break
+            }
+        }
+        if {!$into} continue
+        hold_length [$net getName] [expr {[$wire getLength] / double($dbu)}] $share $extra
+        incr count
+    }
+    return $count
 }
