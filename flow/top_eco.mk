@@ -38,8 +38,14 @@ $(TOP_ECO)/clock_windows.txt: $(TOP_ECO)/clock_ref_slow.txt $(TOP_ECO)/clock_ref
 
 # Clock delays, hold, threshold swaps and the route of the changed nets
 $(eval $(call content_stamp,top_eco_stage,constraints/clb_top.sdc flow/clb_top/8_eco.tcl $(wildcard flow/eco/*.tcl) $(TOP_SCRIPTS)))
-$(TOP_ECO)/8_eco.odb: $(TOP_BUILD)/6_eco.odb $(TOP_ECO)/clock_windows.txt $(STAMPS)/bank_eco_content $(STAMPS)/top_eco_stage
+$(TOP_ECO)/8_eco_routed.odb $(TOP_ECO)/start_lengths.txt &: $(TOP_BUILD)/6_eco.odb $(TOP_ECO)/clock_windows.txt $(STAMPS)/bank_eco_content $(STAMPS)/top_eco_stage
 	$(call layout_stage,flow/clb_top/8_eco.tcl,$(TOP_ECO)/8_eco.log,$(TOP_ECO_VARIABLES))
+
+# The route closed round its violations, timing swaps and the slew swaps, in
+# a session of its own
+$(eval $(call content_stamp,top_eco_close,constraints/clb_top.sdc flow/clb_top/8_eco_close.tcl $(wildcard flow/eco/*.tcl) $(TOP_SCRIPTS)))
+$(TOP_ECO)/8_eco.odb: $(TOP_ECO)/8_eco_routed.odb $(TOP_ECO)/start_lengths.txt $(STAMPS)/bank_eco_content $(STAMPS)/top_eco_close
+	$(call layout_stage,flow/clb_top/8_eco_close.tcl,$(TOP_ECO)/8_eco_close.log,$(TOP_ECO_VARIABLES))
 
 # Final database, layout, netlist and parasitics of the ECO'd top
 $(eval $(call content_stamp,top_eco_finish,constraints/clb_top.sdc flow/clb_top/9_eco_finish.tcl $(TOP_SCRIPTS)))

@@ -41,7 +41,14 @@ check_spef_nets $eco_dir/start.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Hold the nets into the banks to their routed length, a tenth and 5 um on top
+# Note the routed length of every net for the next stage, whose routes keep
+# each net within a tenth and 5 um of it, and hold the nets into the banks to
+# the same here
+set file [open $eco_dir/start_lengths.txt w]
+dict for {name length} [net_lengths] {
+    puts $file [list $name $length]
+}
+close $file
 puts "eco: [hold_bank_input_lengths 0.1 5.0] nets into the banks held to their length"
 
 # Note each cell's master and place, so that the nets of every cell that the
@@ -101,54 +108,11 @@ check_placement -verbose
 check_supplies
 write_db $eco_dir/8_eco_routed.odb
 
-# The extraction refuses a layout with shorts, so check the route first
+# Count what the route left. The next stage, in a session of its own, routes
+# the nets around any violation again: inside this one, after the incremental
+# global route, the router brought nets of the same knot back with detours
+# that a fresh session did not make (runs E3 and E9).
 set check_report $eco_dir/8_eco_check.rpt
-set violations [reroute_violations $check_report 3]
-puts "eco: $violations violations in the check of the routed layout"
-if {$violations} {
-    write_db $eco_dir/8_eco.odb
-    error "eco: $violations violations left after routing"
-}
-
-# Time the new extraction and swap what still misses. Swaps need no new wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/routed.spef
-read_spef $eco_dir/routed.spef
-check_spef_nets $eco_dir/routed.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-puts "eco: [swap_late_cells 5 {(?:R|L)} SL] more cells swapped to SLVT on the extraction"
-puts "eco: [swap_late_delay_cells 5 8] more delay cells swapped to LVT on the extraction"
-report_worst_slack -max -digits 1
-report_check_types -max_slew -max_capacitance -violators
-
-# Swap the drivers of pins over their slew limit to SLVT in place, on the
-# extraction. Resized drivers in the knot at the passing bus's north station
-# were left open by the router, so no wire is changed here.
-puts "eco: [swap_slew_drivers SL] drivers of pins over their slew limit swapped to SLVT"
-report_check_types -max_slew -max_capacitance -violators
-
-# Count SLVT cells
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match {TAPCELL*} $name] || [string match {FILLER*} $name] || [[$inst getMaster] isBlock]} continue
-    incr cells
-    if {[string match $slvt_cells $name]} {
-        incr slvt
-    }
-}
-puts [format "eco: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-
-# Check the whole layout afresh after the swaps and route the nets of any
-# violation again
-set violations [reroute_violations $check_report 2]
-puts "eco: $violations violations in the check of the whole layout"
-
-# Save the layout, then stop on any violation
-write_db $eco_dir/8_eco.odb
-if {$violations} {
-    error "eco: $violations violations left"
-}
+detailed_route -check_only -output_drc $check_report
+puts "eco: [count_violations $check_report] violations after the route of the changed nets"
 puts "eco: done"

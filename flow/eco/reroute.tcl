@@ -81,10 +81,11 @@ proc violation_boxes {report margin} {
 # north station grew to over 1,000. Banks are no such cells: a knot beside a
 # bank's edge took all the bank's nets with it, and the router brought its
 # command inputs back with detours of up to 240 um, over their slew limit.
-# Each net is held to its length before the round, a tenth and 5 um on top:
-# without that, nets through the knot came back up to 106 um longer, over
-# their slew limit, and the slow corner lost 28 ps.
-proc reroute_violations {report rounds} {
+# Each net is held to its length before the round or, if shorter, its
+# length in the lengths given, a tenth and 5 um on top: without that, nets
+# through the knot came back up to 106 um longer, over their slew limit, and
+# the slow corner lost 28 ps.
+proc reroute_violations {report rounds lengths} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     detailed_route -check_only -output_drc $report
@@ -122,7 +123,11 @@ proc reroute_violations {report rounds} {
             if {$net eq "NULL" || [$net isSpecial]} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} {
-                hold_length $name [expr {[$wire getLength] / double($dbu)}] 0.1 5.0
+                set length [expr {[$wire getLength] / double($dbu)}]
+                if {[dict exists $lengths $name]} {
+                    set length [tcl::mathfunc::min $length [dict get $lengths $name]]
+                }
+                hold_length $name $length 0.1 5.0
                 odb::dbWire_destroy $wire
             }
         }
@@ -143,6 +148,37 @@ proc hold_length {name length share extra} {
         error "eco: net $name matches [llength $net] nets of the timer"
     }
     hold_net_length $net [format %.1f [expr {$length * (1.0 + $share) + $extra}]]
+}
+
+# Note the routed length in um of every signal net that has wires
+proc net_lengths {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set lengths [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set lengths [$net getName] [expr {[$wire getLength] / double($dbu)}]
+        }
+    }
+    return $lengths
+}
+
+# Hold every net noted in the lengths given that has no wires now to its
+# length then, with the share and the microns given on top, and return the
+# number held. Nets of changed cells came back from the route of the changed
+# nets up to 69 um longer, over their slew limit.
+proc hold_unwired_lengths {lengths share extra} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {name length} $lengths {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
+        hold_length $name $length $share $extra
+        incr count
+    }
+    return $count
 }
 
 # Hold each net into a bank's input to its routed length, with the share and
