@@ -41,6 +41,15 @@ check_spef_nets $eco_dir/start.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Swap the drivers of pins within 10% of their slew limit to SLVT in place,
+# before any route, so that a longer route after the fixes keeps under it.
+# Fewer drivers then need resizing for slew, and on run T13's layout the
+# route of the changed nets closed with no violation, where without these
+# swaps it left 42 round the passing bus's north station (runs E13, E3).
+set_max_transition 288 [current_design]
+puts "eco: [swap_slew_drivers SL] drivers of pins over 288 ps of slew swapped to SLVT"
+set_max_transition 320 [current_design]
+
 # Note the routed length of every net for the next stage, whose routes keep
 # each net within a tenth and 5 um of it, and hold the nets into the banks to
 # the same here
