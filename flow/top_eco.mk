@@ -43,7 +43,7 @@ $(TOP_ECO)/8_eco_routed.odb $(TOP_ECO)/start_lengths.txt &: $(TOP_BUILD)/6_eco.o
 
 # The route closed round its violations, timing swaps and the slew swaps, in
 # a session of its own
-$(eval $(call content_stamp,top_eco_close,constraints/clb_top.sdc flow/clb_top/8_eco_close.tcl $(wildcard flow/eco/*.tcl) $(TOP_SCRIPTS)))
+$(eval $(call content_stamp,top_eco_close,constraints/clb_top.sdc flow/clb_top/8_eco_close.tcl flow/clb_top/slew_patch.txt $(wildcard flow/eco/*.tcl) $(TOP_SCRIPTS)))
 $(TOP_ECO)/8_eco.odb: $(TOP_ECO)/8_eco_routed.odb $(TOP_ECO)/start_lengths.txt $(STAMPS)/bank_eco_content $(STAMPS)/top_eco_close
 	$(call layout_stage,flow/clb_top/8_eco_close.tcl,$(TOP_ECO)/8_eco_close.log,$(TOP_ECO_VARIABLES))
 

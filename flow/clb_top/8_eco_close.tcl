@@ -73,6 +73,21 @@ set_max_transition 288 [current_design]
 puts "eco: [swap_slew_drivers SL] drivers of pins over 288 ps of slew swapped to SLVT"
 report_check_types -max_slew -max_capacitance -violators
 
+# Give the cells of the patch list their masters, legalize those that grew,
+# and route their nets again, held to their lengths
+set before [cell_places]
+foreach {name master} [read_patch flow/clb_top/slew_patch.txt] {
+    puts "eco: $name from [[[$block findInst $name] getMaster] getName] to $master by the patch list"
+    replace_cell [get_cells $name] $master
+}
+remove_fillers
+legalize_changes $before
+lassign [destroy_changed_wires $before] touched swapped
+puts "eco: $touched patched cells resized or moved, $swapped swapped in place, [hold_unwired_lengths $lengths 0.1 5.0] nets held to their length"
+detailed_route -output_drc $eco_dir/8_eco_patch_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $filler_masters
+global_connect
+
 # Count SLVT cells
 set slvt 0
 set cells 0

@@ -207,3 +207,25 @@ proc hold_bank_input_lengths {share extra} {
     }
     return $count
 }
+
+# Read a patch list of cells and the masters they take: one cell and master
+# a line, then a free note; lines from # on are comments. Returns the pairs.
+proc read_patch {path} {
+    set pairs {}
+    set file [open $path]
+    set number 0
+    foreach line [split [read $file] "\n"] {
+        incr number
+        regsub {#.*$} $line {} line
+        if {[string trim $line] eq ""} continue
+        set fields [regexp -all -inline {\S+} $line]
+        set inst [[ord::get_db_block] findInst [lindex $fields 0]]
+        if {[llength $fields] < 2 || $inst eq "NULL" || [[ord::get_db] findMaster [lindex $fields 1]] eq "NULL"} {
+            close $file
+            error "eco: $path:$number: cannot read '$line'"
+        }
+        lappend pairs [lindex $fields 0] [lindex $fields 1]
+    }
+    close $file
+    return $pairs
+}
