@@ -406,11 +406,9 @@ in ``runs/``.
      - ``pass_out[i]`` leaves the north edge at another x than ``pass_in[i]``
        enters the south edge, so abutting channels do not meet bit for bit.
      - low
-     - Fixed in release 1.3's flow: a script gives bit i the i-th of the pin
+     - Fixed in release 1.3: a script gives bit i the i-th of the pin
        placer's ``pass_in`` slots on both edges (section below), 544 of 544
-       on the placed top of run N26. Open for a released layout: that
-       layout routed clean only in run N31, which was not taken through its
-       later stages.
+       on the final DEF of run T14, which the sign-off command passed.
      - ``make pin-map-compare`` and its self-test
 
 Release 1.3: the top laid out again
@@ -449,10 +447,10 @@ and the bus plan, working the cases named in each row.
        670 violations at the channel's mouths and did not converge (N26, N27,
        N29) while hold was repaired on the global routes; without that repair
        it reached none in 22 iterations (N31), and the flow now leaves hold
-       to the ECO stage after routing. Run T13 took the flow through the ECO
-       and sign-off stages with the mended RTL: sign-off failed only on
-       seven bank input slews, so no layout of this flow is released.
-     - runs N26, N27 and N31, ``make top-paths``, the bench
+       to the ECO stage after routing. Run T14 took the flow through the
+       fixes after routing and sign-off with the mended RTL, and the
+       sign-off command passed it at both levels (release 1.3).
+     - runs N26, N27, N31 and T14, ``make top-paths``, the bench
    * - I2
      - The tree balanced the banks against all the top's registers at the
        slow corner, one delay on both columns, and release 1.2 then needed

@@ -935,6 +935,61 @@ cells. A dash means that the stage did not produce the figure.
      - 72,606
      - 13,183
      - `t13-mended-top.rst`_
+   * - E3
+     - clb_top
+     - ECO after routing on T13's routed top, reroute inside the stage
+     - -0.8 (router's extraction, after swaps)
+     - 0
+     - \-
+     - 0
+     - 0
+     - 72,606
+     - \-
+     - `e1-eco-route.rst`_
+   * - E9
+     - clb_top
+     - E3's route closed in a session of its own, nets held to their length
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 72,606
+     - \-
+     - `e1-eco-route.rst`_
+   * - E13
+     - clb_top
+     - ECO after routing, slew swaps before the routes (commit 91f050a)
+     - +19.4 (router's extraction)
+     - 0
+     - +5.6 (fast)
+     - 0
+     - 0
+     - 72,606
+     - \-
+     - `e1-eco-route.rst`_
+   * - E15
+     - clb_top
+     - E13 with the three drivers of T14's slew misses grown and rerouted
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 72,606
+     - \-
+     - `e1-eco-route.rst`_
+   * - T14
+     - clb_top
+     - sign-off (PASS at both levels, release bars), commit e88d45a
+     - +21.8 (sign-off)
+     - 0
+     - +7.6 (fast, sign-off)
+     - 0
+     - 0
+     - 72,606
+     - 13,183
+     - `e1-eco-route.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
@@ -951,6 +1006,7 @@ cells. A dash means that the stage did not produce the figure.
 .. _r24-clock-tracking.rst: r24-clock-tracking.rst
 .. _n1-top-placement.rst: n1-top-placement.rst
 .. _t13-mended-top.rst: t13-mended-top.rst
+.. _e1-eco-route.rst: e1-eco-route.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.

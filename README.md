@@ -11,11 +11,11 @@ in exactly two cycles.
 
 ![Routed top level](doc/top_routed.png)
 
-The picture shows the routed top level after its ECO (layout R12 with the
-ECO of run R27, rebuilt by run T11, drawn by `make top-eco-picture`): the
-L2 strip at the north edge, bank row A, the central band with the eight tag
-SRAMs beside their banks, bank row B and the scheduler strip. Over the banks
-the top routes on M7 alone.
+The picture shows release 1.3's routed top level after its fixes after
+routing (run T14, drawn with the commands of `make top-eco-picture`): the L2 strip at the
+north edge, bank row A, the central band with the eight tag SRAMs beside
+their banks, bank row B and the scheduler strip, with the passing bus
+straight down the middle. Over the banks the top routes on M7 alone.
 
 The RTL was frozen at commit `71a335b`, with the outline: a die of 208.24 x
 416.61 um (86,755 um2), twice as tall as wide, holding four bank partitions
@@ -44,67 +44,65 @@ each bank clock pin makes up the bank's faster tree, and the top's early
 registers at its ports and bank pins are delayed at their clock leaves,
 timed at both corners.
 
-**Release 1.2 is the signed-off release.** It is commit `3301468`: `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of it (run T11)
-rebuilt the ECO'd layouts byte for byte as runs B7 and R27, gave SIGNOFF
-PASS from the sign-off command under the release bars at `clb_bank` and at
-`clb_top`, and passed every project check, flat timing included: the top's
-registers at the bank pins lie within 27.1 ps (slow) and 25.3 ps (fast) of
-the bank's mean register arrival, against 30 ps. `make handoff` in that
-build wrote the 21 files of the ECO'd layouts with a manifest naming the
-commit. To build it, check out that commit and run `make signoff
-SIGNOFF_FLAGS=--release` and then `make handoff`. The figures below are
-release 1.2's unless a row says otherwise.
+**Release 1.3 is the signed-off release.** It is commit `e88d45a`: the mended
+RTL of commit `c21b3b5` laid out again, with the passing bus bit for bit.
+Run T14 is `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+commit `71e72ff` under the workspace, into an empty build, brought to
+commits `41c496f`, `91f050a` and `e88d45a` by commits that change only the
+fixes after routing (their scripts, the patch list and the make include),
+so that make redid those stages and everything after them
+(runs/e1-eco-route.rst). It rebuilt the bank as released, byte for byte as
+run T13, and gave SIGNOFF PASS from the sign-off command under the release
+bars at `clb_bank` and at `clb_top`. `make handoff` in that build wrote the
+hand-off files. The project's own flat timing, tree clock check and bank
+budgets miss in places that signoff/pending lists (section Status). The
+figures below are release 1.3's unless a row says otherwise.
 
-Release 1.3, the top laid out again with the passing bus bit for bit and
-with the mended RTL, is on `main` and is not signed off. Run T13 built it
-with `make signoff SIGNOFF_FLAGS=--release`: the bank as released gave
-SIGNOFF PASS (30 checks, the lock among them), and the top passed 30 of the
-sign-off command's checks and failed one, `electrical`: seven bank command
-inputs stay over their 320 ps slew limit at the slow corner (worst
-`u_bank1/cmd_data[127]` at 457.1 ps), because the ECO's reroute around a
-knot of violations at the passing bus's north station left their nets with
-long detours. The project's flat timing and tree clock checks also miss
-(section Status). Release 1.2 does not have the RTL mends of commit
-`c21b3b5`, so its response order, `CTRL.FLUSH` and register port at reset
-carry the faults of findings K1 to K4.
+Release 1.2 is commit `3301468` (run T11, SIGNOFF PASS at both levels and
+every project check passed, flat timing then with 5% derate on the bank
+SRAMs). It carries the four RTL faults of findings K1 to K4 and leaves the
+passing bus's bits in another order on the north edge than on the south
+edge. To build it, check out that commit and run `make signoff
+SIGNOFF_FLAGS=--release` and then `make handoff`.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are described in
-[runs/](runs/README.rst). Run T8 is `make signoff` from a clean checkout of
-commit `fad356c` (layout R12, release 1.0). Runs B7 and R27 are the ECOs of
-release 1.2 on it, and run T11 is `make signoff` of release 1.2 from a
-clean checkout, which rebuilt them byte for byte.
+[runs/](runs/README.rst). Run T14 is `make signoff SIGNOFF_FLAGS=--release`
+of release 1.3 (section above). Run T8 is `make signoff` from a clean
+checkout of commit `fad356c` (layout R12, release 1.0). Runs B7 and R27 are
+the ECOs of release 1.2 on it, and run T11 is `make signoff` of release 1.2
+from a clean checkout, which rebuilt them byte for byte. The bank of release
+1.3 is the bank of release 1.2, rebuilt byte for byte.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| hit throughput, hits spread over banks | 1,000 sectors per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off of `clb_top` (run T8) |
-| hit latency, request to response port register | at most 13 cycles | 12 | bench `+test=latency`, run T8 |
-| passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T8 |
-| coverage of lines and branches | 90% | 99.6% and 98.4% of the top | `make function-top` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top), survivors listed in runs/; 30 of 30, 20 of 20 (bank) | `make function-top`, `make function-bank` |
-| bank clock, slow corner, signed-off parasitics | 909 ps, budgets by pin group | setup +36.5 ps, hold +13.5 ps (fast); every pin group met at both corners in both modes, setup by +30.1 ps and hold by +11.8 ps at the least | runs B7, T11 (release 1.1: +23.9 ps, run T9) |
-| bank static IR drop | 0.5% | 0.26% | runs B7, T11 |
-| bank DRC, LVS, routing | clean | clean | runs B7, T11 |
-| top clock, slow corner, extracted parasitics | 909 ps | setup +2.9 ps, hold +10.3 ps (fast) in sign-off on the ECO'd layout | runs R27, T11 (release 1.1: +5.5 ps, run T9) |
-| top hold, both corners | 0 | flat timing +11.0 ps (fast) | run R27 (release 1.0: -9.1 ps, run T8) |
-| top static IR drop | 1.5% | 1.22% on the ECO'd layout; 1.56% and 1.74% on layout R11 (run T5) | runs T8, T11 |
-| top slew, capacitance, fanout | within limits | within limits, clock pins at most 52.7 ps at the typical corner against 60; five clock pins at 63.5 ps on layout R26 (run T10) | runs R27, T11 |
-| top DRC, LVS, routing | clean | clean (DRC on the 177 windows that the sign-off command draws) | runs T7, T8 |
-| top clock tree | gates within about 60 ps of their registers | registers at 539 ps (slow, mean, sign-off's extraction; 515 to 563 ps), gates at most 57.9 ps ahead at the tree stage | runs R12, T7 |
-| top hold cells | few on scan inputs | 6,338 after global route (1,286 on scan inputs), against 24,317 on layout R1 | runs R12, R1 |
-| flat timing, both levels | 909 ps | every class met in both modes at both corners: inside banks +44.8 ps, across boundaries +28.2 ps, top +1.4 ps (slow setup), hold +11.0 ps (fast); port spreads 17.9 and 26.5 ps against 30; clock at the bank pins within 27.1 ps (slow) and 25.3 ps (fast) of the bank's mean against 30 | run R27, `make flat-timing` (release 1.1: 33.9 and 38.7 ps, run R23); these figures time the bank SRAMs at 5% derate, not 10%, and were not measured again |
-| flat timing, release 1.3, 10% on every SRAM | 909 ps, 30 ps at ports and bank pins | every slack class met in both modes at both corners: inside banks +44.8 ps, across boundaries +46.7 ps, top +13.1 ps (slow setup), hold +13.4, +31.1 and +7.0 ps (fast); missed: clock at the bank pins up to 35.5 ps, passing port spread 37.9 ps, bank budgets (457.3 of 440 ps, 354.1 of 350 ps, -6.4 ps shortest outside delay) | run T13, signoff/pending |
-| top sign-off, release 1.3 | SIGNOFF PASS | FAIL on `electrical` alone: seven bank command inputs over their 320 ps slew limit (worst 457.1 ps, slow); setup +23.6 ps, hold +7.4 ps (fast), drop 1.36%, 320.05 mW, 547 cells added | run T13 |
+| hit throughput, hits spread over banks | 1,000 sectors per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off of `clb_top` (run T14) |
+| hit latency, request to response port register | at most 13 cycles | 12 | bench `+test=latency`, run T14 |
+| passing-bus latency | exactly 2 cycles | 2 | bench `+test=passing`, run T14 |
+| coverage of lines and branches | 90% | 99.1% and 97.9% of the top | sign-off `coverage`, run T14 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top), survivors listed in runs/; 30 of 30, 20 of 20 (bank) | sign-off `mutants`, run T14; `make function-bank` |
+| bank clock, slow corner, signed-off parasitics | 909 ps, budgets by pin group | setup +36.5 ps, hold +13.5 ps (fast); every pin group met at both corners in both modes, setup by +30.1 ps and hold by +11.8 ps at the least | runs B7, T11, T14 (release 1.1: +23.9 ps, run T9) |
+| bank static IR drop | 0.5% | 0.26% | runs B7, T11, T14 |
+| bank DRC, LVS, routing | clean | clean | runs B7, T11, T14 |
+| top clock, slow corner, extracted parasitics | 909 ps | setup +21.8 ps, hold +7.6 ps (fast) in sign-off | run T14 (release 1.2: +2.9 and +10.3 ps, run T11) |
+| top hold, both corners | 0 | flat timing +7.8 ps (fast) | run T14 (release 1.2: +11.0 ps, run R27) |
+| top static IR drop | 1.5% | 1.36% (VSS), 1.27% (VDD) | run T14 (release 1.2: 1.22%, run T11) |
+| top slew, capacitance, fanout | within limits | within limits, clock pins at most 52.5 ps at the typical corner against 60; at commit `91f050a` three data pins at 331.0 to 345.8 ps against 320, mended by the patch list | run T14 |
+| top DRC, LVS, routing | clean | clean (DRC on the 177 windows that the sign-off command draws) | run T14 |
+| top clock tree | gates within about 60 ps of their registers | registers at 451.9 ps (slow, mean, sign-off), skew 59.4 ps; on release 1.0's layout gates at most 57.9 ps ahead at the tree stage (run R12) | run T14 |
+| top hold cells | few on scan inputs | 4,107 after the route stage and 244 more after routing; release 1.0: 6,338 after global route (1,286 on scan inputs), against 24,317 on layout R1 | runs N32, T14, R12, R1 |
+| flat timing, both levels, release 1.2 | 909 ps | every class met in both modes at both corners: inside banks +44.8 ps, across boundaries +28.2 ps, top +1.4 ps (slow setup), hold +11.0 ps (fast); port spreads 17.9 and 26.5 ps against 30; clock at the bank pins within 27.1 ps (slow) and 25.3 ps (fast) of the bank's mean against 30 | run R27, `make flat-timing` (release 1.1: 33.9 and 38.7 ps, run R23); these figures time the bank SRAMs at 5% derate, not 10%, and were not measured again |
+| flat timing, release 1.3, 10% on every SRAM | 909 ps, 30 ps at ports and bank pins | every slack class met in both modes at both corners: inside banks +44.8 ps, across boundaries +48.8 ps, top +11.0 ps (slow setup), hold +13.4, +31.1 and +7.8 ps (fast); clock at the bank pins within 27.1 ps (slow) and 19.7 ps (fast) of the bank's mean; missed: passing port spread 33.4 ps, bank budgets (446.6 of 440 ps, 354.2 of 350 ps, -6.0 ps shortest outside delay) | run T14, signoff/pending |
+| top sign-off, release 1.3 | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks: setup +21.8 ps (slow), hold +7.6 ps (fast), drop 1.36%, 319.94 mW, port skew 18.7 ps, 547 cells added (at most 1,000), none removed, 131 resized, 7 moved | run T14 (run T13: FAIL on `electrical`) |
 | bank size | 26,000 cells (estimate) | 13,873 cells after synthesis | S1, B1 |
-| top size | 17,000 cells (estimate) | 38,800 cells after synthesis, 17,409 of them registers; 72,463 placed with tree, hold and repair cells | F1, R12 |
-| whole design | about 121,000 cells as placed | 147,857 placed after the ECOs (four banks of 18,648 and the top's 73,265); 147,007 at release 1.0 | B7, R27, T11 |
+| top size | 17,000 cells (estimate) | 38,987 cells after synthesis, 17,441 of them registers; 72,606 placed with tree, hold and repair cells | run T14 |
+| whole design | about 121,000 cells as placed | 147,198 placed after the fixes (four banks of 18,648 and the top's 72,606); 147,857 at release 1.2 | run T14 |
 | bank utilization | 52% | 54.1% placed | P1, `make check-floorplan` |
-| SLVT share | at most 35% | 0% of the ECO'd bank's cells, 2.9% (2,096) of the ECO'd top's 73,265 | `make check-vt`, runs B7, R27, T11 |
-| scan chains | 8 a bank, 8 at the top | 40 chains, 28,517 flops, each shifted through, the top's ordered by clock leaf | run T8, its `make scan-shift-top` |
+| SLVT share | at most 35% | 0% of the ECO'd bank's cells, 2.4% (1,764) of the top's 72,606 | `make check-vt`, run T14 |
+| scan chains | 8 a bank, 8 at the top | 40 chains, 28,549 flops, each shifted through, the top's ordered by clock leaf | run T14, its `make scan-shift-top` |
 | outline | twice as tall as wide | 208.24 x 416.61 um | F1 |
-| passing bus bit for bit (release 1.3) | `pass_out[i]` at the x and layer of `pass_in[i]` | 544 of 544 on release 1.3's placed top; 0 of 544 on release 1.2 | run N26, `pin_map.py --compare` |
+| passing bus bit for bit | `pass_out[i]` at the x and layer of `pass_in[i]` | 544 of 544 on the final DEF; 0 of 544 on release 1.2 | run T14, `make pin-map-compare` |
 | top placement, both bus orders (release 1.3) | within about 5% of the period, no gcell edge over capacity after the tree | +14.5 and +49.7 ps placed, no edge over; -83.1 and -109.8 ps after repair on the global routes; not routed clean | runs N26, N27 |
 
 Figures that rest on the fakeram views, which are typical only, are estimates.
@@ -163,9 +161,6 @@ corners.
 
 The sign-off pending list (signoff/pending) holds the project's own flat
 timing and tree clock checks on release 1.3's layout.
-Release 1.2's passing bus leaves its bits in another order on the north edge
-than on the south edge (doc/integration.rst), so abutting channels do not
-meet bit for bit (design review, finding G5).
 
 Release 1.3 lays the top out again on the released bank (B7's views, whose
 abstract is the released one byte for byte), with these changes, recorded in
@@ -197,41 +192,71 @@ runs N1 to N31 (runs/n1-top-placement.rst):
   run N26 every bank pin group lay within 28.6 ps (slow) and 28.3 ps (fast),
   in the functional mode.
 
-Open in release 1.3. Run T13 is `make signoff SIGNOFF_FLAGS=--release` in
-a clean clone of commit `d8c7652` under the workspace, brought to commit
-`97e6b87` by two commits that change only the ECO stage's scripts, so that
-make redid the ECO stage and all after it (runs/t13-mended-top.rst). It laid
-out the mended RTL with the hold repair left to the stage after routing:
-placed at +8.9 ps, no gcell edge over capacity, detailed route clean after
-45 iterations, and the fixes after routing (303 clock buffers for 1,407
-registers, 244 hold buffers, 68 SLVT swaps) routed clean after one round of
-rerouting the neighbours of 36 violations. The sign-off command then gave
-at `clb_top` setup +23.6 ps at the slow corner, hold +7.4 ps at the fast
-corner, a static drop of 1.36%, 320.05 mW, clock pin slew at most 55.1 ps,
-547 cells added (at most 1,000), none removed, 115 resized and 9 moved, and
-DRC, LVS and routing clean, but failed `electrical` on seven bank command
-inputs over their slew limit (12 before the ECO stage swapped their drivers
-to SLVT in place). Flat timing, with 10% derate on every SRAM, passed every
-slack class in both modes at both corners (top setup +13.1 ps, hold +7.0
-ps) and missed the clock at the bank pins (up to 35.5 ps against 30), the
-passing bus's port register spread (37.9 ps against 30) and three bank
-budgets, and the tree clock check missed at the fast corner (up to 34.4
-ps); signoff/pending lists them. The scan shift, floorplan, SLVT, bank
-budget group, pin map (544 of 544 bit for bit on the final DEF) and
-four-state checks passed. The hand-off views of release 1.3 were not
-written. Findings G5 and I1 stay open for a released layout.
+Release 1.3 is signed off (run T14, runs/e1-eco-route.rst). Its stages up
+to the finish stage repeat run T13 byte for byte: placed at +8.9 ps, no
+gcell edge over capacity, detailed route clean after 45 iterations, 4,107
+hold cells. The fixes after routing then run in two stages:
+
+- The first swaps the drivers of 34 pins within 10% of their 320 ps slew
+  limit to SLVT in place, delays 1,407 early registers at the ports and
+  bank pins behind 303 clock buffers (a kept pin that its leaf's new buffer
+  leaves early moves onto the buffer), inserts 244 hold buffers, resizes
+  drivers for slew, swaps 68 cells of late paths to SLVT, and routes the
+  578 cells that changed: clean, with no violation left.
+- The second reads that database afresh, would route round any violation
+  with every net held to its length before the fixes, extracts, swaps what
+  still misses, and applies the patch list: the three drivers whose pins
+  the sign-off command found over 320 ps at commit `91f050a` (331.0 to
+  345.8 ps, read 54 to 67 ps lower by the router's extraction) grow and
+  their nets are routed again, at 155, 129 and 133 um instead of 241, 219
+  and 223.
+
+The sign-off command then gave SIGNOFF PASS at `clb_top` under the release
+bars: setup +21.8 ps at the slow corner, hold +7.6 ps at the fast corner, a
+static drop of 1.36%, 319.94 mW, clock pin slew at most 52.5 ps, port skew
+18.7 ps, 547 cells added (at most 1,000), none removed, 131 resized and 7
+moved, and DRC, LVS and routing clean. Flat timing, with 10% derate on
+every SRAM, passed every slack class in both modes at both corners (top
+setup +11.0 ps, hold +7.8 ps) and the clock at the bank pins (within 27.1
+ps slow and 19.7 ps fast), and missed the passing bus's port register
+spread (33.4 ps against 30) and three bank budgets (446.6 of 440 ps, 354.2
+of 350 ps, -6.0 ps shortest outside delay); the tree clock check on the
+tree before routing missed at the fast corner (up to 34.4 ps); signoff/pending
+lists them. The scan shift, floorplan, SLVT, bank budget group, pin map
+(544 of 544 bit for bit on the final DEF), four-state and SPEF self-test
+checks passed. `make handoff` in T14's build wrote 21 files (857,874,840
+bytes) with a manifest naming commit `e88d45a`; each top view was timed in
+a session of its own against the bank's view of the same corner, with every
+net of the final SPEF found in the final database. Finding G5 is closed by
+this layout; finding I1's placement change is in it.
+
+Run T13 (commit `97e6b87`, runs/t13-mended-top.rst) is the same layout with
+the fixes after routing before these mends: it failed `electrical` on seven
+bank command inputs that its reroute had taken round a knot at the passing
+bus's north station.
 
 Known weaknesses of the project's own scripts and flow:
 
-- The top's setup margin in sign-off is +2.9 ps at the slow corner.
+- The top's hold margin in sign-off is +7.6 ps at the fast corner, and the
+  finish stage's own extraction read +5.7 ps.
+- The router's extraction read three long nets 54 to 67 ps under the
+  sign-off command's slew (run T14), and elsewhere up to 26 ps over it. The
+  fixes after routing keep a 10% margin under the slew limit, and the
+  patch list mends those three cells by name, from the sign-off report of
+  the run before: on another layout it would name other cells, and no
+  stage reads the sign-off command's own extraction.
+- Routing again round a knot of violations took 17 to 29 of the nets
+  round it in trials, despite the length hold (runs E4, E8, E9); release
+  1.3's route of the changed nets closed without that reroute, which
+  another layout may not.
 - Flat timing times its own extraction of the top, whose clock arrivals lie
   5 to 6 ps earlier than sign-off's, so its pick of the top's reference
   register can differ from sign-off's, which moved the passing bus's setup
   by up to 20 ps in a trial.
-- The clock plan keeps 3 ps of the 30 ps allowance for routing, and two
-  leaves kept registers up to 0.4 ps outside its 27 ps window (inside 30).
-  The bank clock delay cell is a weak driver, so a few microns of output
-  wire moved its delay by 6 ps at one bank; the plan times it routed.
+- The clock plan keeps 3 ps of the 30 ps allowance for routing, and leaves
+  the passing bus's port registers out: their spread of 33.4 ps at the
+  slow corner comes from the tree, and delaying the early ones in the north
+  station's knot broke the route (runs E1, E2).
 - A delay buffer's least delay (about 15 ps) leaves registers that need
   less without one.
 - The clock limit at the bank pins covers registers, not clock gates, whose
@@ -260,7 +285,7 @@ holds the placed bank to its floorplan and scan targets.
 
 `make signoff` builds every level from a clean checkout to GDS: the bank as
 released and its ECO, and the top laid out again on the ECO'd bank's views
-with its fixes after routing (release 1.3's flow, run T13, section Status). It then runs the sign-off command on signoff/clb_bank_eco.toml
+with its fixes after routing (release 1.3, run T14, section Status). It then runs the sign-off command on signoff/clb_bank_eco.toml
 and signoff/clb_top_eco.toml, and the project's own checks: the abstract left
 as released, the floorplan and SLVT checks, the scan shift simulation through
 every chain, the clock at the bank pins on the tree before routing
