@@ -49,7 +49,8 @@ RTL of commit `c21b3b5` laid out again, with the passing bus bit for bit.
 Run T14 is `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 commit `71e72ff` under the workspace, into an empty build, brought to
 commits `41c496f`, `91f050a` and `e88d45a` by commits that change only the
-fixes after routing (their scripts, the patch list and the make include),
+fixes after routing (their scripts, the patch list and the make include)
+and the tools' notes,
 so that make redid those stages and everything after them
 (runs/e1-eco-route.rst). It rebuilt the bank as released, byte for byte as
 run T13, and gave SIGNOFF PASS from the sign-off command under the release
