@@ -44,7 +44,10 @@ each bank clock pin makes up the bank's faster tree, and the top's early
 registers at its ports and bank pins are delayed at their clock leaves,
 timed at both corners.
 
-**Release 1.3 is the signed-off release.** It is commit `e88d45a`: the mended
+**Release 1.3 is the current release. It passed the sign-off command at both
+levels under the release bars (run T14) and is not signed off**, because the
+project's own flat timing and tree clock check miss in places that
+signoff/pending lists (section Status). It is commit `e88d45a`: the mended
 RTL of commit `c21b3b5` laid out again, with the passing bus bit for bit.
 Run T14 is `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 commit `71e72ff` under the workspace, into an empty build, brought to
@@ -55,9 +58,8 @@ so that make redid those stages and everything after them
 (runs/e1-eco-route.rst). It rebuilt the bank as released, byte for byte as
 run T13, and gave SIGNOFF PASS from the sign-off command under the release
 bars at `clb_bank` and at `clb_top`. `make handoff` in that build wrote the
-hand-off files. The project's own flat timing, tree clock check and bank
-budgets miss in places that signoff/pending lists (section Status). The
-figures below are release 1.3's unless a row says otherwise.
+hand-off files. The figures below are release 1.3's unless a row says
+otherwise.
 
 Release 1.2 is commit `3301468` (run T11, SIGNOFF PASS at both levels and
 every project check passed, flat timing then with 5% derate on the bank
@@ -193,7 +195,8 @@ runs N1 to N31 (runs/n1-top-placement.rst):
   run N26 every bank pin group lay within 28.6 ps (slow) and 28.3 ps (fast),
   in the functional mode.
 
-Release 1.3 is signed off (run T14, runs/e1-eco-route.rst). Its stages up
+Release 1.3 passed the sign-off command (run T14, runs/e1-eco-route.rst)
+and is not signed off. Its stages up
 to the finish stage repeat run T13 byte for byte: placed at +8.9 ps, no
 gcell edge over capacity, detailed route clean after 45 iterations, 4,107
 hold cells. The fixes after routing then run in two stages:
