@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# Judge of a self-test's run on a bad input: the log must hold the expected
+# refusal, which it quotes after "selftest:"
+EXPECT_REFUSAL := tests/expect_refusal.sh
+
 include tools/tools.mk
 include flow/stamps.mk
 include flow/flow.mk
@@ -42,10 +46,9 @@ bench-selftest:
 	sed -f tests/cases/alloc_credit_spent.sed rtl/tag_pipe.v > $(BENCH_BAD)/rtl/tag_pipe.v
 	@if cmp -s rtl/tag_pipe.v $(BENCH_BAD)/rtl/tag_pipe.v; then \
 		echo "selftest: the edit left tag_pipe.v unchanged"; exit 1; fi
-	@if RTL_DIR=$(BENCH_BAD)/rtl BENCH_OUT=$(BENCH_BAD) tb/run.sh verilator ordering; then \
+	@if RTL_DIR=$(BENCH_BAD)/rtl BENCH_OUT=$(BENCH_BAD) tb/run.sh verilator ordering > $(BENCH_BAD)/run.log 2>&1; then \
 		echo "selftest: RTL that spends the alloc credit passed the ordering run"; exit 1; fi
-	@grep -q "^ERROR .*response" $(BENCH_BAD)/verilator-test=ordering.log || { \
-		echo "selftest: the ordering run failed without a response error"; exit 1; }
+	@$(EXPECT_REFUSAL) $(BENCH_BAD)/verilator-test=ordering.log "^ERROR .*response" "the ordering run of RTL that spends the alloc credit"
 	@echo "selftest: the spent alloc credit was refused"
 
 # The bus latency and reset edge checks of the bench, each on a broken copy
@@ -71,8 +74,10 @@ check-vt:
 
 # The same check on a layout that breaks the limit, which it must refuse
 check-vt-selftest:
-	@if python3 scripts/check_vt_share.py tests/cases/vt_share_over.def; then \
+	@mkdir -p build/check_vt
+	@if python3 scripts/check_vt_share.py tests/cases/vt_share_over.def > build/check_vt/over.log 2>&1; then \
 		echo "selftest: a layout of 75% SLVT passed"; exit 1; fi
+	@$(EXPECT_REFUSAL) build/check_vt/over.log "^vt: FAIL SLVT share 75.0% is over 35%$$" "the layout of 75% SLVT"
 	@echo "selftest: the SLVT share over the limit was refused"
 
 # Whole sign-off of each level after its ECO, the bank first because the top
@@ -107,7 +112,17 @@ signoff:
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then \
+		echo "signoff: failed:$$failed"; \
+		for step in $$failed; do \
+			if grep -q "^own:$$step " signoff/pending; then \
+				echo "signoff: $$step failed, a miss that signoff/pending lists with its figures"; \
+			else \
+				echo "signoff: $$step failed, and signoff/pending does not list it"; \
+			fi; \
+		done; \
+		exit 1; \
+	fi; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps and the two levels passed"
 
 # Protocol models, outside CI

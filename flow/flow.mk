@@ -45,7 +45,7 @@ check-floorplan-selftest: $(BANK_BUILD)/placed.def
 	sed -e '0,/fakeram_256x64 + FIXED \(.*\) FN ;/s//fakeram_256x64 + FIXED \1 N ;/' $< > build/flow/selftest/turned.def
 	@if $(call CHECK_FLOORPLAN,build/flow/selftest/turned.def) > build/flow/selftest/turned.log 2>&1; then \
 		echo "selftest: a turned SRAM passed the floorplan check"; exit 1; fi
-	@grep "FAIL macro_orientation" build/flow/selftest/turned.log
+	@$(EXPECT_REFUSAL) build/flow/selftest/turned.log "FAIL macro_orientation" "the turned SRAM"
 	@echo "selftest: the turned SRAM was refused"
 
 # Early sign-off on the placed bank

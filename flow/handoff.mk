@@ -83,10 +83,10 @@ handoff-selftest: flow/handoff/manifest.py
 	touch $(HANDOFF_SELFTEST)/block_slow.lib
 	@if python3 flow/handoff/manifest.py --corners slow $(HANDOFF_SELFTEST)/MANIFEST.tsv $(HANDOFF_SELFTEST)/block.lef $(HANDOFF_SELFTEST)/block.gds > $(HANDOFF_SELFTEST)/missing.log 2>&1; then \
 		echo "selftest: a missing GDS passed the manifest"; exit 1; fi
-	@grep "^manifest: missing .*/block.gds$$" $(HANDOFF_SELFTEST)/missing.log
+	@$(EXPECT_REFUSAL) $(HANDOFF_SELFTEST)/missing.log "^manifest: missing .*/block.gds$$" "the missing GDS"
 	@if python3 flow/handoff/manifest.py --corners slow $(HANDOFF_SELFTEST)/MANIFEST.tsv $(HANDOFF_SELFTEST)/block.lef $(HANDOFF_SELFTEST)/block_slow.lib > $(HANDOFF_SELFTEST)/empty.log 2>&1; then \
 		echo "selftest: an empty Liberty passed the manifest"; exit 1; fi
-	@grep "^manifest: empty .*/block_slow.lib$$" $(HANDOFF_SELFTEST)/empty.log
+	@$(EXPECT_REFUSAL) $(HANDOFF_SELFTEST)/empty.log "^manifest: empty .*/block_slow.lib$$" "the empty Liberty"
 	@if [ -e $(HANDOFF_SELFTEST)/MANIFEST.tsv ]; then \
 		echo "selftest: a refused handoff left a manifest"; exit 1; fi
 	python3 flow/handoff/manifest.py --corners slow $(HANDOFF_SELFTEST)/MANIFEST.tsv $(HANDOFF_SELFTEST)/block.lef
@@ -106,14 +106,12 @@ handoff-spef-selftest: $(TOP_VIEW_INPUTS) $(BANK_ECO_VIEWS)/clb_bank_fast.lib fl
 	python3 flow/handoff/bad_spef.py rename $(TOP_ECO_FINAL)/clb_top.spef $(SPEF_SELFTEST)/renamed.spef bank_clock_root_net bank_clock_root
 	@if $(call spef_selftest_view,renamed,$(SPEF_SELFTEST)/renamed.spef); then \
 		echo "selftest: a SPEF with a renamed net passed"; exit 1; fi
-	@grep "parasitics: nets of $(SPEF_SELFTEST)/renamed.spef not in the design: 1 of [0-9]*, first bank_clock_root$$" $(SPEF_SELFTEST)/renamed.log || { \
-		echo "selftest: the renamed net failed for another reason"; tail -20 $(SPEF_SELFTEST)/renamed.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(SPEF_SELFTEST)/renamed.log "parasitics: nets of $(SPEF_SELFTEST)/renamed.spef not in the design: 1 of [0-9]*, first bank_clock_root$$" "the renamed net"
 	@echo "selftest: the renamed net was refused"
 	python3 flow/handoff/bad_spef.py drop $(TOP_ECO_FINAL)/clb_top.spef $(SPEF_SELFTEST)/dropped.spef bank_clock_root_net
 	@if $(call spef_selftest_view,dropped,$(SPEF_SELFTEST)/dropped.spef); then \
 		echo "selftest: a SPEF without a routed net passed"; exit 1; fi
-	@grep "parasitics: routed nets without full parasitics: 1, first unannotated bank_clock_root_net$$" $(SPEF_SELFTEST)/dropped.log || { \
-		echo "selftest: the dropped net failed for another reason"; tail -20 $(SPEF_SELFTEST)/dropped.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(SPEF_SELFTEST)/dropped.log "parasitics: routed nets without full parasitics: 1, first unannotated bank_clock_root_net$$" "the dropped net"
 	@echo "selftest: the net without parasitics was refused"
 	@$(call spef_selftest_view,good,$(TOP_ECO_FINAL)/clb_top.spef) || { \
 		echo "selftest: the SPEF as written failed"; tail -20 $(SPEF_SELFTEST)/good.log; exit 1; }

@@ -22,8 +22,7 @@ bank-budget-groups-selftest: scripts/bank_budgets/group_slack.tcl constraints/cl
 	@echo "selftest: return data at 700 ps"
 	@if BUDGET_FILE=$(BUDGETS_OUT)/selftest/budgets.toml LAYOUT_HOOKS=tools/layout_hooks.tcl $(PLACE_ROUTE) -exit -no_splash scripts/bank_budgets/group_slack.tcl > $(BUDGETS_OUT)/selftest/group_slack.log 2>&1; then \
 		echo "selftest: return data at 700 ps passed"; exit 1; fi
-	@grep "^budgets: FAIL return data  *func  *slow  *setup " $(BUDGETS_OUT)/selftest/group_slack.log || { \
-		echo "selftest: the budget file failed for another reason"; tail -5 $(BUDGETS_OUT)/selftest/group_slack.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(BUDGETS_OUT)/selftest/group_slack.log "^budgets: FAIL return data  *func  *slow  *setup " "the budget file"
 	@if grep "^budgets: FAIL" $(BUDGETS_OUT)/selftest/group_slack.log | grep -v "^budgets: FAIL return data  *func  *slow  *setup "; then \
 		echo "selftest: the budget file failed on other lines too"; exit 1; fi
 	@echo "selftest: return data at 700 ps was refused"
@@ -39,8 +38,7 @@ bank-budget-groups-hold-selftest: scripts/bank_budgets/group_slack.tcl constrain
 	@echo "selftest: credit held 300 ps"
 	@if BUDGET_FILE=$(BUDGETS_OUT)/hold_selftest/budgets.toml LAYOUT_HOOKS=tools/layout_hooks.tcl $(PLACE_ROUTE) -exit -no_splash scripts/bank_budgets/group_slack.tcl > $(BUDGETS_OUT)/hold_selftest/group_slack.log 2>&1; then \
 		echo "selftest: credit held 300 ps passed"; exit 1; fi
-	@grep "^budgets: FAIL credit  *func  *[a-z]*  *hold  *output  *-300 ps  slack " $(BUDGETS_OUT)/hold_selftest/group_slack.log || { \
-		echo "selftest: the budget file failed for another reason"; tail -5 $(BUDGETS_OUT)/hold_selftest/group_slack.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(BUDGETS_OUT)/hold_selftest/group_slack.log "^budgets: FAIL credit  *func  *[a-z]*  *hold  *output  *-300 ps  slack " "the budget file"
 	@if grep "^budgets: FAIL" $(BUDGETS_OUT)/hold_selftest/group_slack.log | grep -v "^budgets: FAIL credit  *func  *[a-z]*  *hold "; then \
 		echo "selftest: the budget file failed on other lines too"; exit 1; fi
 	@echo "selftest: credit held 300 ps was refused"

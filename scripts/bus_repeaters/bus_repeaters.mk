@@ -22,18 +22,15 @@ bus-repeaters-selftest: $(BUS_REPEATERS_SCRIPT)
 	sed '/^COMPONENTS /,$$d' $(BUS_REPEATERS_TOP).def > $(BUS_REPEATERS_OUT)/cut.def
 	@if $(BUS_REPEATERS_RUN) --netlist $(BUS_REPEATERS_TOP).v --def $(BUS_REPEATERS_OUT)/cut.def > $(BUS_REPEATERS_OUT)/cut.log 2>&1; then \
 		echo "selftest: a DEF without placement passed"; exit 1; fi
-	@grep "^repeaters: FAIL .*no placed components or pins" $(BUS_REPEATERS_OUT)/cut.log || { \
-		echo "selftest: the cut DEF failed for another reason"; tail -5 $(BUS_REPEATERS_OUT)/cut.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(BUS_REPEATERS_OUT)/cut.log "^repeaters: FAIL .*no placed components or pins" "the cut DEF"
 	sed -f tests/cases/bus_repeaters_open_netlist.sed $(BUS_REPEATERS_TOP).v > $(BUS_REPEATERS_OUT)/open.v
 	sed -f tests/cases/bus_repeaters_open_def.sed $(BUS_REPEATERS_TOP).def > $(BUS_REPEATERS_OUT)/open.def
 	@if cmp -s $(BUS_REPEATERS_TOP).v $(BUS_REPEATERS_OUT)/open.v || cmp -s $(BUS_REPEATERS_TOP).def $(BUS_REPEATERS_OUT)/open.def; then \
 		echo "selftest: the open cases no longer match the layout"; exit 1; fi
 	@if $(BUS_REPEATERS_RUN) --netlist $(BUS_REPEATERS_OUT)/open.v --def $(BUS_REPEATERS_TOP).def > $(BUS_REPEATERS_OUT)/mismatch.log 2>&1; then \
 		echo "selftest: a netlist that differs from the DEF passed"; exit 1; fi
-	@grep "^repeaters: FAIL net net1677 joins other pins in the netlist and the DEF" $(BUS_REPEATERS_OUT)/mismatch.log || { \
-		echo "selftest: the netlist that differs from the DEF failed for another reason"; tail -5 $(BUS_REPEATERS_OUT)/mismatch.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(BUS_REPEATERS_OUT)/mismatch.log "^repeaters: FAIL net net1677 joins other pins in the netlist and the DEF" "the netlist that differs from the DEF"
 	@if $(BUS_REPEATERS_RUN) --netlist $(BUS_REPEATERS_OUT)/open.v --def $(BUS_REPEATERS_OUT)/open.def > $(BUS_REPEATERS_OUT)/open.log 2>&1; then \
 		echo "selftest: a bus bit that reaches no far end passed"; exit 1; fi
-	@grep "^repeaters: FAIL repeater rebuffer1677 drives net net1677, which has no load" $(BUS_REPEATERS_OUT)/open.log || { \
-		echo "selftest: the open bus bit failed for another reason"; tail -5 $(BUS_REPEATERS_OUT)/open.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(BUS_REPEATERS_OUT)/open.log "^repeaters: FAIL repeater rebuffer1677 drives net net1677, which has no load" "the open bus bit"
 	@echo "selftest: the DEF without placement, the netlist that differs from the DEF and the open bus bit were refused"

@@ -42,14 +42,12 @@ flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	python3 tests/cases/flat_timing_bad_inputs.py spef $(FLAT_BANK_SPEF) $(FLAT_SELFTEST)/clb_bank_cut.spef clkbuf_0_clk
 	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/spef.log,FLAT_BANK_SPEF=$(FLAT_SELFTEST)/clb_bank_cut.spef FLAT_OUT_DIR=$(FLAT_SELFTEST)/spef); then \
 		echo "selftest: bank parasitics without the clock root passed"; exit 1; fi
-	@grep "^FAIL parasitics: .* drivers of u_bank[0-3] without parasitics" $(FLAT_SELFTEST)/spef.log || { \
-		echo "selftest: the cut parasitics failed for another reason"; tail -20 $(FLAT_SELFTEST)/spef.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(FLAT_SELFTEST)/spef.log "^FAIL parasitics: .* drivers of u_bank[0-3] without parasitics" "the cut parasitics"
 	@echo "selftest: the cut bank parasitics were refused"
 	python3 tests/cases/flat_timing_bad_inputs.py sdc constraints/clb_top.sdc $(FLAT_SELFTEST)/clb_top_600.sdc 600
 	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/sdc.log,FLAT_SDC=$(FLAT_SELFTEST)/clb_top_600.sdc FLAT_OUT_DIR=$(FLAT_SELFTEST)/sdc); then \
 		echo "selftest: clk at 600 ps passed"; exit 1; fi
-	@grep "^FAIL \(bank\|crossing\|top\) setup: worst slack" $(FLAT_SELFTEST)/sdc.log || { \
-		echo "selftest: the short period failed for another reason"; tail -20 $(FLAT_SELFTEST)/sdc.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(FLAT_SELFTEST)/sdc.log "^FAIL \(bank\|crossing\|top\) setup: worst slack" "the short period"
 	@echo "selftest: the short period was refused"
 	@grep "^flat: derate: 32 fakeram_256x64, [0-9]* fakeram_256x128 at 10% late and early$$" $(FLAT_SELFTEST)/sdc.log || { \
 		echo "selftest: the top's own constraints failed the derate check"; exit 1; }
@@ -58,30 +56,26 @@ flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 		echo "selftest: the edit left the budget file unchanged"; exit 1; fi
 	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/budgets.log,FLAT_BUDGETS=$(FLAT_SELFTEST)/budgets.toml FLAT_OUT_DIR=$(FLAT_SELFTEST)/budgets); then \
 		echo "selftest: return data at 400 ps passed"; exit 1; fi
-	@grep "^FAIL u_bank[0-3] budget: output ret_data\* uses" $(FLAT_SELFTEST)/budgets.log || { \
-		echo "selftest: the budget file failed for another reason"; tail -20 $(FLAT_SELFTEST)/budgets.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(FLAT_SELFTEST)/budgets.log "^FAIL u_bank[0-3] budget: output ret_data\* uses" "the budget file"
 	@echo "selftest: return data at 400 ps was refused"
 	python3 tests/cases/flat_timing_bad_inputs.py edge constraints/clb_top.sdc $(FLAT_SELFTEST)/clb_top_edge.sdc clk
 	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/edge.log,FLAT_SDC=$(FLAT_SELFTEST)/clb_top_edge.sdc FLAT_OUT_DIR=$(FLAT_SELFTEST)/edge); then \
 		echo "selftest: port budgets from the edge of clk passed"; exit 1; fi
-	@grep "^FAIL reference clk: [0-9]* ports do not count their budgets from the top's reference pin (none)" $(FLAT_SELFTEST)/edge.log || { \
-		echo "selftest: the budgets from the edge of clk failed for another reason"; tail -20 $(FLAT_SELFTEST)/edge.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(FLAT_SELFTEST)/edge.log "^FAIL reference clk: [0-9]* ports do not count their budgets from the top's reference pin (none)" "the budgets from the edge of clk"
 	@echo "selftest: port budgets from the edge of clk were refused"
 	sed '/^set_timing_derate .*fakeram_256x128/d' constraints/clb_top.sdc > $(FLAT_SELFTEST)/clb_top_tag_5.sdc
 	@if cmp -s constraints/clb_top.sdc $(FLAT_SELFTEST)/clb_top_tag_5.sdc; then \
 		echo "selftest: the edit left the top's constraints unchanged"; exit 1; fi
 	@if $(call flat_session,func,slow,$(FLAT_SELFTEST)/tag_derate.log,FLAT_SDC=$(FLAT_SELFTEST)/clb_top_tag_5.sdc FLAT_OUT_DIR=$(FLAT_SELFTEST)/tag_derate); then \
 		echo "selftest: tag SRAMs at 5% passed"; exit 1; fi
-	@grep "^FAIL derate: [0-9]* instances with a typical view only lack 10% of derate, first .* (fakeram_256x128) late 1.050 early 0.950$$" $(FLAT_SELFTEST)/tag_derate.log || { \
-		echo "selftest: the tag SRAMs at 5% failed for another reason"; tail -20 $(FLAT_SELFTEST)/tag_derate.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(FLAT_SELFTEST)/tag_derate.log "^FAIL derate: [0-9]* instances with a typical view only lack 10% of derate, first .* (fakeram_256x128) late 1.050 early 0.950$$" "the tag SRAMs at 5%"
 	@echo "selftest: tag SRAMs at 5% were refused"
 	sed '/^set_timing_derate .*fakeram_256x64/d' $(FLAT_SCRIPT) > $(FLAT_SELFTEST)/flat_timing_bank_5.tcl
 	@if cmp -s $(FLAT_SCRIPT) $(FLAT_SELFTEST)/flat_timing_bank_5.tcl; then \
 		echo "selftest: the edit left the script unchanged"; exit 1; fi
 	@if $(call flat_session,func,fast,$(FLAT_SELFTEST)/bank_derate.log,FLAT_OUT_DIR=$(FLAT_SELFTEST)/bank_derate,$(FLAT_SELFTEST)/flat_timing_bank_5.tcl); then \
 		echo "selftest: bank SRAMs at 5% passed"; exit 1; fi
-	@grep "^FAIL derate: 32 instances with a typical view only lack 10% of derate, first u_bank[0-3]/.* (fakeram_256x64) late 1.050 early 0.950$$" $(FLAT_SELFTEST)/bank_derate.log || { \
-		echo "selftest: the bank SRAMs at 5% failed for another reason"; tail -20 $(FLAT_SELFTEST)/bank_derate.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(FLAT_SELFTEST)/bank_derate.log "^FAIL derate: 32 instances with a typical view only lack 10% of derate, first u_bank[0-3]/.* (fakeram_256x64) late 1.050 early 0.950$$" "the bank SRAMs at 5%"
 	@echo "selftest: bank SRAMs at 5% were refused"
 
 # The clock at the bank pins at the tree stage, before routing: flat timing of
@@ -116,6 +110,5 @@ tree-clock-check-selftest: $(TREE_NETLIST) $(FLAT_SCRIPT) tests/cases/flat_timin
 	python3 tests/cases/flat_timing_bad_inputs.py load $(TOP_BUILD)/4_cts_slow.spef $(TREE_FLAT)/selftest/loaded.spef bank_clock_u_bank1 1000
 	@if $(call flat_session,func,slow,$(TREE_FLAT)/selftest/loaded.log,FLAT_DEVELOPMENT=1 FLAT_TOP_NETLIST=$(TREE_NETLIST) FLAT_TOP_SPEF=$(TREE_FLAT)/selftest/loaded.spef FLAT_OUT_DIR=$(TREE_FLAT)/selftest/loaded); then \
 		echo "selftest: a bank clock pin loaded a thousand times passed"; exit 1; fi
-	@grep "^FAIL u_bank1 clock arrival" $(TREE_FLAT)/selftest/loaded.log || { \
-		echo "selftest: the loaded clock pin failed for another reason"; tail -20 $(TREE_FLAT)/selftest/loaded.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(TREE_FLAT)/selftest/loaded.log "^FAIL u_bank1 clock arrival" "the loaded clock pin"
 	@echo "selftest: the late bank clock pin was refused"

@@ -25,14 +25,12 @@ ir-split-selftest: $(IR_SPLIT_SCRIPT)
 	mkdir -p $(IR_SPLIT_SELFTEST)/empty $(IR_SPLIT_SELFTEST)/cut $(IR_SPLIT_SELFTEST)/gap
 	@if python3 $(IR_SPLIT_SCRIPT) --ir $(IR_SPLIT_SELFTEST)/empty $(IR_SPLIT_INPUTS) --net VDD > $(IR_SPLIT_SELFTEST)/empty.log 2>&1; then \
 		echo "selftest: the split passed without its input files"; exit 1; fi
-	@grep "^split: FAIL cannot read .*VDD.log" $(IR_SPLIT_SELFTEST)/empty.log || { \
-		echo "selftest: the missing files failed for another reason"; tail -5 $(IR_SPLIT_SELFTEST)/empty.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(IR_SPLIT_SELFTEST)/empty.log "^split: FAIL cannot read .*VDD.log" "the missing files"
 	cp $(IR_SPLIT_RUN)/VDD.log $(IR_SPLIT_RUN)/VDD.voltage.csv $(IR_SPLIT_SELFTEST)/cut/
 	head -c -20 $(IR_SPLIT_RUN)/VDD.current.csv > $(IR_SPLIT_SELFTEST)/cut/VDD.current.csv
 	@if python3 $(IR_SPLIT_SCRIPT) --ir $(IR_SPLIT_SELFTEST)/cut $(IR_SPLIT_INPUTS) --net VDD > $(IR_SPLIT_SELFTEST)/cut.log 2>&1; then \
 		echo "selftest: the split passed on a cut current file"; exit 1; fi
-	@grep "^split: FAIL .*VDD.current.csv:[0-9]*: " $(IR_SPLIT_SELFTEST)/cut.log || { \
-		echo "selftest: the cut current file failed for another reason"; tail -5 $(IR_SPLIT_SELFTEST)/cut.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(IR_SPLIT_SELFTEST)/cut.log "^split: FAIL .*VDD.current.csv:[0-9]*: " "the cut current file"
 	cp $(IR_SPLIT_RUN)/VSS.log $(IR_SPLIT_RUN)/VSS.voltage.csv $(IR_SPLIT_SELFTEST)/gap/
 	@node=$$(awk -F, '$$1 ~ /^u_bank[0-9]$$/ && (m == "" || $$6 > m) { m = $$6; n = "M6," $$4 "," $$5 "," } END { print n }' $(IR_SPLIT_RUN)/VSS.voltage.csv); \
 		test -n "$$node" || { echo "selftest: no bank node in VSS.voltage.csv"; exit 1; }; \
@@ -42,6 +40,5 @@ ir-split-selftest: $(IR_SPLIT_SCRIPT)
 		test $$removed -gt 0 || { echo "selftest: the bank node has no pieces to remove"; exit 1; }
 	@if python3 $(IR_SPLIT_SCRIPT) --ir $(IR_SPLIT_SELFTEST)/gap $(IR_SPLIT_INPUTS) --net VSS > $(IR_SPLIT_SELFTEST)/gap.log 2>&1; then \
 		echo "selftest: the split passed without the bank node's pieces"; exit 1; fi
-	@grep "^split: FAIL VSS bank split sums to " $(IR_SPLIT_SELFTEST)/gap.log || { \
-		echo "selftest: the current file without the bank node's pieces failed for another reason"; tail -5 $(IR_SPLIT_SELFTEST)/gap.log; exit 1; }
+	@$(EXPECT_REFUSAL) $(IR_SPLIT_SELFTEST)/gap.log "^split: FAIL VSS bank split sums to " "the current file without the bank node's pieces"
 	@echo "selftest: the missing files, the cut current file and the missing bank pieces were refused"

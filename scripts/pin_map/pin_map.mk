@@ -17,5 +17,5 @@ pin-map-compare-selftest: $(TOP_ECO_FINAL)/clb_top.def tests/cases/pin_moved.py
 	python3 tests/cases/pin_moved.py $< $(PIN_MAP_BUILD)/moved.def 'pass_out[7]' 96
 	@if $(PIN_MAP) $(PIN_MAP_BUILD)/moved.def --compare pass_in pass_out > /dev/null 2> $(PIN_MAP_BUILD)/moved.log; then \
 		echo "selftest: a passing bus with one bit moved passed"; exit 1; fi
-	@grep "FAIL pass_in and pass_out differ" $(PIN_MAP_BUILD)/moved.log
+	@$(EXPECT_REFUSAL) $(PIN_MAP_BUILD)/moved.log "FAIL pass_in and pass_out differ" "the moved bit"
 	@echo "selftest: the moved bit was refused"

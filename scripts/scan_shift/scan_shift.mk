@@ -53,8 +53,6 @@ scan-shift-selftest:
 		if $(SCAN_SHIFT_RUN) --out $(SCAN_SHIFT_OUT)/selftest/$$name --top clb_bank \
 			--stitch-log clb_bank=$(SCAN_SHIFT_BANK_LOG) --hold rst_n=1 $$netlist > $(SCAN_SHIFT_OUT)/selftest/$$name.log 2>&1; then \
 			echo "selftest: the $$name bank passed the scan shift check"; exit 1; fi; \
-		grep "^scan: FAIL.*$$reason" $(SCAN_SHIFT_OUT)/selftest/$$name.log || { \
-			echo "selftest: the $$name bank failed for another reason than '$$reason'"; \
-			tail -5 $(SCAN_SHIFT_OUT)/selftest/$$name.log; exit 1; }; \
+		$(EXPECT_REFUSAL) $(SCAN_SHIFT_OUT)/selftest/$$name.log "^scan: FAIL.*$$reason" "the $$name bank" || exit 1; \
 	done
 	@echo "selftest: both broken banks were refused"

@@ -16,8 +16,8 @@ four-state-selftest:
 	sed -f tests/cases/miss_valid_no_reset.sed rtl/miss_table.v > $(FOUR_STATE_BAD)/rtl/miss_table.v
 	@if cmp -s rtl/miss_table.v $(FOUR_STATE_BAD)/rtl/miss_table.v; then \
 		echo "selftest: the edit left miss_table.v unchanged"; exit 1; fi
-	@if SIM="$(SIMULATE)" SEEDS=1 RTL_DIR=$(FOUR_STATE_BAD)/rtl BUILD_DIR=$(FOUR_STATE_BAD) tests/four_state/run.sh; then \
+	@if SIM="$(SIMULATE)" SEEDS=1 RTL_DIR=$(FOUR_STATE_BAD)/rtl BUILD_DIR=$(FOUR_STATE_BAD) tests/four_state/run.sh > $(FOUR_STATE_BAD)/run.log 2>&1; then \
 		echo "selftest: RTL without the miss valid reset passed"; exit 1; fi
-	@grep -q "^violation: .*sch_miss_valid = 1'bx" $(FOUR_STATE_BAD)/seed1.log || { \
-		echo "selftest: the run failed without reporting sch_miss_valid unknown"; exit 1; }
+	@$(EXPECT_REFUSAL) $(FOUR_STATE_BAD)/run.log "^four-state: FAIL (0 seeds passed, 1 failed" "the four-state run of RTL without the miss valid reset"
+	@$(EXPECT_REFUSAL) $(FOUR_STATE_BAD)/seed1.log "^violation: .*sch_miss_valid = 1'bx" "the unknown sch_miss_valid"
 	@echo "selftest: the unknown sch_miss_valid was refused"
