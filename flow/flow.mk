@@ -10,7 +10,7 @@ BANK_SIGNOFF ?= signoff/clb_bank.toml
 TOP_SIGNOFF ?= signoff/clb_top.toml
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=flow/clb_bank/config.tcl CHECK_LIMITS=signoff/clb_bank.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-cts top-route top-eco top-final top-early top-early-synth top-picture top-picture-routed flow-ci
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-equiv bank-equiv-final bank-early bank-picture bank-picture-routed check-floorplan check-floorplan-selftest top-synth top-floorplan top-place top-groute top-cts top-clock-delays top-route top-eco top-final top-early top-early-synth top-picture top-picture-routed flow-ci
 
 # Bank synthesis
 $(eval $(call content_stamp,bank_synth,$(RTL_SOURCES) constraints/clb_bank.sdc tools/synth.tcl))
@@ -147,13 +147,32 @@ $(TOP_BUILD)/3_groute.odb: $(TOP_BUILD)/2_place.odb $(STAMPS)/top_groute
 	$(call layout_stage,flow/clb_top/3_groute.tcl,$(TOP_BUILD)/3_groute.log)
 
 # Top clock trees, with the tag SRAMs on the register tree, then repair at both corners
-$(eval $(call content_stamp,top_cts,constraints/clb_top.sdc flow/clb_top/4_cts.tcl flow/eco/clock_delays.tcl $(TOP_SCRIPTS)))
+$(eval $(call content_stamp,top_cts,constraints/clb_top.sdc flow/clb_top/4_cts.tcl flow/eco/clock_delays.tcl tools/layout_hooks.tcl $(TOP_SCRIPTS)))
 $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.v $(TOP_BUILD)/4_cts_slow.spef $(TOP_BUILD)/4_cts_fast.spef &: $(TOP_BUILD)/3_groute.odb $(STAMPS)/bank_eco_content $(STAMPS)/top_cts
 	$(call layout_stage,flow/clb_top/4_cts.tcl,$(TOP_BUILD)/4_cts.log)
 
+# Clock arrivals of the tree's registers at both corners, by flat timing of
+# the tree's netlist on its estimated parasitics with the ECO'd bank's netlist
+# and parasitics, each with the reference that its port group or bank pins
+# hold it to
+TREE_PLAN := $(TOP_BUILD)/tree_plan
+$(TREE_PLAN)/clock_ref_%.txt $(TREE_PLAN)/hold_offsets_%.txt: $(TOP_BUILD)/4_cts.v $(TOP_BUILD)/4_cts_%.spef $(STAMPS)/bank_eco_content $(STAMPS)/top_clock_plan
+	mkdir -p $(TREE_PLAN)
+	@echo "clock plan: tree, $*"
+	PLAN_CORNER=$* PLAN_TOP_NETLIST=$(TOP_BUILD)/4_cts.v PLAN_TOP_SPEF=$(TOP_BUILD)/4_cts_$*.spef \
+		PLAN_BANK_NETLIST=$(BANK_ECO)/clb_bank.v PLAN_BANK_SPEF=$(BANK_ECO)/clb_bank.spef PLAN_OUT=$(TREE_PLAN)/clock_ref_$*.txt PLAN_HOLD_OFFSETS=$(TREE_PLAN)/hold_offsets_$*.txt PLAN_PORT_GROUPS="l2 sch pass" \
+		$(PLACE_ROUTE) -exit -no_splash flow/eco/clock_plan.tcl > $(TREE_PLAN)/clock_ref_$*.log 2>&1 || { tail -20 $(TREE_PLAN)/clock_ref_$*.log; exit 1; }
+	@grep -h "^plan: [0-9]" $(TREE_PLAN)/clock_ref_$*.log
+
+# Top clock delays before routing: each bank's clock until no top register at
+# its pins is late, then the early registers at the ports and bank pins
+$(eval $(call content_stamp,top_clock_delays,constraints/clb_top.sdc flow/clb_top/4b_clock_delays.tcl flow/eco/clock_delays.tcl flow/eco/clock_windows.py tools/layout_hooks.tcl $(TOP_SCRIPTS)))
+$(TOP_BUILD)/4b_clock_delays.odb $(TOP_BUILD)/4b_clock_delays.v $(TOP_BUILD)/4b_clock_delays_slow.spef $(TOP_BUILD)/4b_clock_delays_fast.spef &: $(TOP_BUILD)/4_cts.odb $(TREE_PLAN)/clock_ref_slow.txt $(TREE_PLAN)/clock_ref_fast.txt $(TREE_PLAN)/hold_offsets_fast.txt $(STAMPS)/bank_eco_content $(STAMPS)/top_clock_delays
+	$(call layout_stage,flow/clb_top/4b_clock_delays.tcl,$(TOP_BUILD)/4b_clock_delays.log,TREE_PLAN_DIR=$(TREE_PLAN))
+
 # Top global route after the tree, repair, detailed route and fill
 $(eval $(call content_stamp,top_route,constraints/clb_top.sdc flow/clb_top/5_route.tcl $(TOP_SCRIPTS)))
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(STAMPS)/bank_eco_content $(STAMPS)/top_route
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4b_clock_delays.odb $(STAMPS)/bank_eco_content $(STAMPS)/top_route
 	$(call layout_stage,flow/clb_top/5_route.tcl,$(TOP_BUILD)/5_route.log)
 
 # Top ECO on the routed layout: slew and capacitance on the extracted wires
@@ -182,6 +201,7 @@ top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-place: $(TOP_BUILD)/2_place.odb
 top-groute: $(TOP_BUILD)/3_groute.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
+top-clock-delays: $(TOP_BUILD)/4b_clock_delays.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/6_eco.odb
 top-final: $(TOP_FINAL)/clb_top.def $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef $(TOP_FINAL)/clb_top.gds

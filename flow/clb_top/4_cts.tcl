@@ -458,9 +458,13 @@ report_stage_timing cts $out_dir/4_cts_timing.rpt
 report_hold_cells cts
 report_design_area
 
-# Write the tree's netlist and its parasitics estimated from the placement,
-# from which flat timing and the clock stages judge the clock at the bank
-# pins before routing
+# Write the tree's netlist and its parasitics estimated from the placement by
+# the kit's extraction rules, from which the clock plan before routing times
+# the registers' clocks. The wire values of setRC.tcl, by which the stage
+# builds and repairs, put the registers' clocks 55.8 ps (median) later than
+# the extraction of the routed layout at the slow corner, and the bank pins
+# 30 to 39 ps later; these estimates lay 0.9 ps from it (run C1).
+estimate_as_extracted $platform/rcx_patterns.rules
 estimate_parasitics -placement -spef_file $out_dir/4_cts.spef
 write_verilog -remove_cells {TAPCELL*} $out_dir/4_cts.v
 

@@ -11,8 +11,8 @@ source flow/common/route_checks.tcl
 read_liberty -corner slow $bank_lib
 read_liberty -corner fast [string map {_slow.lib _fast.lib} $bank_lib]
 
-# Read the tree and constraints
-read_db $out_dir/4_cts.odb
+# Read the tree with its clock delays, and the constraints
+read_db $out_dir/4b_clock_delays.odb
 
 # Keep a site free on each side of every clock gate
 set_placement_padding -masters $gate_master -left 1 -right 1
@@ -20,6 +20,14 @@ set ::clock_tree_built 1
 read_constraints $sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Time the global routes by estimates that foretell extraction, as the clock
+# delay stage before it repaired hold. On setRC.tcl's wire values the global
+# routes after that stage read hold 42 ps worse than its estimates at the
+# fast corner (-30.4 against +12.0 ps), and the setup repair here padded
+# 1,625 paths for it, which left the detailed router with 438 to 775
+# violations round the middle of the band (run D3).
+estimate_as_extracted $platform/rcx_patterns.rules
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set_thread_count $route_threads
 source flow/clb_top/outline.tcl

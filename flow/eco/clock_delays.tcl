@@ -44,9 +44,11 @@ proc clock_arrival {pin corner} {
 # on it that then arrives before its window at either corner moves onto the
 # buffer too. The split leaves' extracted wires still reach the pins that
 # left, so they are timed on estimates: the extraction given is read back
-# without them, from a copy written to the path given. Returns the buffers
-# added, each with the pins it clocks and the planned pins left on its leaf.
-proc delay_clock_pins {windows masters spef leaves_spef} {
+# without them, from a copy written to the path given. Before routing, with
+# no extraction, both paths are empty and every wire is estimated. The
+# buffers are named after the prefix given. Returns the buffers added, each
+# with the pins it clocks and the planned pins left on its leaf.
+proc delay_clock_pins {windows masters spef leaves_spef {prefix eco_clock}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set leaves [dict create]
@@ -76,18 +78,18 @@ proc delay_clock_pins {windows masters spef leaves_spef} {
             }
         }
         set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-        set buffer [insert_buffer -load_pins $pins -buffer_cell [lindex $masters 0] -location $location -buffer_name eco_clock_$index -net_name eco_clock_$index]
+        set buffer [insert_buffer -load_pins $pins -buffer_cell [lindex $masters 0] -location $location -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
         [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
         lappend buffers [list $buffer $pins $kept]
     }
-    set list_path [file rootname $leaves_spef].nets
-    set file [open $list_path w]
-    puts $file [join [dict keys $leaves] "\n"]
-    close $file
-    puts [exec python3 flow/eco/spef_drop.py $spef $list_path $leaves_spef]
-    estimate_parasitics -placement
-    read_spef $leaves_spef
-    check_spef_nets $leaves_spef
+    if {$spef ne ""} {
+        set list_path [file rootname $leaves_spef].nets
+        set file [open $list_path w]
+        puts $file [join [dict keys $leaves] "\n"]
+        close $file
+        puts [exec python3 flow/eco/spef_drop.py $spef $list_path $leaves_spef]
+    }
+    read_leaf_parasitics $leaves_spef
 
     # Move the kept pins that now arrive early onto their leaf's buffer
     set moved 0
@@ -111,12 +113,20 @@ proc delay_clock_pins {windows masters spef leaves_spef} {
         lappend result [list $buffer $pins $still]
     }
     if {$moved} {
-        estimate_parasitics -placement
-        read_spef $leaves_spef
-        check_spef_nets $leaves_spef
+        read_leaf_parasitics $leaves_spef
     }
     puts "eco: $moved kept clock pins moved onto their leaf's new buffer"
     return $result
+}
+
+# Estimate every wire, then read back the extraction without the split
+# leaves, where one is given
+proc read_leaf_parasitics {leaves_spef} {
+    estimate_parasitics -placement
+    if {$leaves_spef ne ""} {
+        read_spef $leaves_spef
+        check_spef_nets $leaves_spef
+    }
 }
 
 # Smallest margin, in ps, of a set of clock pins inside their windows at both
@@ -190,9 +200,7 @@ proc fit_clock_delays {buffers windows masters slack slew_limit leaves_spef} {
                 incr moved
             }
             set kept $still
-            estimate_parasitics -placement
-            read_spef $leaves_spef
-            check_spef_nets $leaves_spef
+            read_leaf_parasitics $leaves_spef
         }
         if {$margin < -$slack} {
             puts [format "eco: %s would clock %d pins %.1f ps outside their windows, taken out" [get_full_name $buffer] [llength $pins] [expr {-$margin}]]

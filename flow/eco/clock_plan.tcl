@@ -20,6 +20,7 @@ set kit_corner [dict get {slow SS fast FF} $corner]
 set kit_flavours {R L SL}
 source flow/common/read_kit.tcl
 source flow/common/spef_checks.tcl
+source flow/eco/budget_use.tcl
 read_verilog $bank_netlist
 read_verilog $top_netlist
 link_design -hier clb_top
@@ -35,14 +36,6 @@ set ::clock_tree_built 1
 read_sdc constraints/clb_top.sdc
 read_spef $top_spef
 check_spef_nets $top_spef
-
-# Find the clock pin of a register
-proc clock_pin_of {pin} {
-    if {[get_property $pin is_port]} {
-        return ""
-    }
-    return [lindex [get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock == 1"] 0]
-}
 
 # Collect the register clock pins that capture from a set of input ports and launch to a set of output ports
 proc end_registers {inputs outputs} {
@@ -80,11 +73,17 @@ proc bound {name low high} {
 }
 
 # Bound the port registers of the L2 and scheduler groups to one window below
-# the group's latest register. The passing bus group is left out: its early
-# registers stand in the knot of the north station, where delay buffers left
-# the route of the fixes after routing with 792 and 970 violations (runs E1
-# and E2), against 42 without them (run E3).
-foreach {group pattern} {l2 l2_* sch sch_*} {
+# the group's latest register. After routing the passing bus group is left
+# out: its early registers stand in the knot of the north station, where delay
+# buffers left the route of the fixes after routing with 792 and 970
+# violations (runs E1 and E2), against 42 without them (run E3). The plan of
+# the tree before routing takes it in (PLAN_PORT_GROUPS).
+set port_groups {l2 sch}
+if {[info exists ::env(PLAN_PORT_GROUPS)]} {
+    set port_groups $::env(PLAN_PORT_GROUPS)
+}
+foreach group $port_groups {
+    set pattern ${group}_*
     set pins [end_registers [get_ports -filter "direction == input" $pattern] [get_ports -filter "direction == output" $pattern]]
     set times [lmap pin [dict values $pins] {get_property $pin arrival_max_rise}]
     set high [tcl::mathfunc::max {*}$times]
@@ -140,8 +139,69 @@ foreach bank $banks {
     }
 }
 
+# Bound the top registers on the paths of each bank pin group by the room
+# that the group's budget leaves at this corner, less a margin: a register
+# that launches into a bank input may come later only by what the late side
+# leaves, and one that captures from a bank output only by what the early
+# side leaves. On run T14's layout the clock delays put registers capturing
+# from u_bank1's return data 19 ps later, and the early side of its budget
+# ended 6.0 ps short. The windows give way to the bank's clock window where
+# the two cannot both hold; the clock delay stage before routing then pads
+# the paths of the early side.
+set budget_margin 5.0
+set budget_bounds [dict create]
+set hold_offsets [dict create]
+set over 0
+foreach bank $banks {
+    lassign [bank_means $bank] late_mean early_mean
+    foreach {patterns direction} $budget_groups {
+        lassign [group_budget $bank $patterns $direction] pins budget
+        set side [dict get {input setup output hold} $direction]
+        foreach path_end [find_timing_paths -through $pins -path_delay [dict get {setup max hold min} $side] -group_path_count 1000000 -endpoint_path_count 4] {
+            set use [path_use $path_end $bank $direction $side $late_mean $early_mean]
+            if {$use eq ""} continue
+            lassign $use used register cells
+            if {$register eq ""} continue
+            set room [expr {$side eq "setup" ? $budget - $budget_margin - $used : $used - $budget_margin}]
+            set name [get_full_name $register]
+            set high [expr {[get_property $register arrival_max_rise] + $room}]
+            set kind [dict get {setup late_budget hold early_budget} $side]
+
+            # Note how far the hold slack of a path from a bank output lies
+            # above the budget it uses, the most for each register: the
+            # bank's own delay from its mean clock to the output
+            if {$side eq "hold"} {
+                set offset [expr {[get_property $path_end slack] - $used}]
+                if {![dict exists $hold_offsets $name] || $offset > [dict get $hold_offsets $name]} {
+                    dict set hold_offsets $name $offset
+                }
+            }
+            if {![dict exists $budget_bounds $name] || $high < [lindex [dict get $budget_bounds $name] 0]} {
+                dict set budget_bounds $name [list $high $bank $kind]
+            }
+        }
+    }
+}
+dict for {name entry} $budget_bounds {
+    lassign $entry high bank kind
+    bound $name -1e9 $high
+    lappend references [list $name $kind $bank $high]
+    if {[get_property [get_pins $name] arrival_max_rise] > $high} {
+        incr over
+    }
+}
+puts [format "plan: %d registers bounded by bank budgets less %.1f ps, %d of them over" [dict size $budget_bounds] $budget_margin $over]
+if {[info exists ::env(PLAN_HOLD_OFFSETS)]} {
+    set file [open $::env(PLAN_HOLD_OFFSETS) w]
+    dict for {name offset} $hold_offsets {
+        puts $file [format "%s %.2f" $name $offset]
+    }
+    close $file
+}
+
 # Write each register's arrival with the reference it is held to: the latest
-# register of its port group, or the mean of a bank's registers at the pins
+# register of its port group, the mean of a bank's registers at the pins, or
+# the latest arrival that a bank budget leaves it
 set plan [open $plan_path w]
 set outside 0
 foreach reference $references {

@@ -68,7 +68,7 @@ def category(side, cell, master):
         if "/" in cell:
             return "bank gate" if master.startswith("ICG") else "bank tree"
         return "bank branch delay" if "delay" in cell else "bank branch"
-    if cell.startswith("eco_clock"):
+    if cell.startswith(("eco_clock", "tree_clock_delay")):
         return "top leaf delay"
     return "top gate" if master.startswith("ICG") else "top tree"
 

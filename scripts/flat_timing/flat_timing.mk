@@ -78,13 +78,14 @@ flat-timing-selftest: $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	@$(EXPECT_REFUSAL) $(FLAT_SELFTEST)/bank_derate.log "^FAIL derate: 32 instances with a typical view only lack 10% of derate, first u_bank[0-3]/.* (fakeram_256x64) late 1.050 early 0.950$$" "the bank SRAMs at 5%"
 	@echo "selftest: bank SRAMs at 5% were refused"
 
-# The clock at the bank pins at the tree stage, before routing: flat timing of
-# the tree's netlist on the parasitics estimated from its placement, in both
+# The clock at the bank pins before routing: flat timing of the netlist of
+# the tree with its clock delays, on the parasitics that the clock delay
+# stage estimated from its placement by the kit's extraction rules, in both
 # modes at both corners. Setup and hold are repaired after the tree, so only
 # the clock lines are judged here: the target fails on a clock arrival over
 # its limit at any bank's pins, or on a report without that section.
 TREE_FLAT := build/flat_tree
-TREE_NETLIST := $(TOP_BUILD)/4_cts.v
+TREE_NETLIST := $(TOP_BUILD)/4b_clock_delays.v
 
 .PHONY: tree-clock-check
 tree-clock-check: $(TREE_NETLIST) $(FLAT_SCRIPT)
@@ -93,7 +94,7 @@ tree-clock-check: $(TREE_NETLIST) $(FLAT_SCRIPT)
 	for session in func:slow func:fast shift:slow shift:fast; do \
 		mode=$${session%:*}; corner=$${session#*:}; log=$(TREE_FLAT)/$${mode}_$${corner}.log; \
 		echo "tree clock: $$mode $$corner"; \
-		$(call flat_session,$$mode,$$corner,$$log,FLAT_DEVELOPMENT=1 FLAT_TOP_NETLIST=$(TREE_NETLIST) FLAT_TOP_SPEF=$(TOP_BUILD)/4_cts_$$corner.spef FLAT_OUT_DIR=$(TREE_FLAT)/$${mode}_$${corner}); \
+		$(call flat_session,$$mode,$$corner,$$log,FLAT_DEVELOPMENT=1 FLAT_TOP_NETLIST=$(TREE_NETLIST) FLAT_TOP_SPEF=$(TOP_BUILD)/4b_clock_delays_$$corner.spef FLAT_OUT_DIR=$(TREE_FLAT)/$${mode}_$${corner}); \
 		report=$(TREE_FLAT)/$${mode}_$${corner}/$${mode}_$${corner}.rpt; \
 		grep -q "^Clock arrival across the bank pins" $$report || { echo "tree clock: no bank pin section in $$report"; status=1; continue; }; \
 		sed -n '/^Clock arrival across the bank pins/,/^$$/p' $$report | grep "mean late arrival" ; \
@@ -107,7 +108,7 @@ tree-clock-check: $(TREE_NETLIST) $(FLAT_SCRIPT)
 .PHONY: tree-clock-check-selftest
 tree-clock-check-selftest: $(TREE_NETLIST) $(FLAT_SCRIPT) tests/cases/flat_timing_bad_inputs.py
 	mkdir -p $(TREE_FLAT)/selftest
-	python3 tests/cases/flat_timing_bad_inputs.py load $(TOP_BUILD)/4_cts_slow.spef $(TREE_FLAT)/selftest/loaded.spef bank_clock_u_bank1 1000
+	python3 tests/cases/flat_timing_bad_inputs.py load $(TOP_BUILD)/4b_clock_delays_slow.spef $(TREE_FLAT)/selftest/loaded.spef bank_clock_u_bank1 1000
 	@if $(call flat_session,func,slow,$(TREE_FLAT)/selftest/loaded.log,FLAT_DEVELOPMENT=1 FLAT_TOP_NETLIST=$(TREE_NETLIST) FLAT_TOP_SPEF=$(TREE_FLAT)/selftest/loaded.spef FLAT_OUT_DIR=$(TREE_FLAT)/selftest/loaded); then \
 		echo "selftest: a bank clock pin loaded a thousand times passed"; exit 1; fi
 	@$(EXPECT_REFUSAL) $(TREE_FLAT)/selftest/loaded.log "^FAIL u_bank1 clock arrival" "the loaded clock pin"
