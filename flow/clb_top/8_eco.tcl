@@ -10,6 +10,7 @@ source flow/common/spef_checks.tcl
 source flow/eco/clock_delays.tcl
 source flow/eco/late_cells.tcl
 source flow/eco/reroute.tcl
+source flow/eco/budget_pads.tcl
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
 
@@ -81,11 +82,21 @@ puts "eco: [expr {[llength $buffers] - $removed}] clock buffers for [tcl::mathop
 # Unbounded, the repair went on far past the margin: 1,438 buffers for 17
 # endpoints within 4 ps, on a layout whose worst hold slack was +0.6 ps. A
 # bound of 0.3% of the cells left such a layout above the margin with about
-# 240.
+# 240; the bound is 0.5% with the budget's padding below.
+# The same repair pads the paths from bank outputs whose capture registers
+# use less than 6 ps of the early side of the bank's budget at the fast
+# corner, which sets them apart from the plan's budgets by their hold
+# uncertainty while it runs. The route's own padding before routing left
+# u_bank1's return data 3.8 ps short of the budget in flat timing (run D3).
+lassign [pad_early_budgets $::env(ECO_HOLD_OFFSETS) 6.0 4.0] padded least registers
+puts [format "eco: %d of %d registers capturing from bank outputs use less than 6.0 ps of the early side of the budget, the least %.1f ps" [llength $padded] $registers $least]
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 4 -max_buffer_percent 0.3
+repair_timing -hold -hold_margin 4 -max_buffer_percent 0.5
 set_dont_use {HB*xp67_ASAP7_75t_*}
+if {[llength $padded]} {
+    unset_clock_uncertainty -hold $padded
+}
 report_worst_slack -min -digits 1
 
 # Mend the slew of nets whose driver the hold repair slowed down

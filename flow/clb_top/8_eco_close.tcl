@@ -53,14 +53,16 @@ if {$violations} {
     error "eco: $violations violations left after routing"
 }
 
-# Time the new extraction and swap what still misses. Swaps need no new wires.
+# Time the new extraction and swap what still misses or lies within 10 ps.
+# Swaps need no new wires. With 5 ps, flat timing of the final layout, on its
+# own extraction, found a path 0.3 ps short (run D3).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/routed.spef
 read_spef $eco_dir/routed.spef
 check_spef_nets $eco_dir/routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-puts "eco: [swap_late_cells 5 {(?:R|L)} SL] more cells swapped to SLVT on the extraction"
+puts "eco: [swap_late_cells 10 {(?:R|L)} SL] more cells swapped to SLVT on the extraction"
 puts "eco: [swap_late_delay_cells 5 8] more delay cells swapped to LVT on the extraction"
 report_worst_slack -max -digits 1
 report_check_types -max_slew -max_capacitance -violators
@@ -106,9 +108,20 @@ puts [format "eco: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $sl
 set violations [reroute_violations $check_report 2 $lengths]
 puts "eco: $violations violations in the check of the whole layout"
 
-# Save the layout, then stop on any violation
+# Rename every net that shares its name with a cell, as the finish stage
+# does, save the layout, then stop on any violation
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+}
 write_db $eco_dir/8_eco.odb
 if {$violations} {
     error "eco: $violations violations left"
 }
+
+# Write the netlist and the extraction, from which flat timing chooses the
+# swaps for the bank pin groups' budgets
+write_verilog -remove_cells {TAPCELL* FILLER*} $eco_dir/8_eco.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/8_eco.spef
 puts "eco: done"

@@ -14,7 +14,7 @@ read_liberty -corner slow $bank_views/clb_bank_slow.lib
 read_liberty -corner fast $bank_views/clb_bank_fast.lib
 
 # Read the ECO'd top and constraints
-read_db $eco_dir/8_eco.odb
+read_db $eco_dir/8_eco_budgets.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 check_constraints
