@@ -20,12 +20,12 @@ $(STAMPS)/bank_eco_gds_content: $(BANK_ECO)/clb_bank.gds stamp-always
 # Clock arrivals of the top's registers at both corners on the routed top's
 # extraction, each with the reference that its port group or bank pins hold
 # it to
-$(eval $(call content_stamp,top_clock_plan,flow/eco/clock_plan.tcl flow/eco/budget_use.tcl flow/common/read_kit.tcl constraints/clb_top.sdc constraints/clb_bank_budgets.toml constraints/port_budgets.tcl))
+$(eval $(call content_stamp,top_clock_plan,flow/top_eco.mk flow/eco/clock_plan.tcl flow/eco/budget_use.tcl flow/common/read_kit.tcl constraints/clb_top.sdc constraints/clb_bank_budgets.toml constraints/port_budgets.tcl))
 $(TOP_ECO)/clock_ref_%.txt $(TOP_ECO)/hold_offsets_%.txt: $(TOP_FINAL)/clb_top.v $(TOP_FINAL)/clb_top.spef $(STAMPS)/bank_eco_content $(STAMPS)/top_clock_plan
 	mkdir -p $(TOP_ECO)
 	@echo "clock plan: $*"
 	PLAN_CORNER=$* PLAN_TOP_NETLIST=$(TOP_FINAL)/clb_top.v PLAN_TOP_SPEF=$(TOP_FINAL)/clb_top.spef \
-		PLAN_BANK_NETLIST=$(BANK_ECO)/clb_bank.v PLAN_BANK_SPEF=$(BANK_ECO)/clb_bank.spef PLAN_OUT=$(TOP_ECO)/clock_ref_$*.txt PLAN_HOLD_OFFSETS=$(TOP_ECO)/hold_offsets_$*.txt \
+		PLAN_BANK_NETLIST=$(BANK_ECO)/clb_bank.v PLAN_BANK_SPEF=$(BANK_ECO)/clb_bank.spef PLAN_OUT=$(TOP_ECO)/clock_ref_$*.txt PLAN_HOLD_OFFSETS=$(TOP_ECO)/hold_offsets_$*.txt PLAN_PORT_GROUPS="l2 sch pass" \
 		$(PLACE_ROUTE) -exit -no_splash flow/eco/clock_plan.tcl > $(TOP_ECO)/clock_ref_$*.log 2>&1 || { tail -20 $(TOP_ECO)/clock_ref_$*.log; exit 1; }
 	@grep -h "^plan: [0-9]" $(TOP_ECO)/clock_ref_$*.log
 

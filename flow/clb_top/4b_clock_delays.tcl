@@ -191,8 +191,8 @@ set target 3.0
 set offsets [dict create]
 set file [open $plan_dir/hold_offsets_fast.txt]
 foreach line [split [read $file] "\n"] {
-    if {[llength $line] == 2} {
-        dict set offsets {*}$line
+    if {[llength $line] == 3} {
+        dict set offsets {*}[lrange $line 0 1]
     }
 }
 close $file

@@ -41,6 +41,7 @@ read_spef $eco_dir/start.spef
 check_spef_nets $eco_dir/start.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set budget_offsets [budget_offsets $::env(ECO_HOLD_OFFSETS)]
 
 # Swap the drivers of pins within 10% of their slew limit to SLVT in place,
 # before any route, so that a longer route after the fixes keeps under it.
@@ -85,14 +86,15 @@ puts "eco: [expr {[llength $buffers] - $removed}] clock buffers for [tcl::mathop
 # 240; the bound is 0.5% with the budget's padding below.
 # The same repair pads the paths from bank outputs whose capture registers
 # use less than 6 ps of the early side of the bank's budget at the fast
-# corner, which sets them apart from the plan's budgets by their hold
-# uncertainty while it runs. The route's own padding before routing left
+# corner, which sets them apart by their hold uncertainty while it runs.
+# Each register's use is flat timing's in the plan, moved by the change of
+# its hold slack here since the start of the stage. The route's own padding before routing left
 # u_bank1's return data 3.8 ps short of the budget in flat timing (run D3).
-lassign [pad_early_budgets $::env(ECO_HOLD_OFFSETS) 6.0 4.0] padded least registers
+lassign [pad_early_budgets $budget_offsets 6.0 4.0] padded least registers
 puts [format "eco: %d of %d registers capturing from bank outputs use less than 6.0 ps of the early side of the budget, the least %.1f ps" [llength $padded] $registers $least]
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 4 -max_buffer_percent 0.5
+repair_timing -hold -hold_margin 4 -max_buffer_percent 0.5 -warn_on_max_buffer_count
 set_dont_use {HB*xp67_ASAP7_75t_*}
 if {[llength $padded]} {
     unset_clock_uncertainty -hold $padded

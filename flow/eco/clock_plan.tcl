@@ -72,12 +72,14 @@ proc bound {name low high} {
     }
 }
 
-# Bound the port registers of the L2 and scheduler groups to one window below
-# the group's latest register. After routing the passing bus group is left
-# out: its early registers stand in the knot of the north station, where delay
-# buffers left the route of the fixes after routing with 792 and 970
-# violations (runs E1 and E2), against 42 without them (run E3). The plan of
-# the tree before routing takes it in (PLAN_PORT_GROUPS).
+# Bound the port registers of each port group named in PLAN_PORT_GROUPS (the
+# L2 and scheduler groups unless it names others) to one window below the
+# group's latest register. The make include names the passing bus group too,
+# before routing and after it. On the release's layout, with 1,407 registers
+# delayed after routing, delay buffers on the passing bus's early registers
+# in the north station's knot left the route of the fixes with 792 and 970
+# violations (runs E1 and E2); with the delays before routing, the fixes
+# after it delayed 72 registers and routed clean (run D3).
 set port_groups {l2 sch}
 if {[info exists ::env(PLAN_PORT_GROUPS)]} {
     set port_groups $::env(PLAN_PORT_GROUPS)
@@ -151,6 +153,7 @@ foreach bank $banks {
 set budget_margin 5.0
 set budget_bounds [dict create]
 set hold_offsets [dict create]
+set hold_used [dict create]
 set over 0
 foreach bank $banks {
     lassign [bank_means $bank] late_mean early_mean
@@ -168,12 +171,16 @@ foreach bank $banks {
             set kind [dict get {setup late_budget hold early_budget} $side]
 
             # Note how far the hold slack of a path from a bank output lies
-            # above the budget it uses, the most for each register: the
-            # bank's own delay from its mean clock to the output
+            # above the budget it uses, the most for each register (the
+            # bank's own delay from its mean clock to the output), and the
+            # least budget that the register's paths use
             if {$side eq "hold"} {
                 set offset [expr {[get_property $path_end slack] - $used}]
                 if {![dict exists $hold_offsets $name] || $offset > [dict get $hold_offsets $name]} {
                     dict set hold_offsets $name $offset
+                }
+                if {![dict exists $hold_used $name] || $used < [dict get $hold_used $name]} {
+                    dict set hold_used $name $used
                 }
             }
             if {![dict exists $budget_bounds $name] || $high < [lindex [dict get $budget_bounds $name] 0]} {
@@ -194,7 +201,7 @@ puts [format "plan: %d registers bounded by bank budgets less %.1f ps, %d of the
 if {[info exists ::env(PLAN_HOLD_OFFSETS)]} {
     set file [open $::env(PLAN_HOLD_OFFSETS) w]
     dict for {name offset} $hold_offsets {
-        puts $file [format "%s %.2f" $name $offset]
+        puts $file [format "%s %.2f %.2f" $name $offset [dict get $hold_used $name]]
     }
     close $file
 }
