@@ -17,15 +17,15 @@ clb_bank,wire_length_um,206056
 clb_top,bench_hit_latency_cycles,12
 clb_top,bench_hit_sectors_per_kcycle,1000
 clb_top,bench_pass_latency_cycles,2
-clb_top,cell_area_um2,12938.4
+clb_top,cell_area_um2,12735
 clb_top,core_area_um2,86186.4
 clb_top,die_area_um2,86754.9
 clb_top,excepted_endpoints,0
 clb_top,exceptions,2
-clb_top,hold_slack_ns,0.006422
+clb_top,hold_slack_ns,0.010533
 clb_top,period_ns,0.909
-clb_top,power_mw,318.911
-clb_top,setup_slack_ns,0.009866
-clb_top,synth_cells,38788
-clb_top,timed_endpoints,80938
-clb_top,wire_length_um,1.4773e+06
+clb_top,power_mw,318.87
+clb_top,setup_slack_ns,0.017112
+clb_top,synth_cells,38987
+clb_top,timed_endpoints,81284
+clb_top,wire_length_um,1.5104e+06
