@@ -990,6 +990,28 @@ cells. A dash means that the stage did not produce the figure.
      - 72,606
      - 13,183
      - `e1-eco-route.rst`_
+   * - D3
+     - clb_top
+     - fixes after routing, flat timing passed, clock delays before routing
+     - +5.1 (flat)
+     - 0
+     - +11.4 (fast, flat)
+     - 0
+     - 0
+     - \-
+     - \-
+     - `d1-clock-delays-before-routing.rst`_
+   * - T15
+     - clb_top
+     - sign-off (bank PASS; top PASS in T15R at commit 623e3a3, release bars), commit bc6097a
+     - +17.1 (sign-off)
+     - 0
+     - +10.5 (fast, sign-off)
+     - 0
+     - 0
+     - 71,760
+     - 12,735
+     - `d1-clock-delays-before-routing.rst`_
 
 .. _s1-first-synthesis.rst: s1-first-synthesis.rst
 .. _p1-bank-placement.rst: p1-bank-placement.rst
@@ -1007,6 +1029,7 @@ cells. A dash means that the stage did not produce the figure.
 .. _n1-top-placement.rst: n1-top-placement.rst
 .. _t13-mended-top.rst: t13-mended-top.rst
 .. _e1-eco-route.rst: e1-eco-route.rst
+.. _d1-clock-delays-before-routing.rst: d1-clock-delays-before-routing.rst
 
 The mutant survivors and the known weaknesses of the benches are recorded in
 `m1-mutants.rst`_.
