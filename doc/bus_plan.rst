@@ -10,41 +10,40 @@ no room for one.
 
 The slack column gives the worst slack of the paths to and from each bus
 from flat timing of the routed top with the routed bank in all four places,
-each with its extracted parasitics (``make flat-timing`` on the final layout
-of run R12, after its ECO stage): setup at the slow corner and hold at the
-fast corner, in the functional mode. Run T8, ``make signoff`` from a clean
-checkout of release 1.0, rebuilt the same layout and gave the same flat
-timing figures. The
-SRAM views are typical only, so paths through the SRAMs are estimates.
+each with its extracted parasitics and with 10% derate on every SRAM: setup
+at the slow corner and hold at the fast corner, in the functional mode. The
+figures are release 1.4's, from ``make flat-timing`` in run T15, ``make
+signoff`` from a clean checkout of release 1.4. The SRAM views are typical
+only, so paths through the SRAMs are estimates.
 
 Top buses
 ---------
 
 =========================== ======= ================================ ================================ ==========================
-bus                         bits    registers                        route                            slack (setup / hold), R12
+bus                         bits    registers                        route                            slack (setup / hold), T15
 =========================== ======= ================================ ================================ ==========================
-L2 request                  339     skid buffer in the north strip,  north edge outside the middle     -0.2 / +5.0 ps
+L2 request                  339     skid buffer in the north strip,  north edge outside the middle     +5.1 / +22.5 ps
                                     tag stage in the band            fifth, M7 across bank row A
-L2 response                 266     response register in the         the same, M7 across row A         +43.3 / +19.6 ps
+L2 response                 266     response register in the         the same, M7 across row A         +43.4 / +24.8 ps
                                     corridor, skid buffer in the
                                     north strip
-scheduler miss              43      miss register in the band,       south edge, M7 across row B       +114.1 / +18.3 ps
+scheduler miss              43      miss register in the band,       south edge, M7 across row B       +121.6 / +37.7 ps
                                     skid buffer in the south strip
-scheduler fill              299     skid buffer in the south strip,  south edge, M7 across row B       +78.9 / +14.6 ps
+scheduler fill              299     skid buffer in the south strip,  south edge, M7 across row B       +104.8 / +20.7 ps
                                     fill register in the band
-scheduler eviction          293     load bus register in the band,   south edge, M7 across row B       +81.0 / +20.5 ps
+scheduler eviction          293     load bus register in the band,   south edge, M7 across row B       +53.7 / +24.0 ps
                                     entries and port register in
                                     the south strip
-bank command, each bank     316     command control register facing  band to the bank's pin edge       +110.4 / +77.5 ps
+bank command, each bank     316     command control register facing  band to the bank's pin edge       +76.5 / +54.8 ps
                                     the bank, data and mask register  on M5
                                     for each bank row
-bank return, each bank      273     bank return register, response   bank pin edge to the band         +33.3 / +55.6 ps
+bank return, each bank      273     bank return register, response   bank pin edge to the band         +32.7 / +37.1 ps
                                     queue in the band
-passing bus                 544     station one just inside the      middle fifth, M7 over the banks,  +27.7 / -9.1 ps
+passing bus                 544     station one just inside the      middle fifth, M7 over the banks,  +29.9 / +19.2 ps
                                     band's south edge, station two   M3 and M5 in the channel
                                     just inside its north edge
-AXI4-Lite                   98      slave at the band's west edge    west edge                          +530.0 / +13.8 ps
-scan chains 8 to 39         64      one retiming flop each way at    west edge to each bank's pin      shift mode: +9,124 / +55.6 ps
+AXI4-Lite                   98      slave at the band's west edge    west edge                          +525.1 / +16.8 ps
+scan chains 8 to 39         64      one retiming flop each way at    west edge to each bank's pin      not measured on release 1.4
                                     the top                          edge
 =========================== ======= ================================ ================================ ==========================
 
@@ -56,39 +55,45 @@ section Passing bus pins). The stations' registers stand in column with their
 bits. The tag stage of the L2 request bus and the miss table's probe stand in
 the band and the miss table's fill side in the south strip, so that the
 scheduler miss and fill buses keep one registered crossing of row B each
-(section Tag pipeline placement). The slack figures above are release 1.2's.
+(section Tag pipeline placement). Flat timing reports no group for the scan
+ports, so their row has no figure for release 1.4.
 
 Repeaters
 ---------
 
 ``make bus-repeaters`` counts the repeaters of each bus in the final netlist
-and DEF of layout R12: the buffers, inverters and delay cells on a bit's wire
-between the bus's end (a port or a bank pin) and the first cell that is not
-a repeater, followed forward from a driving end and backward from a
-receiving one. Hold delay cells count as repeaters. "Most" is the largest
-number on one bit, and the spacing is the mean Manhattan distance between
-consecutive cells of a chain, from the end to its last repeater.
+and DEF. It follows every bit from the bus's end (a port, a bank pin, or a
+register of station one for the bits between the stations) to its far ends
+(registers, bank pins, SRAM pins, ports and tie cells), forward from a
+driving end and backward from a receiving one, through buffers, inverters
+and delay cells, which it counts as repeaters, hold delay cells among them,
+and through logic cells, which it counts apart. "Most" is the largest number
+of repeaters on one segment between logic cells and on one bit from its end
+to a far end, and the wire is the routed length of every net that the bits
+pass, in um. The figures are release 1.4's: ``make bus-repeaters`` on the
+build of run T15, with the script of commit ``93ec44d``.
 
-================================ ===== ========= ==== ==========
-bus                              ends  repeaters most spacing
-================================ ===== ========= ==== ==========
-L2 request                       338   1,367     6    12.7 um
-L2 response                      265   974       6    9.7 um
-scheduler miss                   42    118       3    13.8 um
-scheduler fill                   298   1,255     4    16.9 um
-scheduler eviction               292   643       4    16.1 um
-bank command, four banks         1,268 1,457     6    78.6 um
-bank return, four banks          1,092 2,928     9    72.7 um
-passing bus, into station one    544   1,970     7    36.0 um
-passing bus, between stations    544   1,471     4    27.2 um
-passing bus, out of station two  544   2,658     8    32.1 um
-AXI4-Lite                        98    101       2    1.1 um
-scan chains 8 to 39, ports       64    253       7    20.7 um
-================================ ===== ========= ==== ==========
+================================ ===== ========= ===== ======= ======= =======
+bus                              ends  repeaters logic most on most on wire
+                                                 cells segment bit     (um)
+================================ ===== ========= ===== ======= ======= =======
+L2 request                       338   2,133     670   7       7       15,347
+L2 response                      265   550       1     3       4       11,030
+scheduler miss                   42    89        1     3       3       2,313
+scheduler fill                   298   1,452     600   4       6       19,127
+scheduler eviction               292   625       1     3       3       12,542
+bank command, four banks         1,268 1,533     0     8       8       84,850
+bank return, four banks          1,092 3,166     674   9       12      199,303
+passing bus, into station one    544   1,778     0     7       7       102,797
+passing bus, between stations    544   1,437     0     6       6       77,717
+passing bus, out of station two  544   2,965     0     7       7       105,338
+AXI4-Lite                        98    121       16    5       5       752
+scan chains 8 to 39, ports       64    180       0     5       5       3,805
+================================ ===== ========= ===== ======= ======= =======
 
-The count stops at the first logic cell, so repeaters behind the bus's first
-gate inside the top are not counted, and a repeater that serves bits of two
-buses counts in both.
+Ends that the design leaves unconnected are counted as far ends of their
+own: five bits of ``l2_req_addr``, four bank outputs and 37 AXI4-Lite bits.
+A repeater or a net that serves bits of two buses counts in both.
 
 The command and return buses of the four banks come to about 589 bits a bank,
 within the specification's estimate of 600. No bus needs a feedthrough or a
@@ -121,13 +126,14 @@ the uncontended run, or the run fails. The miss row counts, like the hit
 latency, from the edge that accepts the request on ``l2_req`` to the edge that
 loads the ``sch_miss`` port register. The fill took 36 cycles in the same run
 when it queued behind other fills. The figures are from ``tb/run.sh
-verilator`` at commit ``34e078f``.
+verilator`` at commit ``34e078f``, on release 1.2's RTL, and were not measured
+again on the RTL of releases 1.3 and 1.4. On release 1.4 the sign-off
+command's runs of the bench give the read hit as 12 cycles and the passing
+bus as 2 (run T15R).
 
-One L2 request endpoint misses setup by 0.2 ps at the slow corner, and one
-passing-bus input (``pass_in[26]`` to station one) misses hold by 9.1 ps at
-the fast corner, both on paths from a port. Sign-off of the top alone read
-that input's hold at +7.3 ps on layout R12c (run T6). The bank buses'
-figures are the worst of the four copies.
+No path of a bus misses in release 1.4's flat timing. The least margins are
++5.1 ps of setup on the L2 request bus and +16.8 ps of hold on the AXI4-Lite
+bus. The bank buses' figures are the worst of the four copies.
 
 A read hit without contention takes 12 edges with ``DECODE_WORDS`` = 8, one
 edge inside the specification's limit of 13. The passing bus keeps exactly two

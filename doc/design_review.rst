@@ -417,8 +417,8 @@ Release 1.3: the top laid out again
 The top was laid out again so that it closes from its own stages with the
 passing bus straight. Runs N1 to N31 are recorded in ``runs/``. Findings I1
 and I2 come from those runs; J1 to J8 from a reading of the plan in the
-specification by a reviewer who had only the requirements, the specification
-and the bus plan, working the cases named in each row.
+specification against the requirements, the specification and the bus plan
+alone, working the cases named in each row.
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +529,12 @@ and the bus plan, working the cases named in each row.
    * - J8
      - The bus plan's slack, repeater and latency figures are release 1.2's.
      - low
-     - The bus plan says so. Release 1.3's flat timing replaces them when it
-       is signed off.
+     - The bus plan gives release 1.4's slack (flat timing of run T15) and
+       repeaters (``make bus-repeaters`` on run T15's build). Its latency
+       figures stay release 1.2's, measured on that RTL, which the bus plan
+       says; of them, the sign-off command's bench runs on release 1.4 give
+       only the read hit (12 cycles) and the passing bus (2). The scan ports'
+       slack was not measured on release 1.4.
      - bus plan
 
 

@@ -902,9 +902,12 @@ latest of those registers' late arrivals at a corner, and a trim is judged
 by the larger of its distances from the middle at the two corners. The
 column balance is made at the slow corner. No holding cell is used. The limit
 of 30 ps applies to every top register on a timed path through a bank's data
-pins, against the mean late arrival at that bank's registers. The stage writes its
-netlist and parasitics estimated from the placement, and ``make
-tree-clock-check`` times them flat with the four banks in both modes at both
+pins, against the mean late arrival at that bank's registers. The tree stage
+writes its netlist and parasitics, estimated from the placement by the kit's
+extraction rules. Flat timing of them plans a window for each register, and a
+clock delay stage before routing delays the early registers at the ports and
+bank pins behind leaf buffers. ``make tree-clock-check`` times that stage's
+netlist and parasitics flat with the four banks in both modes at both
 corners: every bank pin group must lie within 30 ps before routing. After
 routing, the clock plan of release 1.2 runs again on the extraction and puts a
 leaf buffer in front of the top registers still outside their windows.

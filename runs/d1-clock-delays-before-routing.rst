@@ -128,3 +128,11 @@ T15R
   commit ``623e3a3``, which records the top's figures of T15 in
   runs/signoff.csv and changes nothing else: SIGNOFF PASS at ``clb_top``, 31 checks, with
   the figures of T15.
+
+Counts on T15's build
+  ``make bus-repeaters`` in a clone of commit ``93ec44d`` with T15's build:
+  every bus followed to its far ends, the figures in the bus plan, section
+  Repeaters. ``make bus-repeaters-selftest`` in the same clone refused the
+  DEF without placement and then stopped with "the open cases no longer
+  match the layout": its cut names cells and a net of layout R12. ``make
+  handoff`` was not run on T15's build.

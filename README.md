@@ -343,6 +343,12 @@ Known weaknesses of the project's own scripts and flow:
   and threshold.
 - The drop split rests on its own solve of the strap grid, because the
   analysis writes no grid node voltages.
+- `make bus-repeaters-selftest` cuts the load of a repeater that it names
+  by the cells and net of layout R12 (`rebuffer1676` on `net1677`) in the
+  final netlist and DEF. Release 1.4's layout has no such connection, so the
+  cut changes nothing and the self-test stops with "the open cases no longer
+  match the layout" (run on T15's build). `make signoff` does not run it.
+  `make bus-repeaters` itself ran on that build.
 
 ## Using the repository
 
@@ -414,5 +420,6 @@ platform of the OpenROAD flow scripts must be installed at
 - doc/design_review.rst: the review findings and the tests that cover them
 - doc/protocol_model.rst: the protocol models and what they found
 - doc/bus_plan.rst: every top-level bus, its registers, route, slack and latency
+- doc/integration.rst: the integration notes: outline, pins, clocks, port budgets, power, scan, resets and hand-off
 - doc/budgets.rst: the bank budgets by pin group, their derivation, the outside delays in all four placements, and what has checked them
 - runs/: the table of runs and a record of each run that decided something
