@@ -515,8 +515,9 @@ alone, working the cases named in each row.
        nothing checks that the copies stay equal.
      - medium
      - The crossing ends at registers and is timed like any path. The two
-       copies share their next-state logic in the RTL, which eqcheck proves
-       against the netlist; no assertion compares them (the bench is locked).
+       copies share their next-state logic in the RTL, which the equivalence
+       check proves against the netlist; no assertion compares them (the
+       bench is locked).
      - slack at sign-off, equivalence
    * - J7
      - The L2 port's reset copy now stands in the band, so the mask of
